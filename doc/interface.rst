@@ -1,0 +1,549 @@
+.. ==============================================================
+.. interface.rst
+.. Ports, registers and observable behaviour
+.. ==============================================================
+
+=====================================
+Anchovy-WLB interface specification
+=====================================
+
+1 Overview
+==========
+
+Anchovy-WLB sits between eight tracked bus masters and the memory
+controller of one SoC of a lockstep pair. Every write that enters the
+west AXI4 slave is logged as a 256-bit record and sent to the partner
+SoC over the chip-to-chip PHY. A write leaves through the east AXI4
+master only after the partner has sent the same record and confirmed
+that it matched. This document gives what is seen at the ports and
+registers. The internal structure is in the implementation plan.
+
+Sizes used below are for the built configuration, ``LOG_BANKS`` = 8.
+Where a figure depends on ``LOG_BANKS`` the formula is given.
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed in the table below.
+
+==============  =====  ========================================================
+Port            Dir    Description
+==============  =====  ========================================================
+``clk_core``    in     CLK_CORE, 1,066 MHz (0.938 ns)
+``clk_lrx``     in     CLK_LRX, recovered PHY receive clock, 1,066 MHz nominal,
+                       asynchronous to CLK_CORE, may stop
+``pclk``        in     PCLK, 100 MHz, asynchronous
+``scan_clk``    in     SCAN_CLK, 100 MHz, used only when ``test_mode`` is high
+``rst_core_n``  in     Core reset, active low, asynchronous assertion
+``rst_lrx_n``   in     Link receive reset, active low, asynchronous assertion
+``rst_apb_n``   in     APB reset, active low, asynchronous assertion
+==============  =====  ========================================================
+
+2.2 West AXI4 write slave
+-------------------------
+
+The slave implements the AXI4 write channels only. The ``s_axi_``
+signals below are sampled on the rising edge of ``clk_core``.
+
+=====================  ====  =====  ============================================
+Port                   Dir   Width  Use
+=====================  ====  =====  ============================================
+``s_axi_awid``         in    8      Bits 7 to 5 are the master number (0 to 7)
+``s_axi_awaddr``       in    40     Byte address of the first beat
+``s_axi_awlen``        in    8      Beats minus one (1 to 256 beats)
+``s_axi_awsize``       in    3      Bytes per beat, 1 to 16 (0 to 4)
+``s_axi_awburst``      in    2      FIXED (0), INCR (1), WRAP (2)
+``s_axi_awlock``       in    1      Exclusive access, see section 5.6
+``s_axi_awcache``      in    4      Logged and forwarded
+``s_axi_awprot``       in    3      Logged and forwarded
+``s_axi_awqos``        in    4      Logged and forwarded
+``s_axi_awvalid``      in    1
+``s_axi_awready``      out   1      High while the address queue has room
+``s_axi_wdata``        in    128
+``s_axi_wstrb``        in    16
+``s_axi_wlast``        in    1      Not used to delimit bursts (``awlen`` is)
+``s_axi_wvalid``       in    1
+``s_axi_wready``       out   1      High while the beat holding register is free
+``s_axi_bid``          out   8
+``s_axi_bresp``        out   2      OKAY (0) or SLVERR (2)
+``s_axi_bvalid``       out   1
+``s_axi_bready``       in    1
+=====================  ====  =====  ============================================
+
+The master number is the top three bits of the ID, because the
+interconnect extends each master's ID with its port number. Two
+transactions with the same ID therefore come from the same master.
+``awsize`` values above 4 and ``awburst`` value 3 are not supported,
+and the result is undefined.
+
+2.3 East AXI4 write master
+--------------------------
+
+The ``m_axi_`` signals are sampled on the rising edge of ``clk_core``.
+
+=====================  ====  =====  ============================================
+Port                   Dir   Width  Use
+=====================  ====  =====  ============================================
+``m_axi_awid``         out   8      ID of the logged write
+``m_axi_awaddr``       out   40     Beat address of the record
+``m_axi_awlen``        out   8      Always 0
+``m_axi_awsize``       out   3      Size of the logged write
+``m_axi_awburst``      out   2      Always INCR (1)
+``m_axi_awlock``       out   1      Always 0
+``m_axi_awcache``      out   4      From the record
+``m_axi_awprot``       out   3      From the record
+``m_axi_awqos``        out   4      From the record
+``m_axi_awvalid``      out   1
+``m_axi_awready``      in    1
+``m_axi_wdata``        out   128    From the record
+``m_axi_wstrb``        out   16     From the record
+``m_axi_wlast``        out   1      Always 1
+``m_axi_wvalid``       out   1
+``m_axi_wready``       in    1
+``m_axi_bid``          in    8
+``m_axi_bresp``        in    2      Anything but OKAY is a fault (section 6)
+``m_axi_bvalid``       in    1
+``m_axi_bready``       out   1      High except in core reset
+=====================  ====  =====  ============================================
+
+Each release is one single-beat write. ``m_axi_awvalid`` and
+``m_axi_wvalid`` rise in the same cycle and each falls after its own
+handshake. The memory must return B responses in order for each ID, as
+AXI4 requires, and may reorder between IDs.
+
+2.4 PHY transmit and receive
+----------------------------
+
+The PHY ports are listed in the table below.
+
+====================  ====  =====  ======  ====================================
+Port                  Dir   Width  Clock   Use
+====================  ====  =====  ======  ====================================
+``phy_tx_data``       out   144    core    Flit
+``phy_tx_valid``      out   1      core    Flit present
+``phy_tx_sof``        out   1      core    Flit A of a pair
+``phy_rx_data``       in    144    lrx     Flit
+``phy_rx_valid``      in    1      lrx     Flit present
+``phy_rx_sof``        in    1      lrx     Flit A of a pair
+====================  ====  =====  ======  ====================================
+
+The transmitter sends a flit pair every second cycle once the core is out
+of reset, with ``phy_tx_valid`` high in both cycles and ``phy_tx_sof``
+high with flit A. A pair carries a record when one is ready, and
+otherwise only its header. In reset ``phy_tx_valid`` is low. The
+receiver takes a pair as flit A (``phy_rx_valid`` and ``phy_rx_sof``
+high) followed in the next ``clk_lrx`` cycle by flit B (``phy_rx_valid``
+high, ``phy_rx_sof`` low). Cycles with ``phy_rx_valid`` low are allowed
+between pairs, never inside one.
+
+2.5 APB and fault line
+----------------------
+
+The APB port is an APB3 completer on ``pclk``, with a 12-bit byte
+address and 32-bit data. Only word accesses are defined.
+
+=================  ====  =====  ==================================================
+Port               Dir   Width  Use
+=================  ====  =====  ==================================================
+``apb_psel``       in    1
+``apb_penable``    in    1
+``apb_pwrite``     in    1
+``apb_paddr``      in    12     Bits 1 and 0 are ignored
+``apb_pwdata``     in    32
+``apb_prdata``     out   32     Valid in the cycle in which ``apb_pready`` is high
+``apb_pready``     out   1      May be low for up to 64 ``pclk`` cycles
+``apb_pslverr``    out   1      See section 7
+``fault``          out   1      High while the block is frozen, on ``pclk``
+=================  ====  =====  ==================================================
+
+2.6 Test
+--------
+
+In normal operation ``test_mode`` and ``scan_en`` are low and
+``scan_in`` is ignored. ``scan_out`` is undefined outside scan shift.
+With ``test_mode`` high, ``scan_clk`` clocks every register and the
+resets are held released by the reset synchronizers. With ``scan_en``
+also high the 16 chains shift, from ``scan_in[n]`` to ``scan_out[n]``.
+
+=================  ====  =====  ================================================
+Port               Dir   Width  Use
+=================  ====  =====  ================================================
+``test_mode``      in    1      Selects ``scan_clk`` for all clock domains
+``scan_en``        in    1      Shift enable
+``scan_in``        in    16     Chain inputs
+``scan_out``       out   16     Chain outputs
+=================  ====  =====  ================================================
+
+3 Record and flit formats
+=========================
+
+3.1 Record
+----------
+
+A record is 256 bits. Its fields are listed in the table below. The
+compared field set is bits 199 to 0.
+
+=========  ======  =============================================================
+Bits       Width   Field
+=========  ======  =============================================================
+127:0      128     Write data of the beat
+143:128    16      Write strobes of the beat
+183:144    40      Beat address
+186:184    3       Size
+188:187    2       Burst
+189        1       Last beat of the burst
+192:190    3       Prot
+196:193    4       Cache
+199:197    3       Master number
+208:200    9       Tag, the master's capture count modulo 512
+215:209    7       Epoch, the capture microsecond modulo 128
+223:216    8       AXI ID
+227:224    4       QoS
+228        1       Discard, set for an exclusive burst (section 5.6)
+246:229    18      Reserved, zero
+254:247    8       Hamming check bits
+255        1       Overall parity
+=========  ======  =============================================================
+
+The beat address follows the AXI4 rules for the burst type. The first
+beat carries ``awaddr`` as given. Later beats of an INCR burst carry the
+start address aligned to the size plus the beat number times the size.
+A WRAP burst wraps at the boundary of ``(awlen + 1)`` times the size. A
+FIXED burst repeats ``awaddr``.
+
+The code is an extended Hamming code over data bits 246 to 0. The 247
+data bits take the positions 1 to 255 of a 255-bit word that are not
+powers of two, in ascending order, so that data bit 0 is at position 3
+and data bit 246 at position 255. Check bit ``k`` (record bit
+``247 + k``) is the exclusive OR of the data bits whose position has bit
+``k`` set. Record bit 255 is the exclusive OR of bits 254 to 0. A
+syndrome of zero with even overall parity is a good record. A non-zero
+syndrome with odd parity is a single error, which is corrected. Any
+other non-zero combination is an uncorrectable error.
+
+3.2 Flit pair
+-------------
+
+Flit A carries the header in bits 143 to 128 and record bits 255 to
+128 in bits 127 to 0. Flit B carries the CRC in bits 143 to 128 and
+record bits 127 to 0 in bits 127 to 0. The header fields are listed in
+the table below.
+
+======  =====  ================================================================
+Bit     Width  Field
+======  =====  ================================================================
+15      1      Record present
+14      1      Credit return
+13      1      Link up
+12      1      Confirmation valid
+11:9    3      Confirmation master
+8:0     9      Confirmation tag
+======  =====  ================================================================
+
+Fields that are not valid are zero, and so is the record of a pair
+that carries none. The CRC is CRC-16 with polynomial 0x1021 and initial
+value 0xFFFF, without reflection or final inversion. It covers 272 bits,
+fed most significant bit first: header bit 15 down to header bit 0,
+then record bit 255 down to record bit 0.
+
+4 Normal operation
+==================
+
+4.1 Capture
+-----------
+
+``s_axi_awready`` is high while the address queue holds fewer than four
+bursts. ``s_axi_wready`` is high while the beat holding register is
+empty, whether or not the beat's address has arrived. A beat may
+therefore be accepted before its burst's address (W before AW), and W
+beats belong to the bursts in address order.
+
+A beat in the holding register becomes a record when its burst's
+address is at the head of the queue, the master's log region has space
+and a credit for the partner's hold buffer is held. The holding
+register is then free in the next cycle. Records leave at most one
+every two cycles, so the sustained rate is one beat per two
+``clk_core`` cycles.
+
+4.2 Latency
+-----------
+
+On an idle block with credits held, the first flit A of a beat's record
+(``phy_tx_sof`` high with the record-present bit set) appears 4 or 5
+``clk_core`` cycles after the first cycle in which the beat's
+``s_axi_wvalid`` and its burst's ``s_axi_awvalid`` (or its queued
+address) are both presented. The fifth cycle occurs when the record
+misses the start of a pair. The bound is 6 cycles.
+
+4.3 Link bring-up and credits
+-----------------------------
+
+After a core reset a SoC sends pairs with link up low and holds no
+credits. It sets link up in the pairs it sends once its receiver has
+taken a good pair. It grants the partner 64 credits, one in each pair
+it sends, once it has received link up from the partner, and afterwards
+returns one credit for each hold-buffer entry freed. A record may be
+sent only with a credit, so the hold buffer never overflows.
+
+Records of one master are sent in tag order. The partner's records of
+one master must arrive in tag order starting at tag 0 after a reset.
+
+4.4 Compare and confirmation
+----------------------------
+
+The partner's records wait in the 64-entry hold buffer, in one list per
+master. The compare takes the oldest partner record of any master whose
+local record with the same tag has been written to the log, choosing
+masters in round-robin order. Both records are corrected by SEC-DED and
+bits 199 to 0 are compared. Equal records count as matched, the hold
+entry is freed, and a confirmation of that master and tag is sent to
+the partner in a later pair header. Unequal records are a mismatch
+(section 6).
+
+4.5 Release
+-----------
+
+A master's record is released when it has matched locally and the
+partner has confirmed the same tag. Releases of one master follow tag
+order. Between masters the order is free. Each release is one
+single-beat write on ``m_axi_`` carrying the record's ID, address,
+size, data, strobes, cache, prot and QoS. At most 32 releases are
+outstanding (address sent, B not yet received). A record's log space
+is freed when its release is sent.
+
+4.6 West B responses
+--------------------
+
+When memory returns the B response of a release whose record has the
+last bit set, the west B response of that burst goes out with the
+burst's ID and the memory's response. Responses with one ID leave in
+the order in which their bursts were accepted. Between IDs the order is
+free. Only log space and credits limit capture. Outstanding releases
+limit release, never capture.
+
+4.7 Cross-master order window
+-----------------------------
+
+The two SoCs may see the writes of different masters in different
+orders. A difference of up to 63 records in each direction completes.
+A difference of 64 or more records can stall both SoCs, and the stall
+ends in the timeout fault.
+
+5 Cases where requests meet
+===========================
+
+5.1 Two masters writing one address
+-----------------------------------
+
+Records are compared and released per master in tag order. Writes of
+different masters to the same byte address are released in any order,
+as at any interconnect, and the final memory value is the one of
+whichever release the memory takes last. Software that needs an order
+between masters must enforce it with responses.
+
+5.2 Bank conflicts
+------------------
+
+Each log bank makes one access a cycle. The capture write wins over the
+compare read, which wins over the release read. A losing access retries
+in the next cycle. Conflicts change only timing, never the outcome.
+
+5.3 APB access during freeze and readout
+----------------------------------------
+
+While frozen, every register can be read and written as in normal
+operation, and the log can be read out (section 7.3). Writes to
+``TIMEOUT`` and ``PRESCALE`` take effect but do not lift the freeze.
+Only a core reset ends a freeze.
+
+5.4 A burst whose W arrives before its AW
+-----------------------------------------
+
+The first beat waits in the holding register until the burst's address
+arrives, and ``s_axi_wready`` stays low meanwhile. The record and its
+latency then count from the cycle in which both are presented.
+
+5.5 Confirmations against releases
+----------------------------------
+
+A confirmation may arrive before or after the local compare of the same
+tag. The release waits for both. A confirmation for a tag that is not
+the next expected one of its master is a link fault.
+
+5.6 Exclusive writes
+--------------------
+
+Exclusive writes are not supported. A burst with ``s_axi_awlock`` high
+is accepted in full and discarded on both SoCs alike. It is logged as a
+single record with the discard bit set, the burst's address fields,
+the last bit set, and zero data and strobes, built when its last beat
+is accepted. The record is sent, compared and confirmed as any other.
+At release no memory write is made, and its west B response,
+SLVERR, leaves in order with the other responses of its ID.
+
+6 Faults and freeze
+===================
+
+Each fault cause sets a sticky bit in ``FAULT``. The first cause also
+loads ``FAULT_INFO``. Any cause freezes the block: capture stops
+(``s_axi_awready`` and ``s_axi_wready`` low), compare and release stop,
+no more records are sent, the pairs carry link up low, and the log keeps
+its contents for readout. Releases already sent complete, and their west
+B responses still go out. ``fault`` rises within 4 ``pclk`` cycles and
+stays high until a core reset.
+
+The fault causes are listed in the table below.
+
+===  ==============  ============================================================
+Bit  Cause           Condition
+===  ==============  ============================================================
+0    Mismatch        A compared record differs from the local one
+1    Link            CRC error, broken pair, record or confirmation tag out of
+                     sequence, credit taking the count beyond 64, a record
+                     without a free hold entry, receive FIFO overflow, link
+                     receive reset while the core runs, partner link up lost
+                     after a capture
+2    Memory          ``m_axi_bresp`` not OKAY
+3    Timeout         A record older than the timeout (section 6.1)
+4    Uncorrectable   A double error in a record read from the log or the hold
+                     buffer, at compare or at release
+===  ==============  ============================================================
+
+A record whose local copy shows an uncorrectable error at release is not
+written to memory (``m_axi_awvalid`` and ``m_axi_wvalid`` stay low).
+
+6.1 Timeout
+-----------
+
+``TIMEOUT`` holds the timeout T minus one, from 1 to 64 microseconds.
+The time base counts ``PRESCALE`` + 1 ``clk_core`` cycles a microsecond.
+The timeout applies to the oldest unreleased local record of each master
+and to the oldest partner record of each master in the hold buffer. A
+record captured or received at time t raises the fault between t + T
+and t + T + 1 microseconds, unless it has been released (local) or
+matched (partner) by then.
+
+6.2 Partner link up lost
+------------------------
+
+When the received link-up bit falls, a SoC that has captured no record
+since its core reset returns to its state after reset (no credits held,
+64 credits to grant, hold buffer empty, receive tags from 0) and waits
+for link up again. A SoC that has captured a record raises a link
+fault. This lets a pair recover when its two SoCs are reset at
+different times.
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+The registers are listed in the table below. Addresses not listed read
+zero with ``apb_pslverr`` high, and writes to them are ignored with
+``apb_pslverr`` high. Writes to read-only registers are ignored without
+an error.
+
+=======  ==============  ====  ==========  ==================================
+Offset   Name            Acc   Reset       Fields
+=======  ==============  ====  ==========  ==================================
+0x000    ``ID``          RO    0x574C4201  Block identifier and version
+0x004    ``HWCFG``       RO    see fields  [3:0] LOG_BANKS, [15:8] hold
+                                           entries (64), [23:16] outstanding
+                                           releases (32)
+0x010    ``TIMEOUT``     RW    0x3F        [5:0] timeout minus one, in us
+0x014    ``PRESCALE``    RW    0x429       [11:0] core cycles per us minus one
+0x020    ``STATUS``      RO    --          [0] frozen, [1] link up sent,
+                                           [2] partner link up seen, [3] core
+                                           in reset, [14:8] credits held,
+                                           [22:16] hold buffer entries used
+0x024    ``FAULT``       RO    0           Cause bits of section 6
+0x028    ``FAULT_INFO``  RO    0           [2:0] master, [12:4] tag,
+                                           [31] master and tag are valid
+0x030    ``MASTER_SEL``  RW    0           [2:0] master for the counts
+0x034    ``COUNT_A``     RO    --          [8:0] captured, [24:16] matched
+0x038    ``COUNT_B``     RO    --          [8:0] confirmed, [24:16] released
+0x040    ``LOG_ADDR``    RW    0           [7:0] row, [11:8] bank; a write
+                                           starts a readout
+0x044    ``LOG_STATUS``  RO    0           [0] data valid, [1] busy
+0x060    ``LOG_DATA0``   RO    0           Record bits 31 to 0
+...      ...             ...   ...         ...
+0x07C    ``LOG_DATA7``   RO    0           Record bits 255 to 224
+=======  ==============  ====  ==========  ==================================
+
+The counts are the master's counts modulo 512, read as one snapshot per
+access. ``STATUS``, ``FAULT``, ``FAULT_INFO``, ``COUNT_A`` and
+``COUNT_B`` read core state. While the core is in reset they read zero
+with ``apb_pslverr`` high, apart from ``STATUS`` bit 3, which reads one
+without an error.
+
+7.2 Configuration
+-----------------
+
+``TIMEOUT`` and ``PRESCALE`` are copied into the core domain after each
+write. The core keeps its copy over an APB reset, so an APB reset alone
+returns the registers to their reset values while the core runs on with
+its last configuration. A core reset returns the core's copy to the
+reset values above.
+
+7.3 Log readout
+---------------
+
+A write to ``LOG_ADDR`` while the block is frozen starts a readout of
+the stored word at that bank and row: ``LOG_STATUS`` shows busy and
+then data valid, and ``LOG_DATA0`` to ``LOG_DATA7`` hold the 256 stored
+bits as written, without correction. A write while not frozen, or with
+a bank number of ``LOG_BANKS`` or more, returns ``apb_pslverr`` and
+starts nothing. The record of master m with capture index i (the tag
+modulo ``LOG_BANKS`` x 32) is stored in bank ``(m + i) mod LOG_BANKS``
+at row ``m x 32 + i div LOG_BANKS``.
+
+8 Resets
+========
+
+8.1 Reset of each domain alone
+------------------------------
+
+The effect of each reset on its own is listed in the table below.
+
+================  ============================================================
+Reset             Effect
+================  ============================================================
+``rst_core_n``    Clears the whole core: queues, log pointers, counts, hold
+                  buffer lists, credits, faults and the core's copy of the
+                  configuration. Also asserts the link receive reset and
+                  resets ``fault``. Log and hold-buffer contents are not
+                  cleared and are never read before being written.
+``rst_lrx_n``     Empties the receive FIFO and the receive pair assembly.
+                  While the core runs, this raises a link fault.
+``rst_apb_n``     Returns the registers to their reset values and ends any
+                  readout. The core and ``fault`` are not affected.
+================  ============================================================
+
+8.2 Ports in reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+During a core reset and until the reset synchronizer has released it,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready`` and
+``phy_tx_valid`` are low. A pair whose flit A has left when the core
+reset is asserted is completed by its flit B, so ``phy_tx_valid`` can
+stay high for one cycle after the reset edge. This keeps the partner's
+receiver from seeing a broken pair. During a link receive reset
+received flits are ignored, and after it a flit B that arrives before
+any flit A is dropped without an error. During an APB reset
+``apb_pready`` is low.
+
+8.3 Minimum reset length
+------------------------
+
+Each reset must be held for at least 500 ns, which covers at least 32
+cycles of every running clock that it must clear, including the two
+synchronizer stages of each reset and the clock edges that the gated
+regions need. Ports may be used from the first cycle after the
+synchronized reset ends, which is at most 4 cycles of the port's clock
+after the reset input rises.

@@ -1,0 +1,268 @@
+.. ==============================================================
+.. plan.rst
+.. Specification and implementation plan
+.. ==============================================================
+
+=================================
+Anchovy-WLB implementation plan
+=================================
+
+1 Design
+========
+
+Anchovy-WLB is the lockstep write-log bridge of an automotive ADAS SoC
+that ships in pairs running identical software. Every write that eight
+tracked masters send to memory enters the west AXI4 slave, is logged as
+a 256-bit record with SEC-DED and is sent to the partner SoC over the
+chip-to-chip PHY. The partner's records return on the recovered clock,
+wait in a hold buffer and are matched against the local log by master
+and tag. A store leaves through the east AXI4 master only after the
+local compare has matched it and the partner has confirmed the same
+tag.
+
+The block is the single flat level ``anchovy_wlb`` in ASAP7 at
+1,066 MHz, with ``LOG_BANKS`` log banks of ``fakeram7_256x256`` and one
+``fakeram7_64x256`` hold buffer. What is seen at the ports and registers
+is given in the Anchovy-WLB interface specification, which this plan
+does not repeat.
+
+2 Units
+=======
+
+The RTL has one module per file. The units are listed in the table
+below.
+
+=====================  ========  ==============================================
+Module                 Clock     Function
+=====================  ========  ==============================================
+``capture``            core      AW queue of 4 bursts, one-beat W holding
+                                 register, beat address, per-master tag,
+                                 record build with SEC-DED encode
+``anchovy_wlb``        all       Transit register (one 256-bit stage in the
+                                 central channel), clock muxes, reset
+                                 synchronizers, regional clock gates
+``log_store``          core      Bank wrappers, per-master write, compare and
+                                 release pointers, bank arbitration, two read
+                                 OR-buses
+``link_tx``            core      Link bring-up, credit count, pair framer,
+                                 CRC-16, confirmation and credit piggyback
+``link_rx``            lrx       Pair assembly and CRC check
+``rx_fifo``            lrx/core  Asynchronous FIFO of whole pairs with Gray
+                                 pointers, 8 pairs deep
+``rx_dispatch``        core      Records to the hold buffer, header events to
+                                 the framer, tag sequence checks
+``hold_buffer``        core      64 entries in the 64x256 macro, free list and
+                                 one linked list per master, arrival epochs,
+                                 credit return
+``compare``            core      SEC-DED correction of both records, 200-bit
+                                 compare, matched and confirmed counts
+``retire``             core      Release scheduling, east AXI4 master, table
+                                 of 32 outstanding writes, west B responses
+``fault_monitor``      core      Microsecond time base, ageing, fault causes,
+                                 freeze
+``apb_regs``           pclk      Registers, configuration and status
+                                 crossings, log readout buffer, fault line
+Wrappers               any       ``sram_log_bank``, ``sram_hold``,
+                                 ``clock_gate``, ``clock_mux``, ``sync_bits``,
+                                 ``reset_sync``, the only modules that
+                                 instantiate kit cells or macros
+=====================  ========  ==============================================
+
+Each master owns ``LOG_BANKS`` x 32 records of the log, striped over all
+banks. The stripe of master m starts at bank m, so masters with equal
+counts do not write one bank in consecutive records.
+
+3 Pipelines and memory ports
+============================
+
+3.1 Capture to PHY
+------------------
+
+The capture path is pipelined as shown in the table below. Edge E0 ends
+the cycle in which the W beat's handshake completes, or the cycle in
+which its address reaches the queue head, whichever is later.
+
+====  ===================================================  ================
+Edge  Register                                             Region
+====  ===================================================  ================
+E0    Beat in the holding register, AW queue               capture
+E1    Record with SEC-DED check bits, log write request    capture
+E2    Transit register                                     central channel
+E3    Flit A on ``phy_tx_data``                            link
+E4    Flit B with CRC                                      link
+====  ===================================================  ================
+
+The latency port to port is 4 cycles, or 5 when the record misses the
+start of a pair, against the bound of 6. The framer sends a pair every
+second cycle, so records leave at one every two cycles, which is the
+required sustained rate.
+
+3.2 Log ports
+-------------
+
+The log banks and the hold buffer are single-port. Each bank makes at
+most one access a cycle: the capture write first, then the compare
+read, then the release read. A read that loses retries in the next
+cycle. Capture writes at most every second cycle, so a retried read
+always finds its bank free. Each read port has its own 256-bit OR-bus,
+so the log can deliver two records a cycle against a demand of one.
+The compare reads only a record whose log write has completed.
+
+The hold buffer is written in every cycle in which the receive FIFO
+holds a record, and the compare reads it in the other cycles. A surplus
+from a partner clock that runs faster therefore waits in the hold
+buffer under credit control, and the FIFO only covers the pointer
+synchronization.
+
+3.3 Compare and release
+-----------------------
+
+The compare pipeline is: hold-buffer read, log request, bank output and
+OR-bus register at the east end of the channel, syndrome, then
+correction with the 200-bit compare. The release pipeline is the same
+up to correction, followed by the east AXI4 address and data registers.
+An uncorrectable error in either pipeline freezes the block before any
+write of that record.
+
+In slots that the release does not use, the release port reads the
+epoch of each master's oldest unreleased record once a microsecond, for
+the timeout. Each hold-buffer entry stores its own local arrival epoch,
+because the epoch in a partner record comes from the partner's time
+base.
+
+4 Ordering, credits and release
+===============================
+
+Records of one master are captured, compared, confirmed and released in
+tag order on both SoCs. The order across masters may differ between the
+SoCs. Each master has four counts: captured, matched, confirmed by the
+partner and released. A master may release while released is behind
+both matched and confirmed.
+
+Capture builds a record only if the master's log region has space and a
+credit for the partner's hold buffer is held. The hold buffer keeps one
+list per master, and the compare takes the head of any master's list
+whose local record is written, so one master's record never blocks
+another's. The credit window of 64 entries tolerates a cross-master
+order difference of 63 records each way. At a difference of 64 each SoC
+spends its last credit on a record that the partner cannot yet match,
+and neither can capture the record that the other needs. Both then end
+in the timeout fault.
+
+The link protocol, the credit window and the compare and retire
+pipeline were model-checked before their RTL was written. The models,
+their sizes, what they leave out and their results are given in the
+Anchovy-WLB protocol models document.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the table below. The constraints name them
+exactly so.
+
+============  =============  ========  =========  ================================
+Clock         Port           Period    Entry      Tree
+============  =============  ========  =========  ================================
+CLK_CORE      ``clk_core``   0.938 ns  mid west   Trunk with regional gates
+CLK_LRX       ``clk_lrx``    0.938 ns  east       Tree builder
+PCLK          ``pclk``       10 ns     north      Tree builder
+SCAN_CLK      ``scan_clk``   10 ns     south      Through ``clock_mux`` in test
+============  =============  ========  =========  ================================
+
+The targets are insertion delay at most 350 ps and skew at most 80 ps
+for CLK_CORE across all regions and for CLK_LRX, trunk latency to every
+regional gate within a 30 ps window, and at least 90% of CLK_CORE flops
+behind a regional gate.
+
+5.2 CLK_CORE trunk and regional gates
+-------------------------------------
+
+The trunk runs from the west entry along the central channel on M6 and
+M7. It taps the regional gates of capture, each log bank pair, link and
+retire, which sit beside the trunk in their regions. Taps nearer the
+entry are padded so that every gate sees the same trunk latency within
+30 ps. The subtrees below the gates are built by the tree builder and
+balanced against each other by the project's own script, because the
+tree builder balances each gated net alone.
+
+The latency budget at the slow corner is given in the table below.
+Clock buffers, gates and the clock mux are LVT or SLVT.
+
+====================  ========
+Part                  Budget
+====================  ========
+Clock mux             40 ps
+Trunk                 120 ps
+Regional gate         40 ps
+Subtree below gate    120 ps
+Total                 320 ps
+====================  ========
+
+Each bank pair's gate clocks its two macros and their control
+registers. The capture gate's enable is an AO22 of ``s_axi_awvalid``
+with the AWREADY register and ``s_axi_wvalid`` with the WREADY
+register, ORed with a registered busy term, which is three gates at
+most. Every other gate's enable comes from a register in its own
+region. Every enable register is set during reset, so that each gated
+region sees the clock edges that its synchronous reset needs. A gate's
+enable arrives early in the cycle but is needed early too, because the
+gate sits near the root of the tree, so these paths get their own
+check in the timing reports.
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``reset_sync``. Domain flops use synchronous reset so
+that they can be scan flops. The receive FIFO's Gray pointers, the link
+receive valid flags, the synchronizer stages and the reset
+synchronizers use asynchronous-reset flops outside the scan chains, so
+that they are cleared even while CLK_LRX is stopped. A core reset also
+asserts the link receive reset.
+
+The effect of each reset alone, the minimum reset length of 500 ns and
+the port behaviour in reset are given in the Anchovy-WLB interface
+specification, section 8. The length of 500 ns covers 533 CLK_CORE,
+533 CLK_LRX and 5 PCLK cycles. The longest sequence it must clear is
+the two-stage reset synchronizer followed by the synchronous reset of
+the gated regions, whose enable registers are set by the first reset
+edge and then pass the clock, about 6 cycles of the domain clock. The
+margin covers a clock that starts late in the reset.
+
+5.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are high and SCAN_CLK clocks every scan flop through the
+clock muxes. There are 16 chains, each inside one functional domain,
+sorted by placement, and no chain ends on a synchronizer's first stage.
+Flops with asynchronous reset stay out of the chains.
+
+6 Threshold voltage plan
+========================
+
+Flops and logic use RVT and LVT cells, with SLVT only where synthesis
+needs it for the 0.938 ns period. SLVT must stay at or below 35% of
+cells. Clock buffers, clock gates and the clock mux are LVT or SLVT to
+keep the insertion delay within 350 ps at the slow corner.
+
+7 Floorplan
+===========
+
+The core is derived from 52% utilization, counting standard cells and
+macros over the core, at the chosen ``LOG_BANKS``, with a width about
+1.6 times its height. The regions follow the data flow from west to
+east. The capture region holds the west 45 um. The log region holds the
+middle, with two bank pairs against the north edge and two against the
+south edge. The macros of a pair face each other with their pins, so
+that a 24 um pin channel lies between them. The central channel between
+the bank rows carries the trunk, the transit register and the write
+bus. Both read OR-buses run on M6 over the bank rows. The link and
+retire regions share the east 75 um, with the hold buffer near
+``phy_rx_``, the framer near ``phy_tx_``, the release near ``m_axi_``
+and the registers in the north-east corner. Signals route on M1 to M7,
+and M8 and M9 carry the power mesh. The derived sizes are given in the
+Anchovy-WLB floorplan document.
