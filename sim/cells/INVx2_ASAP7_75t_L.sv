@@ -1,0 +1,13 @@
+// ==============================================================
+// INVx2_ASAP7_75t_L.sv
+// Simulation model of the LVT inverter
+// ==============================================================
+
+module INVx2_ASAP7_75t_L (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = ~A;
+
+endmodule
