@@ -1,0 +1,18 @@
+# ==============================================================
+# tools.mk
+# Tool commands and their fixed options
+# ==============================================================
+
+TOOL_THREADS := 8
+
+# --------------------------------------------------------------
+# Synthesis, layout, equivalence and simulation
+# --------------------------------------------------------------
+
+SYNTHESIS   := gatesyn tools/synth.tcl
+LAYOUT      := laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
+EQUIVALENCE := tools/eqcheck/run.sh
+SIMULATOR   := poppy
+
+
+TOOL_VERSIONS := gatesyn --version; laypnr --version; eqcheck --version; poppy --version
