@@ -1,0 +1,214 @@
+.. ==============================================================
+.. checks.rst
+.. Project checks beyond sign-off
+.. ==============================================================
+
+============================
+Anchovy-WLB project checks
+============================
+
+1 Checks
+========
+
+Anchovy-WLB is signed off by the installed sign-off command in the
+``func`` and ``shift`` modes. Four targets that the command does not
+measure are checked by the project's own scripts: the
+share of CLK_CORE flops behind a regional clock gate, the share of SLVT
+cells, a scan shift through every chain, and a four-state simulation of
+the control outputs after reset. The checks are listed in the table
+below.
+
+==============  ==========================================  ===================  =================
+Check           Target                                      Input                Make target
+==============  ==========================================  ===================  =================
+gating_share    At least 90% of CLK_CORE flops behind a     Stage DEF            ``check-gating``
+                regional clock gate
+slvt_share      At most 35% of standard cells in SLVT       Stage DEF            ``check-slvt``
+scan_shift      All 16 chains shift at 100 MHz with the     Stage netlist,       ``check-scan``
+                length and content of the chain report      chain report
+reset_x         No control output unknown after the         Stage netlist        ``check-reset-x``
+                resets, starting from X
+==============  ==========================================  ===================  =================
+
+``make checks`` runs all four and ``make checks-fail`` runs each on its
+bad input. Every check prints one line that starts with ``PASS`` or
+``FAIL``, the check name and its figure, and exits non-zero on a
+failure. A check that cannot run (missing input, unparsed report line,
+crash or time-out) prints ``FAIL`` with a colon after the name and also
+exits non-zero.
+
+2 Inputs
+========
+
+A check reads the stage that it is given and never falls back to
+another one. The variables are listed in the table below.
+
+=================  ===============================================  ======================================
+Variable           Default                                          Use
+=================  ===============================================  ======================================
+``CHECK_STAGE``    ``place``                                        Stage folder under ``build/flow``
+``CHECK_DEF``      ``build/flow/$(CHECK_STAGE)/anchovy_wlb.def``    Gating and SLVT shares
+``CHECK_NETLIST``  ``build/flow/$(CHECK_STAGE)/anchovy_wlb.v``      Scan and reset simulations
+``CHECK_CHAINS``   ``build/flow/place/reports/scan_chains.txt``     Chain lengths for the scan simulation
+=================  ===============================================  ======================================
+
+The chains are stitched during placement and no later step reorders
+them, so the chain report of placement holds for the routed netlist too.
+
+3 Clock gating share
+====================
+
+``scripts/check_gating.tcl`` follows the clock from ``clk_core``
+through buffers, inverters and the clock mux, and below the GCLK pin of
+every ICG cell that it meets. Each flop is assigned to the gate that its
+CLK pin is reached through. Macros are listed but not counted. A gate
+input that leads through buffers and inverters to a tie cell is reported
+as constant, and a gate whose ENA or SE is tied high never closes. The
+target counts every flop behind a gate, and the share behind gates that
+can close is printed beside it.
+
+The run on the placed netlist gave the flop counts in the table below.
+
+====================================  ======  ======  =============================
+Gate                                  Flops   Macros  Enable
+====================================  ======  ======  =============================
+``u_capture_gate.u_icg``              1,176   0       Logic
+``g_bank_gate[0].u_bank_gate.u_icg``  20      2       Logic
+``g_bank_gate[1].u_bank_gate.u_icg``  20      2       Logic
+``g_bank_gate[2].u_bank_gate.u_icg``  20      2       Logic
+``g_bank_gate[3].u_bank_gate.u_icg``  20      2       Logic
+``u_link_gate.u_icg``                 2,445   1       Tied high, never closes
+``u_retire_gate.u_icg``               3,680   0       Logic
+No gate                               11      0
+Total                                 7,392   9
+====================================  ======  ======  =============================
+
+The share is 99.9% counting every gate and 66.8% without the link gate.
+The 11 flops without a gate are the four bank enable registers, the
+capture busy and retire enable registers, ``readout_pending``, and the
+two stages each of the core reset synchronizer and ``u_receiver_running``.
+
+4 SLVT share
+============
+
+``scripts/check_vt_share.tcl`` counts the standard cells of the DEF by
+the suffix of their master (``_R``, ``_L``, ``_SL``). Cells of LEF class
+CORE SPACER (fill and decap), CORE WELLTAP (taps) and the macros are
+left out. Tie cells are counted. A master without a known suffix stops
+the check.
+
+The run on the placed netlist gave the counts in the table below.
+
+=====  ======  =====
+Vt     Cells   Share
+=====  ======  =====
+RVT    38,626  73.8%
+LVT    9,013   17.2%
+SLVT   4,720   9.0%
+Total  52,359
+=====  ======  =====
+
+The 7,492 taps and 9 macros were left out. The placed netlist has no
+fill or decap cells yet.
+
+5 Scan shift
+============
+
+``tests/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high,
+runs SCAN_CLK at 10 ns and leaves the functional clocks stopped and the
+resets released. Each ``scan_in`` bit changes on the falling edge, and
+each ``scan_out`` bit is read on the same edge. Every flop starts
+unknown, so the number of rising edges before a chain's output is first
+known is its measured length. That length must equal the report's, and
+from then on the output must equal the input of that many edges earlier.
+SDFH has only a QN output, so a chain of odd length returns the pattern
+inverted. A random pattern of the longest chain plus 64 bits is shifted
+through all chains at once, which checks at least 65 bits of each.
+
+The netlist runs with the kit's Verilog cell models and the project's
+own macro models. The kit models only RVT cells, so
+``scripts/gate_cells.tcl`` writes a copy under ``build/checks`` that
+repeats each model under its LVT and SLVT names. Flops and latches get
+10 ps from clock to output in that copy. A flop behind clock buffers or a
+gate then cannot take the new output of a flop on the trunk, whatever
+order a simulator gives the zero-delay edges.
+
+The run on the placed netlist gave the results in the table below.
+
+==========  ========  ===============================  ======
+Chains      Clock     Flops                            Result
+==========  ========  ===============================  ======
+0 to 9      CLK_CORE  736 each, 737 in chain 4         Pass
+10 to 14    CLK_LRX   552 each, 553 in chains 11, 13   Pass
+15          PCLK      75                               Pass
+==========  ========  ===============================  ======
+
+All 10,198 scan flops shifted with the reported length and content,
+and the four chains of odd length returned the pattern inverted.
+
+6 Reset from X
+==============
+
+``tests/reset_x_tb.sv`` starts every flop and memory of the netlist
+unknown and drives the stimulus in the table below. All other inputs
+are held low, so the design stays idle.
+
+=================  ==============================================
+Signal             Stimulus
+=================  ==============================================
+``clk_core``       0.938 ns from time 0
+``clk_lrx``        0.938 ns, a third of a period behind
+``pclk``           10 ns
+``scan_clk``       Low, with ``test_mode`` and ``scan_en`` low
+``rst_*_n``        High at 0 ns, low from 20 ns, released at 520 ns
+=================  ==============================================
+
+The resets are held for the minimum of the Anchovy-WLB interface
+specification, section 8.3. The control outputs are ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_bready``, ``phy_tx_valid``, ``phy_tx_sof``,
+``apb_pready``, ``apb_pslverr`` and ``fault``. Payload that a valid
+qualifies, ``m_axi_awlock`` and ``m_axi_wlast`` included, may stay
+unknown and is not judged. Every change of a control output is checked
+from 40 ns after the release (four PCLK cycles) to 3,000 ns. The run also
+fails when no control output is unknown before the reset, since it then
+did not start from X.
+
+On the placed netlist all 11 control outputs were unknown before the
+reset, all were known at its end and none was unknown after it.
+
+7 Failure cases
+===============
+
+Each check was seen to fail on the bad input in the table below, which
+``make checks-fail`` repeats. A failure case passes only when the check
+prints its own failing figure and names the planted fault.
+
+================  ====================================================  ====================================
+Check             Bad input                                             Result
+================  ====================================================  ====================================
+gating_share      ``tests/cases/ungated_flops.def``, 3 of 5 flops on    FAIL, 40.0%, the link gate reported
+                  the bare clock and 2 behind a gate tied open          as never closing
+slvt_share        ``tests/cases/slvt_heavy.def``, 3 of 6 cells SLVT,    FAIL, 50.0% of 6 cells, tap and
+                  with a tap and a decap cell                           decap excluded
+scan_shift        Placed netlist with the SI pin of the last flop of    FAIL, chain 3 never known at
+                  chain 3 on an open net (``cut_scan_link.tcl``)        ``scan_out``, other chains pass
+reset_x           Placed netlist with the port buffer of                FAIL, ``m_axi_awvalid`` unknown at
+                  ``m_axi_awvalid`` moved to an open net                560 ns
+                  (``undriven_output.tcl``)
+================  ====================================================  ====================================
+
+The two netlist copies are written under ``build/checks/cases`` from the
+netlist that ``CHECK_NETLIST`` names.
+
+8 Limits
+========
+
+Both simulations run without delays apart from the 10 ps above, so they
+check function and connection only. Shift timing at 100 MHz is judged by
+sign-off in the ``shift`` mode. The placed netlist has no clock tree yet,
+so the figures above must be taken again on the routed netlist and DEF.
+The outline and utilization are given by the sign-off placement figures
+(die and core area, width, height and utilization) and have no own
+check. Clock insertion delay, skew and trunk latency are given by the
+trunk report.

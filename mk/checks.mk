@@ -1,0 +1,77 @@
+# ==============================================================
+# checks.mk
+# Project checks beyond sign-off, with their bad inputs
+# ==============================================================
+
+include tools/checks.mk
+
+# A check reads exactly the stage that it is given and fails when its
+# input is missing. The scan chains are stitched in placement, so the
+# chain report of that stage holds for every later netlist.
+CHECK_STAGE   ?= place
+CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).def
+CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).v
+CHECK_CHAINS  ?= $(FLOW)/place/reports/scan_chains.txt
+CHECKS_DIR    := build/checks
+CASES_DIR     := $(CHECKS_DIR)/cases
+
+.PHONY: checks check-gating check-slvt check-scan check-reset-x \
+        checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+checks: check-gating check-slvt check-scan check-reset-x
+
+check-gating:
+	GATING_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_gating.tcl
+
+check-slvt:
+	VT_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_vt_share.tcl
+
+check-scan:
+	GATE_SIM=$(GATE_SIM) tclsh scripts/check_scan_shift.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
+
+check-reset-x:
+	GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+
+# --------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------
+
+# $(call expect_failure,CHECK,LOG,FINDING,COMMAND) passes only when the
+# check ends with its own FAIL figure and the log shows the planted fault.
+# A check that could not run prints "FAIL name:" and does not count.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(4) > $(2) 2>&1; then \
+	    cat $(2); echo "$(1) passed a bad input"; false; \
+	elif grep -Eq '^FAIL $(1) [0-9]' $(2) && grep -Eq '$(3)' $(2); then \
+	    grep -E '$(3)|^FAIL ' $(2); echo "$(1) rejects the bad input"; \
+	else \
+	    tail -20 $(2); echo "$(1) failed without finding the planted fault"; false; \
+	fi
+endef
+
+checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails
+
+check-gating-fails:
+	$(call expect_failure,gating_share,$(CASES_DIR)/ungated_flops.log,^note: no gate at u_capture,\
+	    GATING_DEF=tests/cases/ungated_flops.def $(CHECK_LAYOUT) scripts/check_gating.tcl)
+
+check-slvt-fails:
+	$(call expect_failure,slvt_share,$(CASES_DIR)/slvt_heavy.log,^SLVT +3 ,\
+	    VT_DEF=tests/cases/slvt_heavy.def $(CHECK_LAYOUT) scripts/check_vt_share.tcl)
+
+check-scan-fails:
+	@mkdir -p $(CASES_DIR)
+	tclsh tests/cases/cut_scan_link.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) 3 $(CASES_DIR)/scan_cut.v
+	$(call expect_failure,scan_shift,$(CASES_DIR)/scan_cut.log,^chain +3 .*broken,\
+	    GATE_SIM=$(GATE_SIM) tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/scan_cut.v $(CHECK_CHAINS) $(CASES_DIR)/scan_cut)
+
+check-reset-x-fails:
+	@mkdir -p $(CASES_DIR)
+	tclsh tests/cases/undriven_output.tcl $(CHECK_NETLIST) m_axi_awvalid $(CASES_DIR)/undriven_output.v
+	$(call expect_failure,reset_x,$(CASES_DIR)/undriven_output.log,^output m_axi_awvalid +unknown,\
+	    GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CASES_DIR)/undriven_output.v $(CASES_DIR)/undriven_output)
