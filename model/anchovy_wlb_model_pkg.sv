@@ -1,0 +1,688 @@
+// ==============================================================
+// anchovy_wlb_model_pkg.sv
+// Reference model of records, flits and release
+// ==============================================================
+
+`timescale 1ns/1ps
+
+package anchovy_wlb_model_pkg;
+
+  // ------------------------------------------------------------
+  // Sizes of the built configuration
+  // ------------------------------------------------------------
+
+  localparam int MASTERS         = 8;
+  localparam int LOG_BANKS       = 8;
+  localparam int MASTER_RECORDS  = LOG_BANKS * 32;
+  localparam int HOLD_ENTRIES    = 64;
+  localparam int RELEASE_LIMIT   = 32;
+  localparam int TAG_MODULO      = 512;
+  localparam int QUEUE_BURSTS    = 4;
+
+  localparam logic [1:0] BURST_FIXED = 2'd0;
+  localparam logic [1:0] BURST_INCR  = 2'd1;
+  localparam logic [1:0] BURST_WRAP  = 2'd2;
+
+  localparam logic [1:0] RESP_OKAY   = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  typedef logic [255:0] record_t;
+  typedef logic [15:0]  header_t;
+  typedef logic [143:0] flit_t;
+
+  // ------------------------------------------------------------
+  // Record fields
+  // ------------------------------------------------------------
+
+  localparam int F_DATA     = 0;
+  localparam int F_STRB     = 128;
+  localparam int F_ADDR     = 144;
+  localparam int F_SIZE     = 184;
+  localparam int F_BURST    = 187;
+  localparam int F_LAST     = 189;
+  localparam int F_PROT     = 190;
+  localparam int F_CACHE    = 193;
+  localparam int F_MASTER   = 197;
+  localparam int F_TAG      = 200;
+  localparam int F_EPOCH    = 209;
+  localparam int F_ID       = 216;
+  localparam int F_QOS      = 224;
+  localparam int F_DISCARD  = 228;
+  localparam int F_CHECK    = 247;
+  localparam int F_PARITY   = 255;
+
+  // Compared bits and the bits that only depend on the writer
+  localparam record_t COMPARED_MASK = {56'd0, {200{1'b1}}};
+  localparam record_t EPOCH_MASK    = record_t'({7{1'b1}}) << F_EPOCH;
+  localparam record_t CODE_MASK     = record_t'({9{1'b1}}) << F_CHECK;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic [39:0] addr;
+    logic [7:0]  len;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+    logic        lock;
+    logic [3:0]  cache;
+    logic [2:0]  prot;
+    logic [3:0]  qos;
+  } aw_t;
+
+  function automatic int master_of(logic [7:0] id);
+    return int'(id[7:5]);
+  endfunction
+
+  function automatic int rec_master(record_t r);
+    return int'(r[F_MASTER +: 3]);
+  endfunction
+
+  function automatic int rec_tag(record_t r);
+    return int'(r[F_TAG +: 9]);
+  endfunction
+
+  function automatic int rec_epoch(record_t r);
+    return int'(r[F_EPOCH +: 7]);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Beat address
+  // ------------------------------------------------------------
+
+  function automatic logic [39:0] beat_address(aw_t aw, int beat);
+    logic [39:0] bytes;
+    logic [39:0] aligned;
+    logic [39:0] wrap_bytes;
+    logic [39:0] wrap_base;
+    logic [39:0] address;
+
+    bytes   = 40'd1 << aw.size;
+    aligned = aw.addr & ~(bytes - 40'd1);
+    if (beat == 0 || aw.burst == BURST_FIXED)
+      return aw.addr;
+    address = aligned + 40'(beat) * bytes;
+    if (aw.burst == BURST_WRAP) begin
+      wrap_bytes = (40'(aw.len) + 40'd1) * bytes;
+      wrap_base  = aw.addr & ~(wrap_bytes - 40'd1);
+      address    = wrap_base + ((address - wrap_base) % wrap_bytes);
+    end
+    return address;
+  endfunction
+
+  // ------------------------------------------------------------
+  // SEC-DED over record bits 246 to 0
+  // ------------------------------------------------------------
+
+  // Data bit i sits at the i-th position of the 255-bit code word that is
+  // not a power of two. Check bit k covers the data bits whose position has
+  // bit k set, kept here as one mask per check bit.
+  int unsigned position_table [247];
+  record_t     check_mask     [8];
+  bit          position_ready = 0;
+
+  function automatic void build_positions();
+    int i;
+    i = 0;
+    for (int p = 1; p < 256; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        position_table[i] = p;
+        i++;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      check_mask[k] = '0;
+      for (int d = 0; d < 247; d++)
+        check_mask[k][d] = position_table[d][k];
+    end
+    position_ready = 1;
+  endfunction
+
+  function automatic logic [7:0] hamming_bits(record_t r);
+    logic [7:0] check;
+    if (!position_ready)
+      build_positions();
+    for (int k = 0; k < 8; k++)
+      check[k] = ^(r & check_mask[k]);
+    return check;
+  endfunction
+
+  function automatic record_t secded_encode(record_t r);
+    record_t coded;
+    coded               = r;
+    coded[F_CHECK +: 8] = hamming_bits(r);
+    coded[F_PARITY]     = 1'b0;
+    coded[F_PARITY]     = ^coded[254:0];
+    return coded;
+  endfunction
+
+  typedef enum int { CODE_GOOD, CODE_CORRECTED, CODE_UNCORRECTABLE } code_status_t;
+
+  function automatic logic [7:0] syndrome(record_t r);
+    return hamming_bits(r) ^ r[F_CHECK +: 8];
+  endfunction
+
+  function automatic code_status_t secded_status(record_t r);
+    logic [7:0] s;
+    logic       odd;
+    s   = syndrome(r);
+    odd = ^r;
+    if (s == 0 && !odd)
+      return CODE_GOOD;
+    if (s != 0 && odd)
+      return CODE_CORRECTED;
+    return CODE_UNCORRECTABLE;
+  endfunction
+
+  // Corrected copy of a record with at most one error
+  function automatic record_t secded_correct(record_t r);
+    logic [7:0] s;
+    record_t    fixed;
+    fixed = r;
+    s     = syndrome(r);
+    if (secded_status(r) != CODE_CORRECTED)
+      return fixed;
+    if ((s & (s - 1)) == 0) begin
+      for (int k = 0; k < 8; k++)
+        if (s == (8'd1 << k))
+          fixed[F_CHECK + k] = ~fixed[F_CHECK + k];
+    end else begin
+      for (int i = 0; i < 247; i++)
+        if (position_table[i] == 32'(s))
+          fixed[i] = ~fixed[i];
+    end
+    return fixed;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Record build
+  // ------------------------------------------------------------
+
+  function automatic record_t build_record(aw_t aw, int beat, logic [127:0] data,
+                                           logic [15:0] strb, int tag, int epoch);
+    record_t r;
+    r = '0;
+    if (aw.lock) begin
+      r[F_ADDR +: 40] = aw.addr;
+      r[F_LAST]       = 1'b1;
+      r[F_DISCARD]    = 1'b1;
+    end else begin
+      r[F_DATA +: 128] = data;
+      r[F_STRB +: 16]  = strb;
+      r[F_ADDR +: 40]  = beat_address(aw, beat);
+      r[F_LAST]        = (beat == int'(aw.len));
+    end
+    r[F_SIZE   +: 3] = aw.size;
+    r[F_BURST  +: 2] = aw.burst;
+    r[F_PROT   +: 3] = aw.prot;
+    r[F_CACHE  +: 4] = aw.cache;
+    r[F_MASTER +: 3] = aw.id[7:5];
+    r[F_TAG    +: 9] = 9'(tag);
+    r[F_EPOCH  +: 7] = 7'(epoch);
+    r[F_ID     +: 8] = aw.id;
+    r[F_QOS    +: 4] = aw.qos;
+    return secded_encode(r);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Flit pair and CRC-16
+  // ------------------------------------------------------------
+
+  localparam int H_RECORD    = 15;
+  localparam int H_CREDIT    = 14;
+  localparam int H_LINK_UP   = 13;
+  localparam int H_CONFIRM   = 12;
+  localparam int H_CONF_MAST = 9;
+  localparam int H_CONF_TAG  = 0;
+
+  function automatic header_t make_header(bit record, bit credit, bit link_up,
+                                          bit confirm, int conf_master, int conf_tag);
+    header_t h;
+    h              = '0;
+    h[H_RECORD]    = record;
+    h[H_CREDIT]    = credit;
+    h[H_LINK_UP]   = link_up;
+    h[H_CONFIRM]   = confirm;
+    if (confirm) begin
+      h[H_CONF_MAST +: 3] = 3'(conf_master);
+      h[H_CONF_TAG  +: 9] = 9'(conf_tag);
+    end
+    return h;
+  endfunction
+
+  // CRC-16, fed a byte at a time through a table of the 256 byte steps
+  logic [15:0] crc_table [256];
+  bit          crc_ready = 0;
+
+  function automatic void build_crc_table();
+    logic [15:0] c;
+    for (int b = 0; b < 256; b++) begin
+      c = 16'(b) << 8;
+      for (int i = 0; i < 8; i++)
+        c = {c[14:0], 1'b0} ^ (c[15] ? 16'h1021 : 16'h0000);
+      crc_table[b] = c;
+    end
+    crc_ready = 1;
+  endfunction
+
+  function automatic logic [15:0] crc16(header_t h, record_t r);
+    logic [15:0]  crc;
+    logic [271:0] stream;
+    logic [7:0]   next;
+    if (!crc_ready)
+      build_crc_table();
+    stream = {h, r};
+    crc    = 16'hFFFF;
+    for (int i = 33; i >= 0; i--) begin
+      next = stream[8 * i +: 8];
+      crc  = {crc[7:0], 8'h00} ^ crc_table[crc[15:8] ^ next];
+    end
+    return crc;
+  endfunction
+
+  function automatic flit_t flit_a(header_t h, record_t r);
+    return {h, r[255:128]};
+  endfunction
+
+  function automatic flit_t flit_b(header_t h, record_t r);
+    return {crc16(h, r), r[127:0]};
+  endfunction
+
+  function automatic bit pair_crc_good(flit_t a, flit_t b);
+    return crc16(a[143:128], {a[127:0], b[127:0]}) == b[143:128];
+  endfunction
+
+  // ------------------------------------------------------------
+  // Log placement
+  // ------------------------------------------------------------
+
+  function automatic int log_bank(int master, int index);
+    return (master + index) % LOG_BANKS;
+  endfunction
+
+  function automatic int log_row(int master, int index);
+    return master * 32 + index / LOG_BANKS;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Write stream model
+  // ------------------------------------------------------------
+
+  // One record of this SoC, from capture to release
+  class record_entry;
+    record_t expected;
+    record_t seen;
+    int      burst;
+    int      index;
+    int      beat_serial;
+    bit      discard;
+    bit      last;
+    bit      sent;
+    bit      released;
+    realtime sent_time;
+  endclass
+
+  // One west burst, from address to B response
+  class burst_entry;
+    aw_t     aw;
+    int      beats;
+    int      beats_taken;
+    bit      address_taken;
+    bit      done;
+    bit      responded;
+    logic [1:0] response;
+  endclass
+
+  class write_model;
+    burst_entry  bursts[$];
+    record_entry records[MASTERS][$];
+    int          tx_master[$];
+    int          tx_index[$];
+    int          beat_burst;
+    int          beat_number;
+    logic [127:0] early_data[$];
+    logic [15:0]  early_strb[$];
+    int          release_next[MASTERS];
+    int          id_bursts[256][$];
+    int          memory_master[256][$];
+    int          memory_index[256][$];
+    int          outstanding;
+    int          west_done;
+    int          placed_beats;
+    bit          beat_last[$];
+    int          beat_master[$];
+    int          beat_index[$];
+    realtime     partner_time[MASTERS][$];
+    record_t     partner_raw[MASTERS][$];
+    int          partner_result[MASTERS][$];
+    realtime     confirm_time[MASTERS][$];
+    string       message;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      bursts.delete();
+      foreach (records[m])
+        records[m].delete();
+      tx_master.delete();
+      tx_index.delete();
+      early_data.delete();
+      early_strb.delete();
+      beat_burst  = 0;
+      beat_number = 0;
+      foreach (release_next[m])
+        release_next[m] = 0;
+      foreach (id_bursts[i]) begin
+        id_bursts[i].delete();
+        memory_master[i].delete();
+        memory_index[i].delete();
+      end
+      outstanding  = 0;
+      west_done    = 0;
+      placed_beats = 0;
+      beat_last.delete();
+      beat_master.delete();
+      beat_index.delete();
+      clear_partner();
+    endfunction
+
+    // Partner events, which may come before this SoC captures the record
+    function void clear_partner();
+      foreach (partner_time[m]) begin
+        partner_time[m].delete();
+        partner_raw[m].delete();
+        partner_result[m].delete();
+        confirm_time[m].delete();
+      end
+    endfunction
+
+    function void partner_record(int master, record_t raw, realtime when);
+      partner_time[master].push_back(when);
+      partner_raw[master].push_back(raw);
+      partner_result[master].push_back(-1);
+    endfunction
+
+    function void partner_confirm(int master, realtime when);
+      confirm_time[master].push_back(when);
+    endfunction
+
+    // The compare of this SoC: both copies corrected, bits 199 to 0 equal
+    function bit partner_matched(int master, int index);
+      record_t raw;
+      bit      equal;
+      if (index >= partner_raw[master].size() || !has_record(master, index))
+        return 0;
+      if (partner_result[master][index] >= 0)
+        return partner_result[master][index] == 1;
+      raw   = partner_raw[master][index];
+      equal = secded_status(raw) != CODE_UNCORRECTABLE &&
+              (secded_correct(raw) & COMPARED_MASK) == (records[master][index].expected & COMPARED_MASK);
+      partner_result[master][index] = equal ? 1 : 0;
+      return equal;
+    endfunction
+
+    function bit confirmed_before(int master, int index, realtime now);
+      return index < confirm_time[master].size() && confirm_time[master][index] < now;
+    endfunction
+
+    // Address handshake on the west port
+    function void take_address(aw_t aw);
+      burst_entry b;
+      b               = new;
+      b.aw            = aw;
+      b.beats         = int'(aw.len) + 1;
+      b.beats_taken   = 0;
+      b.address_taken = 1;
+      b.done          = 0;
+      b.responded     = 0;
+      b.response      = RESP_OKAY;
+      bursts.push_back(b);
+      id_bursts[aw.id].push_back(bursts.size() - 1);
+      while (early_data.size() > 0 && beat_burst < bursts.size()) begin
+        place_beat(early_data.pop_front(), early_strb.pop_front());
+      end
+    endfunction
+
+    // Data handshake on the west port
+    function void take_beat(logic [127:0] data, logic [15:0] strb);
+      if (beat_burst < bursts.size() && early_data.size() == 0)
+        place_beat(data, strb);
+      else begin
+        early_data.push_back(data);
+        early_strb.push_back(strb);
+      end
+    endfunction
+
+    // Burst index that the next W beat belongs to
+    function int next_beat_burst();
+      return beat_burst;
+    endfunction
+
+    function bit beat_has_address();
+      return beat_burst < bursts.size() && early_data.size() == 0;
+    endfunction
+
+    // Per beat, by its position in the W stream
+    function bit beat_has_address_of(int serial);
+      return serial < placed_beats;
+    endfunction
+
+    function bit beat_is_last(int serial);
+      return serial < placed_beats && beat_last[serial];
+    endfunction
+
+    function bit record_of_beat_pending(int serial);
+      if (serial >= placed_beats || beat_master[serial] < 0)
+        return 0;
+      return !records[beat_master[serial]][beat_index[serial]].sent;
+    endfunction
+
+    function void place_beat(logic [127:0] data, logic [15:0] strb);
+      burst_entry  b;
+      record_entry e;
+      int          m;
+      b = bursts[beat_burst];
+      m = master_of(b.aw.id);
+      beat_last.push_back(beat_number == b.beats - 1);
+      beat_master.push_back(-1);
+      beat_index.push_back(-1);
+      if (!b.aw.lock || beat_number == b.beats - 1) begin
+        e              = new;
+        e.index        = records[m].size();
+        e.expected     = build_record(b.aw, beat_number, data, strb, e.index % TAG_MODULO, 0);
+        e.burst        = beat_burst;
+        e.beat_serial  = placed_beats;
+        e.discard      = b.aw.lock;
+        e.last         = (beat_number == b.beats - 1);
+        e.sent         = 0;
+        e.released     = 0;
+        records[m].push_back(e);
+        beat_master[placed_beats] = m;
+        beat_index[placed_beats]  = e.index;
+        tx_master.push_back(m);
+        tx_index.push_back(e.index);
+      end
+      b.beats_taken++;
+      placed_beats++;
+      beat_number++;
+      if (beat_number == b.beats) begin
+        beat_burst++;
+        beat_number = 0;
+      end
+    endfunction
+
+    // A record flit from this SoC: returns 0 and sets message on error
+    function bit check_sent(record_t seen, realtime now, output int master, output int index);
+      record_entry e;
+      record_t     mask;
+      master   = -1;
+      index = -1;
+      if (tx_master.size() == 0) begin
+        message = $sformatf("record sent with no captured beat left: master %0d tag %0d",
+                            rec_master(seen), rec_tag(seen));
+        return 0;
+      end
+      master   = tx_master[0];
+      index = tx_index[0];
+      e      = records[master][index];
+      mask     = ~(EPOCH_MASK | CODE_MASK);
+      if ((seen & mask) != (e.expected & mask)) begin
+        message = $sformatf("record differs: expected master %0d tag %0d\n  expected %h\n  seen     %h",
+                            master, index % TAG_MODULO, e.expected & mask, seen & mask);
+        return 0;
+      end
+      if (secded_status(seen) != CODE_GOOD) begin
+        message = $sformatf("record master %0d tag %0d has bad check bits %h",
+                            master, index % TAG_MODULO, seen[255:247]);
+        return 0;
+      end
+      void'(tx_master.pop_front());
+      void'(tx_index.pop_front());
+      e.sent      = 1;
+      e.seen      = seen;
+      e.sent_time = now;
+      return 1;
+    endfunction
+
+    function bit has_record(int master, int index);
+      return index >= 0 && index < records[master].size();
+    endfunction
+
+    function bit releasable(int master, int index, realtime now);
+      record_entry e;
+      if (!has_record(master, index))
+        return 0;
+      e = records[master][index];
+      return e.sent && partner_matched(master, index) && confirmed_before(master, index, now);
+    endfunction
+
+    // Exclusive records at the head of a master release without a write
+    function void advance_discards(int master, realtime now);
+      record_entry e;
+      while (release_next[master] < records[master].size()) begin
+        e = records[master][release_next[master]];
+        if (!e.discard || !releasable(master, release_next[master], now))
+          break;
+        e.released                 = 1;
+        bursts[e.burst].done       = 1;
+        bursts[e.burst].response   = RESP_SLVERR;
+        release_next[master]++;
+      end
+    endfunction
+
+    // A write on the east port
+    function bit check_release(logic [7:0] id, logic [39:0] addr, logic [2:0] size,
+                               logic [127:0] data, logic [15:0] strb, logic [3:0] cache,
+                               logic [2:0] prot, logic [3:0] qos, realtime now);
+      int          m;
+      int          s;
+      record_entry e;
+      record_t     r;
+      m = master_of(id);
+      advance_discards(m, now);
+      s = release_next[m];
+      if (!has_record(m, s)) begin
+        message = $sformatf("release of master %0d with no record left (id %h addr %h)", m, id, addr);
+        return 0;
+      end
+      e = records[m][s];
+      r = e.expected;
+      if (e.discard) begin
+        message = $sformatf("master %0d released past exclusive record tag %0d before it was confirmed",
+                            m, s % TAG_MODULO);
+        return 0;
+      end
+      if (!releasable(m, s, now)) begin
+        if (!e.sent)
+          message = $sformatf("release of master %0d tag %0d before it was sent", m, s % TAG_MODULO);
+        else if (s >= partner_raw[m].size())
+          message = $sformatf("release of master %0d tag %0d before the partner record arrived", m, s % TAG_MODULO);
+        else if (!partner_matched(m, s))
+          message = $sformatf("release of master %0d tag %0d without a matching partner record", m, s % TAG_MODULO);
+        else
+          message = $sformatf("release of master %0d tag %0d before the partner confirmed it", m, s % TAG_MODULO);
+        return 0;
+      end
+      if (id != r[F_ID +: 8] || addr != r[F_ADDR +: 40] || size != r[F_SIZE +: 3] ||
+          data != r[F_DATA +: 128] || strb != r[F_STRB +: 16] || cache != r[F_CACHE +: 4] ||
+          prot != r[F_PROT +: 3] || qos != r[F_QOS +: 4]) begin
+        message = $sformatf("release of master %0d tag %0d differs\n  expected id %h addr %h size %0d cache %h prot %h qos %h strb %h data %h\n  seen     id %h addr %h size %0d cache %h prot %h qos %h strb %h data %h",
+                            m, s % TAG_MODULO,
+                            r[F_ID +: 8], r[F_ADDR +: 40], r[F_SIZE +: 3], r[F_CACHE +: 4],
+                            r[F_PROT +: 3], r[F_QOS +: 4], r[F_STRB +: 16], r[F_DATA +: 128],
+                            id, addr, size, cache, prot, qos, strb, data);
+        return 0;
+      end
+      e.released = 1;
+      release_next[m]++;
+      memory_master[id].push_back(m);
+      memory_index[id].push_back(s);
+      outstanding++;
+      return 1;
+    endfunction
+
+    // A B response on the east port
+    function bit check_memory_response(logic [7:0] id, logic [1:0] resp);
+      int          m;
+      int          s;
+      record_entry e;
+      if (memory_master[id].size() == 0) begin
+        message = $sformatf("memory response for id %h with no write outstanding", id);
+        return 0;
+      end
+      m = memory_master[id].pop_front();
+      s = memory_index[id].pop_front();
+      e = records[m][s];
+      outstanding--;
+      if (e.last) begin
+        bursts[e.burst].done     = 1;
+        bursts[e.burst].response = resp;
+      end
+      return 1;
+    endfunction
+
+    // A B response on the west port
+    function bit check_west_response(logic [7:0] id, logic [1:0] resp, realtime now);
+      burst_entry b;
+      int         index;
+      int         m;
+      m = master_of(id);
+      advance_discards(m, now);
+      if (id_bursts[id].size() == 0) begin
+        message = $sformatf("west response for id %h with no burst outstanding", id);
+        return 0;
+      end
+      index = id_bursts[id][0];
+      b     = bursts[index];
+      if (!b.done) begin
+        message = $sformatf("west response for id %h (burst %0d, address %h) before its last beat completed",
+                            id, index, b.aw.addr);
+        return 0;
+      end
+      if (resp != b.response) begin
+        message = $sformatf("west response for id %h (burst %0d, address %h) is %0d, expected %0d",
+                            id, index, b.aw.addr, resp, b.response);
+        return 0;
+      end
+      void'(id_bursts[id].pop_front());
+      b.responded = 1;
+      west_done++;
+      return 1;
+    endfunction
+
+    // Every accepted burst has had its west response
+    function bit idle();
+      return west_done == bursts.size() && early_data.size() == 0 && outstanding == 0;
+    endfunction
+
+    function int records_total();
+      int total;
+      total = 0;
+      foreach (records[m])
+        total += records[m].size();
+      return total;
+    endfunction
+
+  endclass
+
+endpackage
