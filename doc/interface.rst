@@ -282,8 +282,15 @@ misses the start of a pair. The bound is 6 cycles.
 -----------------------------
 
 After a core reset a SoC sends pairs with link up low and holds no
-credits. It sets link up in the pairs it sends once its receiver has
-taken a good pair. It grants the partner 64 credits, one in each pair
+credits. For 256 ``clk_core`` cycles after the core reset ends (the
+quiet time) it drops every pair it receives unread. The quiet time
+keeps a credit, confirmation or link-up bit that the partner sent
+before it saw this reset from being taken as new. It must exceed the
+link round trip, which is the PHY latency in both directions plus the
+partner's own receive-to-transmit path of at most 24 cycles, so the PHY
+latency of both directions together must stay below 200 cycles. After
+the quiet time the SoC sets link up in the pairs it sends once its
+receiver has taken a good pair. It grants the partner 64 credits, one in each pair
 it sends, once it has received link up from the partner, and afterwards
 returns one credit for each hold-buffer entry freed. A record may be
 sent only with a credit, so the hold buffer never overflows.
@@ -432,9 +439,10 @@ matched (partner) by then.
 When the received link-up bit falls, a SoC that has captured no record
 since its core reset returns to its state after reset (no credits held,
 64 credits to grant, hold buffer empty, receive tags from 0) and waits
-for link up again. A SoC that has captured a record raises a link
-fault. This lets a pair recover when its two SoCs are reset at
-different times.
+for link up again, without a quiet time. A SoC that has captured a
+record raises a link fault. Together with the quiet time of section
+4.3, this lets a pair recover when its two SoCs are reset at different
+times.
 
 7 Registers
 ===========

@@ -201,7 +201,7 @@ reset causes such a false fault or a duplicated credit. Emptying the receive
 FIFO at reset cannot prevent it, because the partner keeps sending until the
 first pair with link up low reaches it.
 
-The rules of the interface specification therefore do not let a pair recover
+The bring-up rules as first written therefore did not let a pair recover
 from resets at different times. The rule adopted adds a receive quiet time
 after core reset to the bring-up of section 4.3 and keeps the rest.
 
@@ -213,8 +213,8 @@ after core reset to the bring-up of section 4.3 and keeps the rest.
    returns to its post-reset link state without a fault does not wait a quiet
    time.
 
-The specification must give the quiet time in core cycles, with the PHY
-latency in both directions included. In the model the quiet time may end at
+The interface specification, section 4.3, now gives the quiet time as 256
+core cycles, with a bound on the PHY latency in both directions. In the model the quiet time may end at
 any point after every pair that the partner sent before it took a pair sent
 after this reset (or was itself reset or frozen) has left the link, which
 stands for a fixed timer of at least one round trip. With this rule the model

@@ -35,18 +35,32 @@ module rx_dispatch (
 
     logic          pair_valid;
     logic [272:0]  pair;
+    logic [8:0]    quiet_count;
+    logic          quiet;
 
     assign fifo_pop = fifo_valid;
 
+    // Every pair is dropped for 256 cycles after a core reset, longer
+    // than the link round trip, so that no credit, confirmation or link
+    // up sent before the partner saw this reset is taken as new.
+    assign quiet = ~quiet_count[8];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            quiet_count <= '0;
+        else if (quiet)
+            quiet_count <= quiet_count + 9'd1;
+    end
+
     // A pair with a record writes the hold buffer in the next cycle,
     // and the compare keeps its hold read out of that cycle.
-    assign hold_write_next = fifo_valid & fifo_data[271];
+    assign hold_write_next = fifo_valid & ~quiet & fifo_data[271];
 
     always_ff @(posedge clk) begin
         if (!rst_n || restart)
             pair_valid <= 1'b0;
         else
-            pair_valid <= fifo_valid;
+            pair_valid <= fifo_valid & ~quiet;
         if (fifo_valid)
             pair <= fifo_data;
     end

@@ -1190,7 +1190,7 @@ module anchovy_wlb_tb #(
     check_counts();
     u_scoreboard.link_drop_allowed = 0;
 
-    note("All resets together at the minimum length, then one pair in the first cycle of the link receive side");
+    note("All resets together at the minimum length, one pair in the first cycle of the link receive side, one after the quiet time");
     @(negedge clk_core);
     u_scoreboard.link_drop_allowed = 1;
     u_scoreboard.fault_allowed     = 1;
@@ -1214,9 +1214,15 @@ module anchovy_wlb_tb #(
       @(posedge pclk);
     reg_expect(REG_ID, ID_VALUE);
     wait_ns(150.0);
+    if (u_scoreboard.tx_link_up)
+      fail("link up sent after a pair of the quiet time after reset");
+    wait_ns(260.0 * period_ns);
+    @(negedge clk_lrx);
+    u_partner.pair_budget = 1;
+    wait_ns(150.0);
     u_scoreboard.fault_allowed = 0;
     if (!u_scoreboard.tx_link_up)
-      fail("link up not sent after one pair in the first cycle after reset");
+      fail("link up not sent after one pair after the quiet time");
     u_partner.pair_budget = -1;
     wait_link();
     traffic_and_wait();
@@ -1373,6 +1379,32 @@ module anchovy_wlb_tb #(
     partner_stream.delete();
     wait_ns(RESET_NS);
     partner_rst_n = 1'b1;
+    wait_link();
+    reg_expect(REG_FAULT, 0);
+    traffic_and_wait();
+    check_counts();
+    u_scoreboard.link_drop_allowed = 0;
+
+    note("This SoC reset alone while the idle partner grants credits: no fault, the link returns");
+    reset_pair();
+    u_scoreboard.link_drop_allowed = 1;
+    @(negedge clk_core);
+    rst_core_n    = 1'b0;
+    rst_lrx_n     = 1'b0;
+    partner_rst_n = 1'b0;
+    partner_stream.delete();
+    wait_ns(RESET_NS);
+    rst_core_n    = 1'b1;
+    rst_lrx_n     = 1'b1;
+    partner_rst_n = 1'b1;
+    while (u_scoreboard.partner_credits_given < 8)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_lrx_n  = 1'b0;
+    wait_ns(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_lrx_n  = 1'b1;
     wait_link();
     reg_expect(REG_FAULT, 0);
     traffic_and_wait();

@@ -112,6 +112,9 @@ module scoreboard #(
   realtime core_fall    = 0.0;
   realtime core_rise    = 0.0;
   realtime reset_end    = 0.0;
+
+  // Pairs received in this time after a core reset are dropped
+  localparam int QUIET_CYCLES = 256;
   bit      frozen       = 0;
   bit      tx_last_first = 0;
   realtime fault_time   = 0.0;
@@ -706,6 +709,9 @@ module scoreboard #(
       rx_crc_errors++;
       return;
     end
+    // Pairs of the quiet time after a core reset are dropped unread
+    if (!rst_core_n || $realtime < reset_end + QUIET_CYCLES * period_ns)
+      return;
     rx_pairs_taken++;
     rx_good_pairs++;
     if (rx_good_pairs == 1) begin
