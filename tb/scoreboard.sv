@@ -117,6 +117,7 @@ module scoreboard #(
   localparam int QUIET_CYCLES = 256;
   bit      frozen       = 0;
   bit      tx_last_first = 0;
+  bit      core_ran      = 0;
   realtime fault_time   = 0.0;
 
   // Port may be used: the synchronized reset has ended
@@ -551,8 +552,10 @@ module scoreboard #(
     bit after_first;
 
     // A pair whose flit A left before the reset edge is completed by its
-    // flit B, so one more edge is allowed for that flit alone.
-    after_first   = tx_last_first;
+    // flit B, so one more edge is allowed for that flit alone. Before the
+    // first reset has ended the state is unknown, so any flit B may close
+    // a pair that the power-up state opened.
+    after_first   = tx_last_first || !core_ran;
     tx_last_first = phy_tx_valid === 1'b1 && phy_tx_sof === 1'b1;
     if (held_in_reset() && fall_edges == RESET_GRACE && after_first) begin
       if (phy_tx_valid === 1'b1 && phy_tx_sof !== 1'b0)
@@ -684,6 +687,7 @@ module scoreboard #(
     end else begin
       if (rise_edges == 0)
         reset_end = $realtime;
+      core_ran = 1;
       if ($realtime > core_rise)
         rise_edges++;
       fall_edges = 0;
