@@ -395,7 +395,9 @@ SLVERR, leaves in order with the other responses of its ID.
 ===================
 
 Each fault cause sets a sticky bit in ``FAULT``. The first cause also
-loads ``FAULT_INFO``. Any cause freezes the block: capture stops
+loads ``FAULT_INFO``. Its valid bit is set when that cause is a
+mismatch, a timeout or an uncorrectable record, which name a master and
+tag, and stays clear for link and memory faults. Any cause freezes the block: capture stops
 (``s_axi_awready`` and ``s_axi_wready`` low), compare and release stop,
 no more records are sent, the pairs carry link up low, and the log keeps
 its contents for readout. Releases already sent complete, and their west

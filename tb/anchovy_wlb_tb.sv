@@ -427,6 +427,9 @@ module anchovy_wlb_tb #(
     reg_read(REG_FAULT_INFO, info);
     if ((info & ~32'h8000_1FF7) != 0)
       fail($sformatf("FAULT_INFO 0x%08h has bits outside its fields", info));
+    // Mismatch, timeout and uncorrectable records name a master and tag
+    if (info[31] !== (cause == CAUSE_MISMATCH || cause == CAUSE_TIMEOUT || cause == CAUSE_DOUBLE))
+      fail($sformatf("FAULT_INFO valid bit %b for cause %0d", info[31], cause));
     if (info[31] && info_master >= 0) begin
       if ((int'(info[2:0]) != info_master && int'(info[2:0]) != info_master_alt) ||
           int'(info[12:4]) != info_tag % TAG_MODULO)
@@ -901,8 +904,11 @@ module anchovy_wlb_tb #(
     expect_fault(CAUSE_TIMEOUT, sent - 10.0 * period_ns + us_ns(),
                  sent + 2.0 * us_ns() + 5.0 * PCLK_NS, 3, 0, 1 << CAUSE_LINK);
 
-    note("Partner record that this SoC never captures, 2 us");
+    note("Partner record that this SoC never captures, 2 us, after three records of master 2");
     reset_pair();
+    for (int i = 0; i < 3; i++)
+      one_write(2, null, sent);
+    wait_idle();
     reg_write(REG_TIMEOUT, 1);
     u_scoreboard.fault_allowed = 1;
     u_partner.lag_ns           = -1.0;
