@@ -4,13 +4,14 @@
 # ==============================================================
 
 TOOL_THREADS := 8
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # --------------------------------------------------------------
 # Synthesis, layout, equivalence and simulation
 # --------------------------------------------------------------
 
 SYNTHESIS   := gatesyn tools/synth.tcl
-LAYOUT      := laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
+LAYOUT      := FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 EQUIVALENCE := tools/eqcheck/run.sh
 SIMULATOR   := poppy
 
