@@ -14,13 +14,20 @@ NETLIST    := $(FLOW)/synth/$(DESIGN).v
 FLOORPLAN  := $(FLOW)/floorplan/$(DESIGN).odb
 PLACED     := $(FLOW)/place/$(DESIGN).odb
 PLACED_DEF := $(FLOW)/place/$(DESIGN).def
+CLOCKED    := $(FLOW)/clock/$(DESIGN).odb
+ROUTED     := $(FLOW)/route/$(DESIGN).odb
+PATCHED    := $(FLOW)/eco/$(DESIGN).odb
+FINAL      := $(FLOW)/final
+FINAL_GDS  := $(FINAL)/$(DESIGN).gds
+TRUNK      := $(FLOW)/trunk/trunk_report.txt
+SIGNOFF    := build/signoff/$(DESIGN)
 
 RTL_FILES   = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+incdir+/d' $(RTL_LIST) 2>/dev/null)
 SDC_FILES  := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_TCL   := flow/setup.tcl flow/settings.tcl
+FLOW_TCL   := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fails \
-        ci-flow equivalence early clean-flow FORCE
+.PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff picture \
+        check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow FORCE
 
 all: place
 
@@ -40,6 +47,10 @@ SETTINGS_synth := LOG_BANKS=$(LOG_BANKS)
 $(FLOW)/synth.inputs:     $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 $(FLOW)/floorplan.inputs: $(NETLIST) $(FLOW_TCL) flow/floorplan.tcl $(SDC_FILES)
 $(FLOW)/place.inputs:     $(FLOORPLAN) $(FLOW_TCL) flow/place.tcl flow/scan.tcl $(SDC_FILES)
+$(FLOW)/clock.inputs:     $(PLACED) $(FLOW_TCL) flow/clock.tcl scripts/balance_clock.tcl $(SDC_FILES)
+$(FLOW)/route.inputs:     $(CLOCKED) $(FLOW_TCL) flow/route.tcl $(SDC_FILES)
+$(FLOW)/eco.inputs:       $(ROUTED) $(FLOW_TCL) flow/eco.tcl $(SDC_FILES)
+$(FLOW)/final.inputs:     $(PATCHED) $(FLOW_TCL) flow/final.tcl flow/stream.py $(SDC_FILES)
 
 # --------------------------------------------------------------
 # Stages
@@ -60,6 +71,69 @@ $(PLACED): $(FLOW)/place.inputs
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
 	@cat $(@D)/reports/wns.txt $(@D)/reports/tns.txt
+
+clock: $(CLOCKED)
+$(CLOCKED): $(FLOW)/clock.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/clock.tcl > $(@D)/clock.log 2>&1 || (tail -20 $(@D)/clock.log; false)
+	@cat $(@D)/reports/clock_tree.txt
+
+route: $(ROUTED)
+$(ROUTED): $(FLOW)/route.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; false)
+	@cat $(@D)/reports/wns.txt $(@D)/reports/tns.txt $(@D)/reports/hold.txt
+
+eco: $(PATCHED)
+$(PATCHED): $(FLOW)/eco.inputs
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	@cat $(@D)/reports/wns.txt $(@D)/reports/tns.txt $(@D)/reports/hold.txt
+
+# Hand-off views. The Liberty of each corner is written in a session of
+# its own, and KLayout streams the final DEF with the cell layouts.
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(FLOW)/final.inputs
+	@mkdir -p $(FINAL)
+	$(LAYOUT) flow/final.tcl > $(FINAL)/final.log 2>&1 || (tail -20 $(FINAL)/final.log; false)
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner $(LAYOUT) flow/final.tcl > $(FINAL)/liberty_$$corner.log 2>&1 || \
+	        { tail -20 $(FINAL)/liberty_$$corner.log; exit 1; }; \
+	done
+	klayout -zz -r flow/stream.py -rd def=$(FINAL)/$(DESIGN).def -rd gds=$(FINAL)/stream.gds \
+	    > $(FINAL)/stream.log 2>&1 || (tail -20 $(FINAL)/stream.log; false)
+	mv $(FINAL)/stream.gds $@
+
+TRUNK_RUN = FLOW_CORNER=slow TRUNK_STAGE=final TRUNK_SPEF=$(FINAL)/$(DESIGN).spef TRUNK_REPORT=$(TRUNK) \
+    $(LAYOUT) scripts/trunk_report.tcl > $(FLOW)/trunk/trunk_report.log 2>&1
+
+trunk-report: $(TRUNK)
+$(TRUNK): $(FINAL_GDS) scripts/trunk_report.tcl
+	@mkdir -p $(@D)
+	$(TRUNK_RUN) || { cat $@ 2>/dev/null || tail -20 $(@D)/trunk_report.log; mv -f $@ $(@D)/trunk_report_missed.txt; false; }
+	@cat $@
+
+# The trunk report must refuse a layout without its parasitics.
+trunk-report-fails: $(FINAL_GDS)
+	@mkdir -p $(FLOW)/trunk
+	@if FLOW_CORNER=slow TRUNK_STAGE=final TRUNK_SPEF=$(FLOW)/trunk/missing.spef TRUNK_REPORT=$(FLOW)/trunk/missing.txt \
+	        $(LAYOUT) scripts/trunk_report.tcl > $(FLOW)/trunk/missing.log 2>&1; then \
+	    echo "trunk report ran without parasitics"; false; \
+	elif grep -q "missing.spef is missing" $(FLOW)/trunk/missing.log; then \
+	    echo "trunk report refuses a layout without parasitics"; \
+	else \
+	    tail -5 $(FLOW)/trunk/missing.log; false; \
+	fi
+
+# The whole sign-off on the final layout, in both modes. Its run takes
+# about 20 minutes and up to 36 GB.
+signoff: $(FINAL_GDS)
+	@mkdir -p $(FLOW)/trunk
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) || status=1; \
+	$(TRUNK_RUN) || status=1; \
+	cat $(TRUNK); \
+	exit $$status
 
 picture: $(PLACED)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \

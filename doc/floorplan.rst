@@ -162,12 +162,18 @@ Layer  Width, um  VDD-VSS gap   Pitch     Direction  Connects to
 =====  =========  ============  ========  =========  =====================
 M1     0.018      rows          0.54      H          M2
 M2     0.018      rows          0.54      H          M5
-M5     0.120      0.072         10.8      V          M4 (SRAM), M6
+M5     0.120      0.072         5.4       V          M4 (SRAM), M6
 M6     0.288      0.096         10.8      H          M7
 M7     0.544      0.128         21.6      V          M8
 M8     1.600      1.000         21.6      H          M9
 M9     1.600      1.000         21.6      V          pins
 =====  =========  ============  ========  =========  =====================
+
+The M5 straps start 2.7 um in from the core edge. At the first pitch of
+10.8 um, cells beside the bank halos and at the east core edge stood up
+to 9 um from a strap, and the static drop reached 2.85% against the
+2.5% of the specification (run 10). At 5.4 um it is 1.91% on VDD and
+1.89% on VSS (run 11).
 
 The read OR-buses run on M6 over the bank rows and need 2 x 256 tracks.
 A bank row is 84.0 um high, which is 1,312 M6 tracks at 0.064 um. The

@@ -14,6 +14,11 @@ set vts                    {R L SL}
 set signal_layers          {M2 M7}
 set supply_layers          {M8 M9}
 
+# Timing corners with the process of their cell Liberty, and the date
+# that ends the file name of each cell group
+set corners                {slow SS fast FF}
+set lib_groups             {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+
 # Cells that no repair may choose: flops without a scan twin, latches,
 # clock gates outside the wrappers, and delay cells until hold repair.
 set dont_use               {DFFHQx4_* DFFLQ* DHL* DLL* ICG* HB*}
@@ -65,8 +70,13 @@ set tap_master             TAPCELL_ASAP7_75t_L
 set tap_distance           20.0
 
 # Straps by layer: width, spacing between VDD and VSS, pitch and offset, um.
+# M5 straps stand every 5.4 um, half a pitch in from the core edge. The
+# grid leaves out straps within the macro halos, and at a pitch of 10.8 um
+# the strips beside the bank columns and the east core edge were up to
+# 9 um from the nearest strap, where clock buffers dropped the supply by
+# up to 2.8% against the 2.5% of the specification.
 set straps {
-    M5  0.120  0.072  10.80   1.00
+    M5  0.120  0.072   5.40   2.70
     M6  0.288  0.096  10.80   2.00
     M7  0.544  0.128  21.60   4.00
     M8  1.600  1.000  21.60   6.00
@@ -92,3 +102,69 @@ set setup_margin           0
 set scan_chains            16
 set scan_strip             10.8
 set scan_gate_cell         AND2x2_ASAP7_75t_L
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# CLK_CORE runs from its clock mux along the central channel to the
+# regional gates. Gates closer than trunk_merge share one trunk buffer,
+# and each gate stands gate_offset north or south of the trunk, on the
+# side of its registers.
+set trunk_buffer           BUFx12f_ASAP7_75t_SL
+set clock_cell_vt          SL
+set trunk_layers           {M6 M7}
+set trunk_merge            50.0
+set gate_offset            3.0
+set mux_inset              1.0
+
+# Trunk latency to every gate within trunk_window, padded to trunk_aim
+# to leave room for routing. Regions are padded at the gate output until
+# their latest leaves lie within region_aim of the deepest region. Times
+# are in ps at the slow corner.
+set trunk_window           30.0
+set trunk_aim              10.0
+set region_aim             10.0
+set pad_limit              6
+set trunk_pad_cells        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set region_pad_cells       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Subtrees below the gates and the CLK_LRX and PCLK trees
+set tree_buffers           {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_root_buffer       BUFx16f_ASAP7_75t_SL
+set tree_max_skew          30
+set tree_max_slew          70
+set clock_wire_layer       M5
+
+# Clock buffers stay between the outermost straps of this layer.
+set strap_edge_layer       M5
+
+# SCAN_CLK branches from a buffer at its port to each clock mux
+set scan_clock_buffer      BUFx6f_ASAP7_75t_SL
+set scan_clock_step        60.0
+
+# Limits of the specification, checked on every tree
+set insertion_limit        350.0
+set skew_limit             80.0
+set gating_share           90.0
+
+# Repair after the tree, at both corners and in both modes
+set hold_margin            10
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+set route_adjustment       0.25
+set route_setup_limit      20
+set extraction_rules       rcx_patterns.rules
+
+# Fill of every threshold voltage, since the rows take the implant of
+# the cells beside them
+set fill_cells             {}
+foreach vt $vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -1,0 +1,545 @@
+# ==============================================================
+# clock.tcl
+# Clock trunk, regional subtrees, balancing and repair
+# ==============================================================
+
+source flow/setup.tcl
+source scripts/balance_clock.tcl
+
+load_stage place
+read_timing
+
+set dir   [stage_dir clock]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc median {values} {
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+    }
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc location_of {inst} {
+    lmap value [$inst getLocation] {microns $value}
+}
+
+proc center_of {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_buffer {master name x y input} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    place_at $buffer $x $y
+    [$buffer findITerm A] connect $input
+    set net [new_clock_net ${name}_net]
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+set core    [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# The central channel lies between the south and the north bank row.
+set core_mid     [expr {($core_y0 + $core_y1) / 2}]
+set south_top    $core_y0
+set north_bottom $core_y1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] > $core_mid} {
+        set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    } else {
+        set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    }
+}
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+puts [format "central channel %.2f to %.2f um, trunk at y %.2f" $south_top $north_bottom $channel_y]
+
+# --------------------------------------------------------------
+# Clock muxes at their ports
+# --------------------------------------------------------------
+
+# Each clock port feeds exactly one clock mux, whose select inverter
+# drives its other input.
+set muxes {}
+foreach {clock port} {CLK_CORE clk_core CLK_LRX clk_lrx PCLK pclk} {
+    set loads [loads_of [[$block findBTerm $port] getNet]]
+    if {[llength $loads] != 1} {
+        error "clock port $port feeds [llength $loads] cells"
+    }
+    set mux [[lindex $loads 0] getInst]
+    set inverter [[net_driver [[$mux findITerm A2] getNet]] getInst]
+
+    lassign [center_of [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] px py
+    set width [microns [[$mux getMaster] getWidth]]
+    set x [expr {min(max($px, $core_x0 + $mux_inset), $core_x1 - $mux_inset - 2 * $width)}]
+    set y [expr {min(max($py, $core_y0 + $mux_inset), $core_y1 - $mux_inset)}]
+    place_at $mux $x $y
+    place_at $inverter [expr {$x + $width}] $y
+    dict set muxes $clock $mux
+}
+set core_root [output_net [dict get $muxes CLK_CORE]]
+
+# The clock muxes and, below, the regional gates take the threshold
+# voltage of the clock cells, as their wrappers leave it to the layout.
+proc clock_vt {inst} {
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "_ASAP7_75t_$::clock_cell_vt"]
+    $inst swapMaster [[ord::get_db] findMaster $name]
+}
+
+dict for {clock mux} $muxes {
+    clock_vt $mux
+}
+
+# --------------------------------------------------------------
+# Regional gates
+# --------------------------------------------------------------
+
+proc region_name {gate} {
+    set name [$gate getName]
+    if {[regexp {bank_gate\\?\[([0-9]+)\\?\]} $name -> pair]} {
+        return bank_pair_$pair
+    }
+    regsub {^u_(\w+)_gate\..*$} $name {\1} name
+    return $name
+}
+
+set gates   {}
+set ungated {}
+foreach iterm [loads_of $core_root] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gates [region_name $inst] $inst
+    } else {
+        lappend ungated $iterm
+    }
+}
+puts "CLK_CORE: [dict size $gates] regional gates, [llength $ungated] ungated registers"
+dict for {region gate} $gates {
+    clock_vt $gate
+}
+
+# Each gate stands beside the trunk at the median x of its sinks, on the
+# side of the channel where most of them lie. The ungated registers
+# (gate enables, reset and receive synchronizers) get a tap of their own.
+set trunk_x0 [expr {$core_x0 + $mux_inset + 5.0}]
+set trunk_x1 [expr {$core_x1 - 5.0}]
+
+proc tap_place {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [center_of [$iterm getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {min(max([median $xs], $::trunk_x0), $::trunk_x1)}]
+    set side [expr {[median $ys] > $::channel_y ? 1 : -1}]
+    list $x [expr {$::channel_y + $side * $::gate_offset}]
+}
+
+set taps {}
+dict for {region gate} $gates {
+    set place [tap_place [loads_of [output_net $gate]]]
+    place_at $gate {*}$place
+    dict set taps $region $place
+}
+dict set taps ungated [tap_place $ungated]
+
+# --------------------------------------------------------------
+# Trunk
+# --------------------------------------------------------------
+
+# Taps are grouped from west to east, and each group gets one trunk
+# buffer at its mean x.
+set groups {}
+set group  {}
+foreach {region place} [lsort -real -stride 2 -index {1 0} $taps] {
+    set x [lindex $place 0]
+    if {[llength $group] && $x - [lindex $group 1 0] > $trunk_merge} {
+        lappend groups $group
+        set group {}
+    }
+    lappend group $region $place
+}
+lappend groups $group
+
+foreach iterm [loads_of $core_root] {
+    $iterm disconnect
+}
+
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set previous     $core_root
+set trunk_cells  {}
+set tap_net      {}
+foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap place [dict values $group] {lindex $place 0}]] / [dict size $group]}]
+    set buffer [new_buffer $trunk_master clock_trunk_[llength $trunk_cells] $x $channel_y $previous]
+    set previous [output_net $buffer]
+    foreach region [dict keys $group] {
+        dict set tap_net $region $previous
+    }
+    lappend trunk_cells $buffer
+}
+puts "trunk of [llength $trunk_cells] buffers at x [join [lmap cell $trunk_cells {format %.1f [lindex [location_of $cell] 0]}] {, }]"
+
+dict for {region gate} $gates {
+    [$gate findITerm CLK] connect [dict get $tap_net $region]
+}
+
+set ungated_tap [new_buffer $trunk_master clock_ungated_tap {*}[dict get $taps ungated] [dict get $tap_net ungated]]
+foreach iterm $ungated {
+    $iterm connect [output_net $ungated_tap]
+}
+
+global_connect
+join_regions
+detailed_placement
+
+# --------------------------------------------------------------
+# Trunk padding
+# --------------------------------------------------------------
+
+# Taps nearer the entry are padded in front of their gate until every
+# gate sees the latest trunk latency within trunk_aim.
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [get_clocks CLK_CORE]
+estimate_parasitics -placement
+
+proc gate_arrival {region} {
+    arrival [[dict get $::gates $region] findITerm CLK]
+}
+
+proc pad_gate_input {region cell} {
+    set gate [dict get $::gates $region]
+    pad_before [$gate findITerm CLK] $cell [location_of $gate]
+}
+
+set trunk_pads [balance_branches [dict keys $gates] gate_arrival pad_gate_input $trunk_pad_cells $trunk_aim $pad_limit]
+dict set gates ungated $ungated_tap
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Subtrees
+# --------------------------------------------------------------
+
+set tree_nets {}
+dict for {region gate} $gates {
+    lappend tree_nets [[output_net $gate] getName]
+}
+foreach clock {CLK_LRX PCLK} {
+    lappend tree_nets [[output_net [dict get $muxes $clock]] getName]
+}
+
+# The SRAM clock pins stay on their gate nets. The tree builder clocks
+# them with the registers of their region, within its skew limit.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    {*}[hook_options clock_tree]
+report_cts -out_file $dir/reports/cts.txt
+
+# Beyond the outermost M5 straps of the core grid the rails alone feed
+# the cells, and the busiest clock buffers of CLK_LRX there dropped the
+# supply by more than the limit. Clock buffers are moved in between the
+# outermost straps that both supplies reach.
+set strap_x0 -1e9
+set strap_x1 1e9
+foreach name {VDD VSS} {
+    set low  1e9
+    set high -1e9
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_edge_layer} continue
+            if {[microns [$box getDY]] < 0.9 * ($core_y1 - $core_y0)} continue
+            set low  [expr {min($low, [microns [$box xMin]])}]
+            set high [expr {max($high, [microns [$box xMax]])}]
+        }
+    }
+    set strap_x0 [expr {max($strap_x0, $low)}]
+    set strap_x1 [expr {min($strap_x1, $high)}]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    lassign [location_of $inst] x y
+    if {[microns [$box xMax]] > $strap_x1} {
+        place_at $inst [expr {$strap_x1 - [microns [[$inst getMaster] getWidth]]}] $y
+        incr moved
+    } elseif {[microns [$box xMin]] < $strap_x0} {
+        place_at $inst $strap_x0 $y
+        incr moved
+    }
+}
+puts [format "moved %d clock buffers inside the %s straps, %.2f to %.2f um" $moved $strap_edge_layer $strap_x0 $strap_x1]
+
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Region balancing
+# --------------------------------------------------------------
+
+# The tree builder balances each gated net alone, so the regions are
+# lined up here. Each is padded at its gate output, below the trunk,
+# until its latest leaf lies within region_aim of the latest leaf of the
+# deepest region. The deepest region then sets the insertion delay.
+set region_pins {}
+dict for {region gate} $gates {
+    dict set region_pins $region [leaf_pins [output_net $gate]]
+}
+
+proc region_latest {region} {
+    lindex [latency_range [dict get $::region_pins $region]] 1
+}
+
+proc pad_gate_output {region cell} {
+    set gate [dict get $::gates $region]
+    pad_after [output_net $gate] $cell [location_of $gate]
+}
+
+set region_pads [balance_branches [dict keys $gates] region_latest pad_gate_output \
+    $region_pad_cells $region_aim $pad_limit]
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+set handle [open $dir/reports/clock_tree.txt w]
+puts $handle [format "%-12s %10s %6s %9s %9s %9s %7s" region trunk_ps sinks leaf_min leaf_max leaf_mid skew]
+set lows   {}
+set highs  {}
+set trunks {}
+dict for {region pins} $region_pins {
+    set gate [dict get $gates $region]
+    set trunk [arrival [$gate findITerm [expr {$region eq "ungated" ? "A" : "CLK"}]]]
+    lassign [latency_range $pins] low high
+    puts $handle [format "%-12s %10.1f %6d %9.1f %9.1f %9.1f %7.1f" $region $trunk [llength $pins] $low $high \
+        [expr {($low + $high) / 2}] [expr {$high - $low}]]
+    lappend lows $low
+    lappend highs $high
+    if {$region ne "ungated"} {
+        lappend trunks $trunk
+    }
+}
+puts $handle [format "trunk_window_ps  %.1f" [expr {[tcl::mathfunc::max {*}$trunks] - [tcl::mathfunc::min {*}$trunks]}]]
+puts $handle [format "insertion_ps     %.1f" [tcl::mathfunc::max {*}$highs]]
+puts $handle [format "skew_ps          %.1f" [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]]
+dict for {region entries} $trunk_pads {
+    puts $handle "trunk pads $region: [join $entries {, }]"
+}
+dict for {region entries} $region_pads {
+    puts $handle "region pads $region: [join $entries {, }]"
+}
+close $handle
+
+# --------------------------------------------------------------
+# Scan clock
+# --------------------------------------------------------------
+
+# Tree latency of each domain behind its clock mux, as the mean arrival
+# at its registers less the arrival at the mux input
+set tree_delay {}
+dict for {clock mux} $muxes {
+    set values [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        get_property $pin arrival_max_rise
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set tree_delay $clock [expr {$mean - [arrival [$mux findITerm A1]]}]
+}
+
+# Placement repair buffered scan_clk as a data net, with slow cells and
+# no regard to the three muxes. That network is replaced by one branch
+# of clock buffers to each mux along the central channel.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set old_cells {}
+set front [list $scan_port_net]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend old_cells $inst
+                lappend next [output_net $inst]
+            } elseif {[[$iterm getMTerm] getName] ne "B1"} {
+                error "scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set front $next
+}
+foreach cell $old_cells {
+    set net [output_net $cell]
+    odb::dbInst_destroy $cell
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan clock: removed [llength $old_cells] repair cells"
+
+set scan_master [[ord::get_db] findMaster $scan_clock_buffer]
+lassign [center_of [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]] sx sy
+set sx [expr {max($sx, $core_x0 + $mux_inset)}]
+set sy [expr {max($sy, $core_y0 + $mux_inset)}]
+set scan_port_buffer [new_buffer $scan_master scan_clock_port $sx $sy $scan_port_net]
+set scan_cells [list $scan_port_buffer]
+
+# Each branch runs from the port up to the channel, along it, and to its
+# mux, with a buffer every scan_clock_step or less.
+dict for {clock mux} $muxes {
+    set pin [$mux findITerm B1]
+    $pin disconnect
+    lassign [location_of $mux] mx my
+    set rise   [expr {abs($channel_y - $sy)}]
+    set along  [expr {abs($mx - $sx)}]
+    set length [expr {$rise + $along + abs($my - $channel_y)}]
+    set count  [expr {int(ceil($length / $scan_clock_step)) - 1}]
+    set previous [output_net $scan_port_buffer]
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$index * $length / ($count + 1)}]
+        if {$distance <= $rise} {
+            set x $sx
+            set y [expr {$sy + ($channel_y > $sy ? 1 : -1) * $distance}]
+        } elseif {$distance <= $rise + $along} {
+            set x [expr {$sx + ($mx > $sx ? 1 : -1) * ($distance - $rise)}]
+            set y $channel_y
+        } else {
+            set x $mx
+            set y [expr {$channel_y + ($my > $channel_y ? 1 : -1) * ($distance - $rise - $along)}]
+        }
+        set buffer [new_buffer $scan_master scan_clock_[string tolower $clock]_$index $x $y $previous]
+        set previous [output_net $buffer]
+        lappend scan_cells $buffer
+    }
+    $pin connect $previous
+}
+global_connect
+join_regions
+detailed_placement
+
+set ::clock_tree_built 1
+read_timing
+read_shift_mode
+estimate_parasitics -placement
+
+# SCAN_CLK reaches every domain through its mux, so each branch is
+# padded at the mux until the mean shift latency of its domain lies
+# within region_aim of the latest domain.
+proc shift_latency {clock} {
+    expr {[arrival [[dict get $::muxes $clock] findITerm B1]] + [dict get $::tree_delay $clock]}
+}
+
+proc pad_mux_input {clock cell} {
+    set mux [dict get $::muxes $clock]
+    pad_before [$mux findITerm B1] $cell [location_of $mux]
+}
+
+set scan_pads [balance_branches [dict keys $muxes] shift_latency pad_mux_input \
+    $region_pad_cells $region_aim $pad_limit]
+join_regions
+detailed_placement
+
+# Port delays count from the mean clock arrival, which the padding has
+# moved, so both modes are read again.
+read_timing
+read_constraints constraints/shift.sdc -mode shift
+estimate_parasitics -placement
+
+set handle [open $dir/reports/scan_clock.txt w]
+dict for {clock mux} $muxes {
+    puts $handle [format "%-9s mux_input_ps %7.1f  tree_ps %7.1f  shift_mean_ps %7.1f" $clock \
+        [arrival [$mux findITerm B1]] [dict get $tree_delay $clock] [shift_latency $clock]]
+}
+dict for {clock entries} $scan_pads {
+    puts $handle "pads $clock: [join $entries {, }]"
+}
+close $handle
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# The clock structure stays where it stands through later repairs.
+set structure [concat [dict values $muxes] $trunk_cells [dict values $gates] $scan_cells]
+foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+        lappend structure $inst
+    }
+}
+foreach inst $structure {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+}
+foreach inst [concat $trunk_cells [dict values $gates]] {
+    set_dont_touch [[output_net $inst] getName]
+}
+
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end > $dir/reports/setup_before_repair.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end > $dir/reports/hold_before_repair.txt
+
+puts "buffered [buffer_open_ports] ports"
+repair_static_nets
+read_constraints constraints/shift.sdc -mode shift
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+join_regions
+detailed_placement
+global_connect
+
+# --------------------------------------------------------------
+# Checks and reports
+# --------------------------------------------------------------
+
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage_timing clock
+report_worst_slack -min -digits 1 > $dir/reports/hold.txt
+report_tns -min -digits 1 >> $dir/reports/hold.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_ends.txt
+
+save_stage clock

@@ -1,0 +1,235 @@
+# ==============================================================
+# eco.tcl
+# Clock pads and timing repair on the routed database
+# ==============================================================
+
+source flow/setup.tcl
+source scripts/balance_clock.tcl
+
+load_stage route
+set ::clock_tree_built 1
+set dir   [stage_dir eco]
+set block [ord::get_db_block]
+
+# Timing on the parasitics that the route stage extracted. Extraction in
+# this session would drop the patches of the router from the database.
+source $platform/setRC.tcl
+read_spef $build_dir/route/$design.spef
+read_timing
+
+# --------------------------------------------------------------
+# Clock pads on extracted wires
+# --------------------------------------------------------------
+
+# The clock stage padded the trunk and the regions on placement
+# estimates, and short branches came out later than long ones once
+# routed. Pads are taken out again in two steps. In front of the gates,
+# a pad goes where its gate sees the clock more than trunk_aim after the
+# earliest gate, unless that would bring it more than twice trunk_aim
+# before. Below the gates, a pad goes where a region's latest leaf lies
+# above insertion_limit less region_aim, unless that would bring the
+# region more than twice region_aim below that line. Only the functional
+# mode is loaded here, so the arrivals are those of CLK_CORE.
+proc is_pad {inst} {
+    string match clock_pad_* [$inst getName]
+}
+
+proc gate_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+proc clock_input {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm A]
+    }
+    return $pin
+}
+
+# Pads in front of a gate, the nearest first
+proc trunk_pads {gate} {
+    set pads {}
+    set driver [[net_driver [[clock_input $gate] getNet]] getInst]
+    while {[is_pad $driver]} {
+        lappend pads $driver
+        set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
+    }
+    return $pads
+}
+
+# Pads below a gate, the last one first
+proc region_pads {gate} {
+    set pads {}
+    set net [gate_output $gate]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { $iterm getInst } else continue
+        }]
+        if {[llength $loads] != 1 || ![is_pad [lindex $loads 0]]} break
+        set pads [linsert $pads 0 [lindex $loads 0]]
+        set net [gate_output [lindex $loads 0]]
+    }
+    return $pads
+}
+
+proc pad_delay {pad} {
+    expr {[arrival [$pad findITerm Y]] - [arrival [$pad findITerm A]]}
+}
+
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate [sta::sta_to_db_inst $cell]
+    dict set gates [$gate getName] $gate
+}
+set ungated_tap [$block findInst clock_ungated_tap]
+if {$ungated_tap ne "NULL"} {
+    dict set gates [$ungated_tap getName] $ungated_tap
+}
+
+set trunk  {}
+set latest {}
+dict for {name gate} $gates {
+    dict set latest $name [lindex [latency_range [leaf_pins [gate_output $gate]]] 1]
+    if {[$gate findITerm CLK] ne "NULL"} {
+        dict set trunk $name [arrival [$gate findITerm CLK]]
+    }
+}
+
+set removed {}
+set earliest [tcl::mathfunc::min {*}[dict values $trunk]]
+dict for {name arrival} $trunk {
+    foreach pad [trunk_pads [dict get $gates $name]] {
+        if {$arrival - $earliest <= $trunk_aim} break
+        set saving [pad_delay $pad]
+        if {$arrival - $saving < $earliest - 2 * $trunk_aim} continue
+        set arrival [expr {$arrival - $saving}]
+        dict set latest $name [expr {[dict get $latest $name] - $saving}]
+        lappend removed $pad
+        puts [format "%s: trunk pad %s out, %.1f ps earlier" $name [$pad getName] $saving]
+    }
+}
+
+set line [expr {$insertion_limit - $region_aim}]
+dict for {name gate} $gates {
+    set value [dict get $latest $name]
+    foreach pad [region_pads $gate] {
+        if {$value <= $line} break
+        set saving [pad_delay $pad]
+        if {$value - $saving < $line - 2 * $region_aim} continue
+        set value [expr {$value - $saving}]
+        lappend removed $pad
+        puts [format "%s: region pad %s out, %.1f ps earlier, latest leaf %.1f ps" $name [$pad getName] $saving $value]
+    }
+}
+
+# The shift scenes are made now, and take the parasitics as well.
+define_shift_scenes
+read_spef $build_dir/route/$design.spef
+read_timing
+
+# --------------------------------------------------------------
+# Timing
+# --------------------------------------------------------------
+
+read_shift_mode
+
+proc worst_slacks {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+lassign [worst_slacks] setup_before hold_before
+report_checks -path_delay max -group_path_count 10 -digits 1 -format end > $dir/reports/setup_before.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_before.txt
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remove" \
+    $setup_before $hold_before [llength $removed]]
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# Only a routed database with pads to remove or a miss of setup or hold is
+# changed. Fill leaves the rows first and returns after the repair, and
+# the changed nets are routed again around the wires that stay.
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+if {[llength $removed] || $setup_before < 0 || $hold_before < 0} {
+    remove_fillers
+    global_route -start_incremental
+
+    # A removed pad's loads move to its input net, which is routed anew.
+    # The clock structure is held against repair, so the cells and nets
+    # of each edit are released for it alone.
+    foreach pad $removed {
+        set input  [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        set loads  [lmap iterm [$output getITerms] {
+            if {[$iterm getInst] ne $pad} { set iterm } else continue
+        }]
+        set held [lmap object [concat [list $input $output $pad] [lmap iterm $loads {$iterm getInst}]] {
+            if {[$object isDoNotTouch]} { set object } else continue
+        }]
+        foreach object $held {
+            $object setDoNotTouch 0
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        foreach object $held {
+            if {$object ne $pad && $object ne $output} {
+                $object setDoNotTouch 1
+            }
+        }
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+    }
+    estimate_parasitics -global_routing
+
+    lassign [worst_slacks] setup_now hold_now
+    if {$setup_now < 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    join_regions
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $dir/reports/route_drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+    set violations [regexp -all -line {^\s*violation type} [exec cat $dir/reports/route_drc.rpt]]
+    if {$violations > 0} {
+        error "the ECO route left $violations violations"
+    }
+}
+
+# --------------------------------------------------------------
+# Checks and results
+# --------------------------------------------------------------
+
+check_placement -verbose
+check_supply_pins
+save_stage eco
+
+extract_parasitics -ext_model_file $platform/$extraction_rules
+write_spef $dir/$design.spef
+read_spef $dir/$design.spef
+read_timing
+read_shift_mode
+report_stage_timing eco
+report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_ends.txt
+report_worst_slack -min -digits 1 > $dir/reports/hold.txt
+report_tns -min -digits 1 >> $dir/reports/hold.txt
+
+lassign [worst_slacks] setup_after hold_after
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
