@@ -266,3 +266,37 @@ retire regions share the east 75 um, with the hold buffer near
 and the registers in the north-east corner. Signals route on M1 to M7,
 and M8 and M9 carry the power mesh. The derived sizes are given in the
 Anchovy-WLB floorplan document.
+
+8 Size and LOG_BANKS
+====================
+
+The first full synthesis at the slow corner gave 40,766 to 41,736
+cells for ``LOG_BANKS`` from 6 to 9, because the bank count changes
+only the arbitration and the read buses (run 0). ``LOG_BANKS`` stays at
+8, the nearest setting to the planned 48,000 cells and the plan's own
+choice. The cells take about 5,700 um2 against the 7,600 um2 of the
+estimate, so the outline derived from 52% utilization is smaller than
+the estimate's 312 x 195 um. The outline and its derivation are given
+in the Anchovy-WLB floorplan document.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit d5f49bf, the last change to ``rtl/``, which
+added the receive quiet time after a core reset. The frozen figures are
+given in the table below. They come from the sign-off run of run 11.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+``LOG_BANKS``               8
+Synthesized cells           41,295 (41,231 without buffers and ties)
+Core                        301.806 x 188.730 um
+Die                         306.126 x 193.050 um, 59,097.6 um2
+Utilization                 52% at the floorplan, 55.7% when routed
+==========================  ==========================================
+
+The outline is derived from the synthesized area by the floorplan
+stage, so the frozen RTL gives this outline on every rebuild. Every
+later RTL change must cite its reason: a report, a review finding or a
+failing test.

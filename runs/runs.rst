@@ -1,0 +1,73 @@
+.. ==============================================================
+.. runs.rst
+.. Layout runs from the placed database to sign-off
+.. ==============================================================
+
+=========================
+Anchovy-WLB layout runs
+=========================
+
+1 Runs
+======
+
+Run 0 is the trial synthesis and placement (``00_trial_place.rst``).
+Each later run started from the placed database of ``make place`` (setup slack
++44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 11 started from
+the RTL that closes a pair opened by the power-up state in the first
+reset. The runs are listed in the table below. Setup and hold are the
+worst slacks in ps over both modes at SS and FF, on placement estimates
+for the clock stage, on extracted wires for the flow's own figures and
+from the sign-off run where one was made (runs 6, 7, 8, 10 and 11).
+Overflow counts routing tracks beyond the free tracks of the global
+route. Area is the design area with the macros, and cells are the
+placed cells without fill and taps. A dash marks a figure that the run
+did not give.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+0    Placement         +33      0      --      --        --   31,394  52,359
+1    Clock tree        --       --     --      --        --   --      --
+2    Clock tree        --       --     --      --        --   --      --
+3    Clock tree        +21.4    0      +10.1   --        --   --      --
+4    Detailed route    0        0      -2.2    0         0    31,635  --
+5    Final, GDS        -0.7     -0.7   +10.0   0         0    --      --
+6    Sign-off          +31.5    0      +7.4    0         0    31,786  55,618
+7    Sign-off          +41.1    0      +3.1    0         0    31,750  --
+8    Sign-off          +41.7    0      +8.5    0         0    31,605  54,206
+9    Final, GDS        +11.7    0      +0.6    0         0    --      --
+10   Sign-off          +54.9    0      +7.8    0         0    31,762  56,049
+11   Sign-off          +50.7    0      +9.2    0         0    31,734  55,956
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
+are not given. The global route of every routed run ended with 577 to
+5,157 tracks over the capacity reduced by 25%, all within free tracks.
+
+2 Records
+=========
+
+The runs that decided something are recorded as follows:
+
+- ``00_trial_place.rst``: first synthesis, ``LOG_BANKS`` and placed
+  timing.
+- ``01_clock_trunk.rst``: first trunk, fenced capture region and the
+  SRAM clock pins.
+- ``02_clock_regions.rst``: clock cells inside the fence, SRAMs on their
+  gate nets.
+- ``03_scan_clock.rst``: both modes in one session, and SCAN_CLK rebuilt
+  as three balanced branches.
+- ``04_route.rst``: first global and detailed route.
+- ``05_eco_scenes.rst``: shift scenes without parasitics in the ECO stage.
+- ``06_signoff.rst``: first full sign-off, electrical and configuration
+  misses.
+- ``07_signoff.rst``: second full sign-off and the drop at the east edge.
+- ``08_edge_strip.rst``: clock buffers and M5 straps at the east edge.
+- ``09_trunk_rtl.rst``: trunk taps after the RTL change.
+- ``10_eco_clock_pads.rst``: clock pads taken out on extracted wires.
+- ``11_grid_m5.rst``: denser M5 straps and the last sign-off run.
+
+The routed layout of run 11 (M2 to M7) is shown below.
+
+.. image:: img/route.png
+   :width: 600
