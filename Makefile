@@ -159,6 +159,13 @@ check-floorplan-fails:
 	else \
 	    cat $(FLOW)/check/flipped_bank.log; false; \
 	fi
+	@if CHECK_DEF=tests/cases/moved_outline.def CHECK_STAGE=macros $(CHECK) > $(FLOW)/check/moved_outline.log 2>&1; then \
+	    echo "check-floorplan passed a moved outline"; false; \
+	elif grep -q "FAIL outline" $(FLOW)/check/moved_outline.log; then \
+	    echo "check-floorplan rejects a moved outline"; \
+	else \
+	    cat $(FLOW)/check/moved_outline.log; false; \
+	fi
 
 ci-flow: check-floorplan check-floorplan-fails
 

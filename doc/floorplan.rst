@@ -19,9 +19,11 @@ the central channel between them. The capture region lies at the west
 edge beside the AXI slave pins, and the link and retire regions share
 the east edge with the PHY and AXI master pins.
 
-The figures below are those of ``LOG_BANKS`` = 8. Until RTL freeze the
-flow derives the outline again from each synthesis. At freeze the width
-and height are written into ``core_size`` of the flow settings.
+The figures below are those of ``LOG_BANKS`` = 8. The outline was
+derived from the synthesis of the frozen RTL and is now fixed. Its
+width and height (301.806 x 188.730 um) stand in ``core_size`` of the
+flow settings, so a later RTL change keeps the outline and changes
+only the utilization.
 
 2 Outline
 =========
@@ -256,8 +258,9 @@ run at this stage.
 ==================
 
 ``make check-floorplan`` holds the floorplan and the placed design to
-the targets above: utilization within 2 points of 52% and the aspect
-ratio at the floorplan, every macro fixed, inside the core, without
+the targets above: the core and die exactly at the fixed outline at
+every stage, utilization within 2 points of 52% and the aspect ratio at
+the floorplan, every macro fixed, inside the core, without
 overlap, in its row orientation and facing its partner over the pin
 channel, a keep-out around every macro, every pin on its planned edge
 and at most on M7, signals limited to M2 to M7 and the mesh on M8 and

@@ -296,7 +296,8 @@ Die                         306.126 x 193.050 um, 59,097.6 um2
 Utilization                 52% at the floorplan, 55.7% when routed
 ==========================  ==========================================
 
-The outline is derived from the synthesized area by the floorplan
-stage, so the frozen RTL gives this outline on every rebuild. Every
-later RTL change must cite its reason: a report, a review finding or a
-failing test.
+The outline was derived from the synthesized area of the frozen RTL
+and is fixed in the flow settings (``core_size``). The floorplan check
+fails on any other core or die, so a later RTL change moves no edge.
+Every later RTL change must cite its reason: a report, a review finding
+or a failing test.

@@ -27,12 +27,12 @@ set dont_use               {DFFHQx4_* DFFLQ* DHL* DLL* ICG* HB*}
 # Floorplan
 # --------------------------------------------------------------
 
-# The outline follows the synthesized area until RTL freeze, when the
-# derived width and height are written into core_size.
+# The outline is fixed at RTL freeze (design plan, section 9). The
+# utilization and aspect ratio that derived it are kept for the check.
 set utilization            0.52
 set utilization_tolerance  0.02
 set aspect_ratio           1.6
-set core_size              {}
+set core_size              {301.806 188.730}
 set core_margin            2.16
 
 set bank_master            fakeram7_256x256

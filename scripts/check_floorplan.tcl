@@ -47,6 +47,25 @@ foreach row [$block getRows] {
 }
 set core_mid [expr {($core_y0 + $core_y1) / 2}]
 
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+if {[llength $core_size] != 2} {
+    result 0 outline "no fixed core size in the settings"
+} else {
+    lassign $core_size core_w core_h
+    set die  [$block getDieArea]
+    set die_w [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
+    set die_h [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
+    set core_ok [expr {abs($core_x1 - $core_x0 - $core_w) < 0.001 && abs($core_y1 - $core_y0 - $core_h) < 0.001 &&
+                       abs($core_x0 - $core_margin) < 0.001 && abs($core_y0 - $core_margin) < 0.001}]
+    result $core_ok outline [format "core %.3f x %.3f um at (%.3f %.3f), fixed %.3f x %.3f um" \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 $core_w $core_h]
+    set die_ok [expr {abs($die_w - $core_w - 2 * $core_margin) < 0.001 && abs($die_h - $core_h - 2 * $core_margin) < 0.001}]
+    result $die_ok die [format "%.3f x %.3f um, %.1f um2" $die_w $die_h [expr {$die_w * $die_h}]]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -98,3 +98,8 @@ max    = 2.0
 [[goal]]
 figure = "bench_beat_to_flit_cycles"
 max    = 6
+
+# Die of the outline fixed at RTL freeze, 52% utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 59100

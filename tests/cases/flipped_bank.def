@@ -8,10 +8,10 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN anchovy_wlb ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 306072 193050 ) ;
+DIEAREA ( 0 0 ) ( 306126 193050 ) ;
 
-ROW CORE_BOTTOM asap7sc7p5t 2160 2160 N DO 5588 BY 1 STEP 54 0 ;
-ROW CORE_TOP asap7sc7p5t 2160 190620 FS DO 5588 BY 1 STEP 54 0 ;
+ROW CORE_BOTTOM asap7sc7p5t 2160 2160 N DO 5589 BY 1 STEP 54 0 ;
+ROW CORE_TOP asap7sc7p5t 2160 190620 FS DO 5589 BY 1 STEP 54 0 ;
 
 COMPONENTS 9 ;
     - u_hold_buffer.u_macro.u_ram fakeram7_64x256 + FIXED ( 260662 132096 ) N ;
