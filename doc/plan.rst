@@ -301,3 +301,16 @@ and is fixed in the flow settings (``core_size``). The floorplan check
 fails on any other core or die, so a later RTL change moves no edge.
 Every later RTL change must cite its reason: a report, a review finding
 or a failing test.
+
+10 SRAM timing views
+====================
+
+The kit gives one timing view for each macro (``fakeram7_256x256`` and
+``fakeram7_64x256``), characterized at the typical corner only, and the
+same view is read at SS and at FF. Every figure whose paths touch an
+SRAM is therefore an estimate resting on that view: setup and hold of
+the paths into and out of the macros, the insertion delay of the bank
+pair regions, the macros' share of power, and the IR drop. The
+constraints derate the macros' cell delays by 10% either way, in place
+of the 5% of the other cells, to cover the missing corners. The views
+hold no layout, so nothing inside a macro is checked.
