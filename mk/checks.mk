@@ -59,6 +59,8 @@ checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-
 check-gating-fails:
 	$(call expect_failure,gating_share,$(CASES_DIR)/ungated_flops.log,^note: no gate at u_capture,\
 	    GATING_DEF=tests/cases/ungated_flops.def $(CHECK_LAYOUT) scripts/check_gating.tcl)
+	$(call expect_failure,gating_share,$(CASES_DIR)/tied_enable.log,^note: u_link_gate.u_icg never closes,\
+	    GATING_DEF=tests/cases/tied_enable.def $(CHECK_LAYOUT) scripts/check_gating.tcl)
 
 check-slvt-fails:
 	$(call expect_failure,slvt_share,$(CASES_DIR)/slvt_heavy.log,^SLVT +3 ,\

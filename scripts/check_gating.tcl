@@ -221,9 +221,11 @@ if {$total == 0} {
     puts "FAIL gating_share: no flop is clocked from $clock_port"
     exit 1
 }
+# Only a gate whose enable is driven by logic can close, so only its
+# flops count towards the target.
 set share     [expr {100.0 * $gated / $total}]
 set effective [expr {100.0 * $closing / $total}]
-set verdict   [expr {$share >= $target_pct ? "PASS" : "FAIL"}]
-puts [format "%s gating_share %.1f%% of %d CLK_CORE flops behind a regional gate (at least %.0f%%), %.1f%% behind gates that can close" \
-    $verdict $share $total $target_pct $effective]
+set verdict   [expr {$effective >= $target_pct ? "PASS" : "FAIL"}]
+puts [format "%s gating_share %.1f%% of %d CLK_CORE flops behind a regional gate that can close (at least %.0f%%), %.1f%% behind any gate" \
+    $verdict $effective $total $target_pct $share]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -137,6 +137,22 @@ verdict "trunk window" [expr {$trunk_max - $trunk_min}] $trunk_window
 # CLK_CORE regions
 # --------------------------------------------------------------
 
+# A gate whose enable comes from a tie cell never closes, so its flops
+# do not count as gated.
+proc enable_tied {gate} {
+    set net [[$gate findITerm ENA] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set below {}
 set gated {}
 set regions {}
 dict for {region gate} $gates {
@@ -145,14 +161,18 @@ dict for {region gate} $gates {
         error "trunk report: gate [$gate getName] clocks nothing"
     }
     dict set regions $region $sinks
+    set tied [enable_tied $gate]
     foreach iterm $sinks {
-        dict set gated $iterm 1
+        dict set below $iterm 1
+        if {!$tied} {
+            dict set gated $iterm 1
+        }
     }
 }
 set ungated {}
 foreach pin [all_registers -clock [get_clocks CLK_CORE] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $gated $iterm]} {
+    if {![dict exists $below $iterm]} {
         lappend ungated $iterm
     }
 }
@@ -191,7 +211,7 @@ foreach pin [all_registers -clock [get_clocks CLK_CORE] -clock_pins] {
 set share [expr {100.0 * $behind / $flops}]
 
 rule "CLK_CORE gating share"
-line [format "%d of %d CLK_CORE flops behind a regional gate" $behind $flops]
+line [format "%d of %d CLK_CORE flops behind a regional gate that can close" $behind $flops]
 set ok [expr {$share >= $gating_share}]
 if {!$ok} {
     incr failed
