@@ -90,3 +90,71 @@ S5     serious   The timeout could not see the age of a       The release port r
 S6     moderate  A cross-master order difference of 64        The tolerated difference is 63 records    ``order`` run, message model
                  deadlocks, against the plan's claim.         each way, and 64 ends in the timeout.
 =====  ========  ===========================================  ========================================  ================================
+
+1.3 Closure review
+------------------
+
+The design that passed sign-off in run 11 was reviewed against its own
+targets. The findings are listed in the table below.
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+F1     serious   The link region's gate had a constant        The gate's enable is formed from the      Gating check on the routed
+                 enable, so its 2,455 flops (33% of           region's own work (implementation plan,   layout, its bad input with the
+                 CLK_CORE) were clocked in every cycle, and   section 5.2). The gating check and the    enable tied high, the link gate
+                 the gating check counted them as gated.      trunk report count only gates whose       event checks, the open-share
+                                                              enable is driven by logic.                table of the testbench
+F2     serious   CLK_CORE insertion met 350 ps by 0.2 ps.     The subtrees below the gates and the      Trunk report of the final run
+                 Every subtree took 185 to 200 ps against     trunk padding are rebuilt (run records
+                 the 120 ps of the budget.                    from run 12 on).
+F3     moderate  The floorplan stage derived the outline      The core is fixed in the flow settings    Floorplan check, its bad input
+                 from the synthesized area, so an RTL change  at the frozen outline, and the floorplan  with an outline one site
+                 after freeze moved it.                       check holds it.                           narrower
+F4     moderate  Two mutants survived: the FAULT_INFO tag of  A hold-buffer timeout for each of the     Mutants check of the sign-off
+                 a hold-buffer timeout for some masters, and  eight masters with the tag checked. For
+                 the ``m_axi_bready`` register stuck high.    BREADY, see the verification plan.
+F5     moderate  The README said that the macros have one     The figures that touch an SRAM are        README, implementation plan,
+                 timing view for each corner. The kit has     marked as estimates on the typical        section 10
+                 one typical-only view, read at every         view, and the 10% SRAM derate stays.
+                 corner.
+F6     minor     The run record gave no paths.                The final run's record shows the worst    Record of the final run
+                                                              setup and hold path of each mode and
+                                                              corner and the worst enable check of
+                                                              each regional gate.
+=====  ========  ===========================================  ========================================  ================================
+
+1.4 Review of the link gate
+---------------------------
+
+The plan for the link region's enable and the receive filter was
+reviewed before the RTL was changed, by a reader who had only the
+requirements, the interface specification and the plan. The findings
+are listed in the table below. The reviewer found no problem with the
+other events into the region, the resets alone and together, scan
+mode changes, the filter's other cases or the new crossing, and gave
+the enable's own clock-gating check at least 530 ps of slack.
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+G1     moderate  The 309 ungated flops on the trunk net would  The ungated flops have their own branch   Trunk report of the final run
+                 be balanced with the gates' clock pins and   from the trunk, balanced with the         (region ``ungated``)
+                 clocked about 130 ps before the gated        regions and listed as a region in the
+                 leaves.                                      trunk report.
+G2     moderate  A memory fault or a receive FIFO overflow    A memory fault comes from a retire        Link gate event checks
+                 arriving while the gate is closed had no     register while releases are outstanding,  (``make check-link-gate``) in
+                 wake term. The prescaler and epoch are a     so ``retire_enable_q`` covers it. The     every run, and their bad input
+                 second pair of ungated and gated registers.  overflow got a wake term, and the plan    without the retire term
+                                                              lists both pairs.
+G3     minor     After a receive reset alone, a partner's     The first good pair after a receive       ``link`` and ``resets`` runs
+                 link-up fall during the reset could be       reset is always written.
+                 dropped by the filter.
+G4     minor     The link wake term loaded the capture        The link wake takes ``s_axi_awvalid``     Enable check of the capture gate
+                 gate's enable net, its tightest enable.      and ``s_axi_wvalid`` from the ports.      in the final run's record
+G5     minor     A pair that arrives while the gate is        The specification states 26 cycles for    Interface specification,
+                 closed is taken two cycles later, so the     the partner's receive-to-transmit path.   section 4.3
+                 receive-to-transmit path grows from 24 to    The filter decision is registered in
+                 26 cycles.                                   CLK_LRX with the word's valid flag.
+=====  ========  ===========================================  ========================================  ================================
+

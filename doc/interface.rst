@@ -287,7 +287,7 @@ quiet time) it drops every pair it receives unread. The quiet time
 keeps a credit, confirmation or link-up bit that the partner sent
 before it saw this reset from being taken as new. It must exceed the
 link round trip, which is the PHY latency in both directions plus the
-partner's own receive-to-transmit path of at most 24 cycles, so the PHY
+partner's own receive-to-transmit path of at most 26 cycles, so the PHY
 latency of both directions together must stay below 200 cycles. After
 the quiet time the SoC sets link up in the pairs it sends once its
 receiver has taken a good pair. It grants the partner 64 credits, one in each pair

@@ -212,6 +212,60 @@ enable arrives early in the cycle but is needed early too, because the
 gate sits near the root of the tree, so these paths get their own
 check in the timing reports.
 
+The link region's gate closes whenever the region has nothing to do,
+which on an idle SoC with the link up is almost always. The framer
+starts a pair every second cycle in every state, so its pair phase and
+flit output registers load in every cycle and run on the ungated
+clock, as do the prescaler of the microsecond tick and the
+synchronizers that must see new work while the gate is closed (the
+receive FIFO's write pointer, write-side reset and overflow flag, and
+the three APB requests). These 309 flops form the ungated branch. The
+enable register ``link_enable_q`` is clocked by the ungated clock, set
+in reset, and loads the wake terms of the table below ORed with a
+linger count, which keeps the gate open for three cycles after the
+last wake term. Because the enable is registered, a wake term seen in
+one cycle opens the edge at the end of the next, so each term is either
+a level that stays until its work is taken or is raised a cycle ahead
+of the work.
+
+The wake terms are listed in the table below.
+
+=================================================  =========================================
+Wake term                                          Work it covers
+=================================================  =========================================
+``s_axi_awvalid``, ``s_axi_wvalid``, capture busy  A capture edge sets ``credit_take`` or
+                                                   ``captured_any`` for the next cycle
+``retire_enable_q``                                A retire edge raises hold reads, frees,
+                                                   faults, scan takes or readout done
+Receive FIFO not empty or its output word valid    A received word waits in the FIFO
+Pair register valid, quiet time running            Header to apply, quiet-time count
+Tick in the next cycle                             Epoch, scan requests and hold scan
+Hold scan active, scan request pending             Timeout scan after each tick
+Receiver running differs from its sampled value    Receive reset seen while closed
+Partner down, credit overflow                      One-cycle events to clear
+Partner up with credits to grant                   A credit goes out at each pair start
+APB request differs from its acknowledge,          Four-phase handshakes and log readout
+snapshot busy, readout request or wait
+Receive overflow while not frozen                  Fault cause to record
+=================================================  =========================================
+
+Two ungated registers load together with gated ones. The credit bit of
+a pair also needs ``link_enable_q``, so that ``grants_q`` counts every
+credit sent, and the prescaler's tick is announced a cycle ahead, so
+that the epoch counts every tick. Records and confirmations leave
+through the flit register but change no link-region register.
+
+The partner's framer also sends a pair every second cycle, so the
+receiver (CLK_LRX) writes a good pair into the receive FIFO only if it
+carries a record, a credit or a confirmation, if its link-up bit
+differs from that of the last good pair written, if the core has not
+yet taken a good pair since its reset (``link_up_q`` of the framer,
+seen through a two-stage synchronizer), or if it is the first good
+pair after a receive reset. Pairs with a CRC error or broken pairs are
+always written. The filter changes nothing at the ports, but a pair
+that arrives while the gate is closed is taken two cycles later, so the
+receive-to-transmit path grows from 24 to 26 cycles.
+
 5.3 Resets
 ----------
 
@@ -301,6 +355,15 @@ and is fixed in the flow settings (``core_size``). The floorplan check
 fails on any other core or die, so a later RTL change moves no edge.
 Every later RTL change must cite its reason: a report, a review finding
 or a failing test.
+
+The RTL changed once after freeze, for finding F1 of the closure review
+(Anchovy-WLB design review, section 1.3). The link region's gate got an
+enable formed from the region's own work, the framer's flit registers,
+the prescaler and the synchronizers that must see new work moved to the
+ungated clock, and the receiver stopped writing idle pairs into the
+receive FIFO (section 5.2). The change was reviewed before it was made
+(design review, section 1.4). It added 960 cells in synthesis (42,264) and
+leaves the outline as it was.
 
 10 SRAM timing views
 ====================

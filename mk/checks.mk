@@ -16,7 +16,8 @@ CHECKS_DIR    := build/checks
 CASES_DIR     := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-gating check-slvt check-scan check-reset-x \
-        checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails
+        checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails \
+        check-link-gate check-link-gate-fails
 
 # --------------------------------------------------------------
 # Checks
@@ -35,6 +36,10 @@ check-scan:
 
 check-reset-x:
 	GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+
+# Events into the link region against its gate, on the RTL
+check-link-gate:
+	GATE_SIM=$(GATE_SIM) scripts/check_link_gate.sh $(RTL_LIST) $(CHECKS_DIR)/link_gate
 
 # --------------------------------------------------------------
 # Bad inputs
@@ -77,3 +82,12 @@ check-reset-x-fails:
 	tclsh tests/cases/undriven_output.tcl $(CHECK_NETLIST) m_axi_awvalid $(CASES_DIR)/undriven_output.v
 	$(call expect_failure,reset_x,$(CASES_DIR)/undriven_output.log,^output m_axi_awvalid +unknown,\
 	    GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CASES_DIR)/undriven_output.v $(CASES_DIR)/undriven_output)
+
+# The bad input is the top without the retire region's wake term.
+check-link-gate-fails:
+	@mkdir -p $(CASES_DIR)/lost_wake/rtl
+	sed -f tests/cases/lost_wake.sed rtl/anchovy_wlb.sv > $(CASES_DIR)/lost_wake/rtl/anchovy_wlb.sv
+	cmp -s rtl/anchovy_wlb.sv $(CASES_DIR)/lost_wake/rtl/anchovy_wlb.sv && { echo "lost_wake.sed changed nothing"; false; } || true
+	sed -e 's:^rtl/anchovy_wlb.sv:$(CASES_DIR)/lost_wake/rtl/anchovy_wlb.sv:' $(RTL_LIST) > $(CASES_DIR)/lost_wake/rtl.f
+	$(call expect_failure,link_gate,$(CASES_DIR)/lost_wake.log,events met a closed gate,\
+	    GATE_SIM=$(GATE_SIM) scripts/check_link_gate.sh $(CASES_DIR)/lost_wake/rtl.f $(CASES_DIR)/lost_wake)

@@ -167,8 +167,11 @@ module anchovy_wlb #(
 
     logic              capture_busy_q;
     logic [PAIRS-1:0]  bank_enable_q;
+    logic              link_enable_q;
+    logic [1:0]        link_linger_q;
     logic              retire_enable_q;
     logic              capture_enable;
+    logic              link_wake;
 
     logic              awready_reg;
     logic              wready_reg;
@@ -180,11 +183,26 @@ module anchovy_wlb #(
     logic              read_busy;
     logic              readout_pending;
     logic              frozen;
+    logic              framer_busy;
+    logic              dispatch_busy;
+    logic              monitor_busy;
+    logic              registers_busy;
+    logic              receive_pending;
+    logic              receive_overflow;
 
     // AO22 of the port handshakes, ORed with the registered busy term
     assign capture_enable = (s_axi_awvalid & awready_reg) |
                             (s_axi_wvalid & wready_reg) |
                             capture_busy_q;
+
+    // The link gate opens for its own work, for edges of the capture and
+    // retire regions, whose events it takes a cycle later, and for work
+    // that the ungated synchronizers and the prescaler announce. It then
+    // stays open for three more cycles. The capture term is taken from
+    // the ports, so the capture gate's enable net gets no extra load.
+    assign link_wake = s_axi_awvalid | s_axi_wvalid | capture_busy_q | retire_enable_q |
+                       receive_pending | dispatch_busy | framer_busy | monitor_busy |
+                       registers_busy | (receive_overflow & ~frozen);
 
     // Enable registers run on the ungated clock and are set in reset,
     // so every region sees the edges that its synchronous reset needs.
@@ -192,10 +210,14 @@ module anchovy_wlb #(
         if (!core_rst_n) begin
             capture_busy_q  <= 1'b1;
             bank_enable_q   <= '1;
+            link_enable_q   <= 1'b1;
+            link_linger_q   <= 2'd3;
             retire_enable_q <= 1'b1;
         end else begin
             capture_busy_q  <= capture_busy_next | (transit_valid_next & ~frozen);
             bank_enable_q   <= bank_wake;
+            link_enable_q   <= link_wake | (link_linger_q != 2'd0);
+            link_linger_q   <= link_wake ? 2'd3 : link_linger_q - {1'b0, link_linger_q != 2'd0};
             retire_enable_q <= compare_busy | retire_busy | read_busy |
                                (frozen & readout_pending);
         end
@@ -217,12 +239,9 @@ module anchovy_wlb #(
         );
     end
 
-    // The framer sends a pair every second cycle in every state, so
-    // this gate never closes in function. It keeps the link subtree at
-    // the same depth as the other regions.
     clock_gate u_link_gate (
         .clk         (core_clock),
-        .enable      (1'b1),
+        .enable      (link_enable_q),
         .test_enable (scan_en),
         .gclk        (link_clock)
     );
@@ -404,10 +423,13 @@ module anchovy_wlb #(
     logic          partner_up;
     logic          partner_down;
     logic          credit_overflow;
+    logic          link_seen;
 
     link_tx u_link_tx (
         .clk             (link_clock),
+        .clk_free        (core_clock),
         .rst_n           (core_rst_n),
+        .clock_open      (link_enable_q),
         .rec_valid       (transit_valid & ~frozen),
         .rec_data        (transit_record),
         .rec_ready       (rec_ready),
@@ -427,6 +449,8 @@ module anchovy_wlb #(
         .partner_up      (partner_up),
         .partner_down    (partner_down),
         .credit_overflow (credit_overflow),
+        .link_seen       (link_seen),
+        .busy            (framer_busy),
         .phy_tx_data     (phy_tx_data),
         .phy_tx_valid    (phy_tx_valid),
         .phy_tx_sof      (phy_tx_sof)
@@ -442,16 +466,16 @@ module anchovy_wlb #(
     logic          receive_valid;
     logic [272:0]  receive_data;
     logic          receive_pop;
-    logic          receive_overflow;
 
     link_rx u_link_rx (
-        .clk          (lrx_clock),
-        .arst_n       (lrx_rst_n),
-        .phy_rx_data  (phy_rx_data),
-        .phy_rx_valid (phy_rx_valid),
-        .phy_rx_sof   (phy_rx_sof),
-        .wr_valid     (receive_write_valid),
-        .wr_data      (receive_write_data)
+        .clk            (lrx_clock),
+        .arst_n         (lrx_rst_n),
+        .phy_rx_data    (phy_rx_data),
+        .phy_rx_valid   (phy_rx_valid),
+        .phy_rx_sof     (phy_rx_sof),
+        .core_link_seen (link_seen),
+        .wr_valid       (receive_write_valid),
+        .wr_data        (receive_write_data)
     );
 
     rx_fifo u_rx_fifo (
@@ -461,11 +485,13 @@ module anchovy_wlb #(
         .wr_data     (receive_write_data),
         .wr_overflow (receive_overflow_lrx),
         .rd_clk      (link_clock),
+        .rd_sync_clk (core_clock),
         .rd_arst_n   (core_rst_n),
         .rd_valid    (receive_valid),
         .rd_data     (receive_data),
         .rd_pop      (receive_pop),
-        .rd_overflow (receive_overflow)
+        .rd_overflow (receive_overflow),
+        .rd_pending  (receive_pending)
     );
 
     logic          hold_write_next;
@@ -492,7 +518,8 @@ module anchovy_wlb #(
         .rx_link_up      (rx_link_up),
         .rx_credit       (rx_credit),
         .confirmed_count (confirmed_count),
-        .link_error      (dispatch_error)
+        .link_error      (dispatch_error),
+        .busy            (dispatch_busy)
     );
 
     // ==========================================================
@@ -680,6 +707,7 @@ module anchovy_wlb #(
 
     fault_monitor u_fault_monitor (
         .clk                   (link_clock),
+        .clk_free              (core_clock),
         .rst_n                 (core_rst_n),
         .cfg_prescale          (cfg_prescale),
         .cfg_timeout           (cfg_timeout),
@@ -712,7 +740,8 @@ module anchovy_wlb #(
         .fault_cause           (fault_cause),
         .fault_master          (fault_master),
         .fault_tag             (fault_tag),
-        .fault_info_valid      (fault_info_valid)
+        .fault_info_valid      (fault_info_valid),
+        .busy                  (monitor_busy)
     );
 
     // ==========================================================
@@ -747,6 +776,7 @@ module anchovy_wlb #(
         .fault                 (fault),
         .core_arst_n           (rst_core_n),
         .clk_core              (link_clock),
+        .clk_core_free         (core_clock),
         .core_rst_n            (core_rst_n),
         .cfg_timeout           (cfg_timeout),
         .cfg_prescale          (cfg_prescale),
@@ -768,7 +798,8 @@ module anchovy_wlb #(
         .core_readout_bank     (readout_bank),
         .core_readout_row      (readout_row),
         .core_readout_done     (readout_done),
-        .core_readout_data     (readout_data)
+        .core_readout_data     (readout_data),
+        .core_busy             (registers_busy)
     );
 
     // ==========================================================

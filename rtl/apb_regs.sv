@@ -27,6 +27,7 @@ module apb_regs #(
 
     input  logic         core_arst_n,
     input  logic         clk_core,
+    input  logic         clk_core_free,
     /* verilator lint_off SYNCASYNCNET */
     input  logic         core_rst_n,
     /* verilator lint_on SYNCASYNCNET */
@@ -54,7 +55,8 @@ module apb_regs #(
     output logic [3:0]   core_readout_bank,
     output logic [7:0]   core_readout_row,
     input  logic         core_readout_done,
-    input  logic [255:0] core_readout_data
+    input  logic [255:0] core_readout_data,
+    output logic         core_busy
 );
 
     // ----------------------------------------------------------
@@ -140,7 +142,7 @@ module apb_regs #(
     sync_bits #(
         .WIDTH (1)
     ) u_snap_req_sync (
-        .clk    (clk_core),
+        .clk    (clk_core_free),
         .arst_n (core_rst_n),
         .d      (snap_req_q),
         .q      (snap_req_at_core)
@@ -149,7 +151,7 @@ module apb_regs #(
     sync_bits #(
         .WIDTH (1)
     ) u_cfg_req_sync (
-        .clk    (clk_core),
+        .clk    (clk_core_free),
         .arst_n (core_rst_n),
         .d      (cfg_req_q),
         .q      (cfg_req_at_core)
@@ -158,7 +160,7 @@ module apb_regs #(
     sync_bits #(
         .WIDTH (1)
     ) u_log_req_sync (
-        .clk    (clk_core),
+        .clk    (clk_core_free),
         .arst_n (core_rst_n),
         .d      (log_req_q),
         .q      (log_req_at_core)
@@ -560,6 +562,15 @@ module apb_regs #(
         if (readout_wait_q & core_readout_done)
             readout_data_q <= core_readout_data;
     end
+
+    // ----------------------------------------------------------
+    // Work for the link gate
+    // ----------------------------------------------------------
+
+    // A request that differs from its acknowledge is a level until the
+    // core side answers, so it can open the gate a cycle late.
+    assign core_busy = (snap_req_at_core ^ snap_ack_q) | (cfg_req_at_core ^ cfg_ack_q) |
+                       (log_req_at_core ^ log_ack_q) | snap_busy_q | readout_req_q | readout_wait_q;
 
     assign core_readout_req  = readout_req_q;
     assign core_readout_bank = readout_bank_q;

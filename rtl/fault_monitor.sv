@@ -5,6 +5,7 @@
 
 module fault_monitor (
     input  logic           clk,
+    input  logic           clk_free,
     input  logic           rst_n,
 
     // Configuration
@@ -51,28 +52,36 @@ module fault_monitor (
     output logic [4:0]     fault_cause,
     output logic [2:0]     fault_master,
     output logic [8:0]     fault_tag,
-    output logic           fault_info_valid
+    output logic           fault_info_valid,
+    output logic           busy
 );
 
     // ==========================================================
     // Microsecond time base
     // ==========================================================
 
+    // The prescaler counts on the ungated clock. The gate is opened one
+    // cycle ahead of each tick, so that the epoch and the scans see it.
     logic [11:0] prescale_count;
     logic        tick;
+    logic        tick_next;
     logic [6:0]  epoch_q;
 
-    assign tick = prescale_count >= cfg_prescale;
+    assign tick      = prescale_count >= cfg_prescale;
+    assign tick_next = tick ? (cfg_prescale == 12'd0) : ({1'b0, prescale_count} + 13'd1 >= {1'b0, cfg_prescale});
+
+    always_ff @(posedge clk_free) begin
+        if (!rst_n)
+            prescale_count <= '0;
+        else
+            prescale_count <= tick ? 12'd0 : prescale_count + 12'd1;
+    end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            prescale_count <= '0;
-            epoch_q        <= '0;
-        end else begin
-            prescale_count <= tick ? 12'd0 : prescale_count + 12'd1;
-            if (tick)
-                epoch_q <= epoch_q + 7'd1;
-        end
+        if (!rst_n)
+            epoch_q <= '0;
+        else if (tick)
+            epoch_q <= epoch_q + 7'd1;
     end
 
     assign epoch = epoch_q;
@@ -216,6 +225,13 @@ module fault_monitor (
             end
         end
     end
+
+    // ==========================================================
+    // Work for the link gate
+    // ==========================================================
+
+    assign busy = tick_next | hold_scan_active | (|scan_request_q) |
+                  (receiver_running_q ^ receiver_running);
 
     assign frozen      = frozen_q;
     assign fault_cause = cause_q;

@@ -10,6 +10,7 @@ module link_rx (
     input  logic [143:0] phy_rx_data,
     input  logic         phy_rx_valid,
     input  logic         phy_rx_sof,
+    input  logic         core_link_seen,
 
     output logic         wr_valid,
     output logic [272:0] wr_data
@@ -90,6 +91,13 @@ module link_rx (
     logic         pair_broken;
     logic         word_valid_q;
     logic [272:0] word_q;
+    logic         pair_done;
+    logic         pair_error;
+    logic [15:0]  pair_header;
+    logic         pair_news;
+    logic         link_seen;
+    logic         last_up_q;
+    logic         fresh_q;
 
     link_crc16 #(
         .DATA_BITS (128)
@@ -105,16 +113,48 @@ module link_rx (
     // place of flit B also starts the next pair.
     assign pair_broken = held_a_q ^ flit_b;
 
+    // ----------------------------------------------------------
+    // Idle filter
+    // ----------------------------------------------------------
+
+    // Once the core has taken a good pair, a good pair whose header
+    // carries no record, credit or confirmation and repeats the last
+    // link-up bit is not written, so that the core's link region can
+    // stop its clock while the partner sends idle pairs. After a receive
+    // reset the first good pair is always written, because the last
+    // link-up bit written before the reset is lost.
+    sync_bits #(
+        .WIDTH (1)
+    ) u_link_seen_sync (
+        .clk    (clk),
+        .arst_n (arst_n),
+        .d      (core_link_seen),
+        .q      (link_seen)
+    );
+
+    assign pair_done   = held_a_q | flit_b;
+    assign pair_error  = pair_broken | crc_error;
+    assign pair_header = held_data_q[143:128];
+    assign pair_news   = pair_error | pair_header[15] | pair_header[14] | pair_header[12] |
+                         (pair_header[13] ^ last_up_q) | ~link_seen | ~fresh_q;
+
     always_ff @(posedge clk or negedge arst_n) begin
-        if (!arst_n)
+        if (!arst_n) begin
             word_valid_q <= 1'b0;
-        else
-            word_valid_q <= held_a_q | flit_b;
+            last_up_q    <= 1'b0;
+            fresh_q      <= 1'b0;
+        end else begin
+            word_valid_q <= pair_done & pair_news;
+            if (pair_done && !pair_error) begin
+                last_up_q <= pair_header[13];
+                fresh_q   <= 1'b1;
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (held_a_q | flit_b)
-            word_q <= {pair_broken | crc_error, held_data_q, flit_data_q[127:0]};
+        if (pair_done)
+            word_q <= {pair_error, held_data_q, flit_data_q[127:0]};
     end
 
     assign wr_valid = word_valid_q;

@@ -5,7 +5,9 @@
 
 module link_tx (
     input  logic         clk,
+    input  logic         clk_free,
     input  logic         rst_n,
+    input  logic         clock_open,
 
     input  logic         rec_valid,
     input  logic [255:0] rec_data,
@@ -30,6 +32,8 @@ module link_tx (
     output logic         partner_up,
     output logic         partner_down,
     output logic         credit_overflow,
+    output logic         link_seen,
+    output logic         busy,
 
     output logic [143:0] phy_tx_data,
     output logic         phy_tx_valid,
@@ -47,12 +51,15 @@ module link_tx (
     // Pair slots
     // ----------------------------------------------------------
 
+    // The pair phase and the flit registers load in every cycle, so they
+    // run on the ungated clock. Everything else is behind the link gate.
+
     logic running_q;
     logic flit_b_next_q;
     logic pair_start;
     logic send_enable;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_free) begin
         if (!rst_n) begin
             running_q     <= 1'b0;
             flit_b_next_q <= 1'b0;
@@ -99,6 +106,7 @@ module link_tx (
     end
 
     assign link_up      = link_up_q & ~frozen;
+    assign link_seen    = link_up_q;
     assign partner_up   = partner_up_q;
     assign partner_down = partner_down_q;
 
@@ -136,10 +144,14 @@ module link_tx (
     // Credits to grant to the partner
     // ----------------------------------------------------------
 
+    // A credit goes into the ungated flit register only in a cycle in
+    // which the gate passes the edge that counts it in grants_q.
     logic [6:0] grants_q;
+    logic       grants_due;
     logic       send_credit;
 
-    assign send_credit = send_enable & partner_up_q & (grants_q != 7'd0);
+    assign grants_due  = partner_up_q & (grants_q != 7'd0);
+    assign send_credit = send_enable & grants_due & clock_open;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -192,7 +204,7 @@ module link_tx (
 
     // A reset that arrives in the flit-A cycle still lets flit B out, so
     // that the partner never sees a pair cut short and reports a link fault.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_free) begin
         if (!rst_n && !flit_b_next_q) begin
             flit_q     <= '0;
             low_half_q <= '0;
@@ -211,6 +223,12 @@ module link_tx (
             sof_q      <= 1'b0;
         end
     end
+
+    // ----------------------------------------------------------
+    // Work for the link gate
+    // ----------------------------------------------------------
+
+    assign busy = partner_down_q | credit_overflow_q | grants_due;
 
     assign phy_tx_data  = flit_q;
     assign phy_tx_valid = valid_q;

@@ -26,7 +26,8 @@ module rx_dispatch (
     output logic           rx_credit,
 
     output logic [71:0]    confirmed_count,
-    output logic           link_error
+    output logic           link_error,
+    output logic           busy
 );
 
     // ==========================================================
@@ -125,6 +126,8 @@ module rx_dispatch (
         end
         assign confirmed_count[9*m +: 9] = confirmed[m];
     end
+
+    assign busy = pair_valid | quiet;
 
     // ==========================================================
     // Link errors

@@ -11,11 +11,13 @@ module rx_fifo (
     output logic         wr_overflow,
 
     input  logic         rd_clk,
+    input  logic         rd_sync_clk,
     input  logic         rd_arst_n,
     output logic         rd_valid,
     output logic [272:0] rd_data,
     input  logic         rd_pop,
-    output logic         rd_overflow
+    output logic         rd_overflow,
+    output logic         rd_pending
 );
 
     localparam int DEPTH     = 8;
@@ -87,7 +89,7 @@ module rx_fifo (
     sync_bits #(
         .WIDTH (1)
     ) u_wr_reset_sync (
-        .clk    (rd_clk),
+        .clk    (rd_sync_clk),
         .arst_n (wr_arst_n),
         .d      (1'b1),
         .q      (wr_side_up)
@@ -110,7 +112,7 @@ module rx_fifo (
     sync_bits #(
         .WIDTH (ADDR_BITS + 1)
     ) u_wr_gray_sync (
-        .clk    (rd_clk),
+        .clk    (rd_sync_clk),
         .arst_n (rd_reset_n),
         .d      (wr_gray_q),
         .q      (wr_gray_at_rd)
@@ -142,13 +144,17 @@ module rx_fifo (
             out_data_q <= slot_q[rd_bin_q[ADDR_BITS-1:0]];
     end
 
+    // The synchronizers run on the ungated clock, so that a new word
+    // opens the read side's gate while it is closed.
+    assign rd_pending = ~empty | out_valid_q;
+
     assign rd_valid = out_valid_q;
     assign rd_data  = out_data_q;
 
     sync_bits #(
         .WIDTH (1)
     ) u_overflow_sync (
-        .clk    (rd_clk),
+        .clk    (rd_sync_clk),
         .arst_n (rd_reset_n),
         .d      (overflow_q),
         .q      (rd_overflow)

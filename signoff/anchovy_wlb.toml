@@ -70,8 +70,8 @@ reason = "registers are word-addressed, so PADDR bits 1 and 0 are ignored; no wr
 scheme = "synchroniser"
 from   = ["u_apb_regs.cfg_ack_q", "u_apb_regs.cfg_req_q", "u_apb_regs.log_ack_q", "u_apb_regs.log_req_q",
           "u_apb_regs.snap_ack_q", "u_apb_regs.snap_req_q", "u_fault_monitor.frozen_q", "u_rx_fifo.overflow_q",
-          "u_rx_fifo.rd_gray_q", "u_rx_fifo.wr_gray_q"]
-reason = "request and acknowledge of the three APB handshakes, the freeze level, the FIFO overflow flag and the Gray pointers of the receive FIFO, each through a two-stage sync_bits"
+          "u_rx_fifo.rd_gray_q", "u_rx_fifo.wr_gray_q", "u_link_tx.link_up_q"]
+reason = "request and acknowledge of the three APB handshakes, the freeze level, the FIFO overflow flag, the Gray pointers of the receive FIFO and the framer's link-up level that the receive filter reads, each through a two-stage sync_bits"
 
 [[crossing]]
 scheme = "reset"
