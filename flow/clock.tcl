@@ -397,7 +397,7 @@ while {[llength $front]} {
     foreach net $front {
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend old_cells $inst
                 lappend next [output_net $inst]
             } elseif {[[$iterm getMTerm] getName] ne "B1"} {
