@@ -90,16 +90,11 @@ $(PATCHED): $(FLOW)/eco.inputs
 	$(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
 	@cat $(@D)/reports/wns.txt $(@D)/reports/tns.txt $(@D)/reports/hold.txt
 
-# Hand-off views. The Liberty of each corner is written in a session of
-# its own, and KLayout streams the final DEF with the cell layouts.
+# KLayout streams the final DEF with the cell layouts.
 final: $(FINAL_GDS)
 $(FINAL_GDS): $(FLOW)/final.inputs
 	@mkdir -p $(FINAL)
 	$(LAYOUT) flow/final.tcl > $(FINAL)/final.log 2>&1 || (tail -20 $(FINAL)/final.log; false)
-	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner $(LAYOUT) flow/final.tcl > $(FINAL)/liberty_$$corner.log 2>&1 || \
-	        { tail -20 $(FINAL)/liberty_$$corner.log; exit 1; }; \
-	done
 	klayout -zz -r flow/stream.py -rd def=$(FINAL)/$(DESIGN).def -rd gds=$(FINAL)/stream.gds \
 	    > $(FINAL)/stream.log 2>&1 || (tail -20 $(FINAL)/stream.log; false)
 	mv $(FINAL)/stream.gds $@
@@ -125,11 +120,12 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The whole sign-off on the final layout, in both modes. Its run takes
-# about 20 minutes and up to 36 GB.
+# The whole sign-off on the final layout, in both modes, beside the
+# hand-off views. Its run takes about 20 minutes and up to 36 GB.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(FLOW)/trunk
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) || status=1; \
 	$(TRUNK_RUN) || status=1; \
 	cat $(TRUNK); \

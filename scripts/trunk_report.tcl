@@ -6,8 +6,11 @@
 # Run by the layout tool with FLOW_CORNER=slow, TRUNK_STAGE (a stage of
 # build/flow), TRUNK_SPEF (its parasitics) and TRUNK_REPORT (the output).
 # Latencies are late arrivals at the slow corner with the derates of the
-# functional constraints, counted from the clock port.
+# functional constraints, counted from the clock port. The command line's
+# thread count is restored after setup.tcl, which applies the settings'.
+set command_threads [thread_count]
 source flow/setup.tcl
+set_thread_count $command_threads
 
 set stage  $::env(TRUNK_STAGE)
 set spef   $::env(TRUNK_SPEF)

@@ -1,0 +1,67 @@
+# ==============================================================
+# handoff.mk
+# Hand-off views of the final layout
+# ==============================================================
+
+# The layout run that the views are labelled with, as runs/runs.rst
+# numbers it. Set it for every new routed database.
+HANDOFF_RUN  ?= 11
+HANDOFF      := build/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+VIEW_CORNERS := slow fast
+
+HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v
+HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).trunk.txt $(HANDOFF)/README.rst \
+                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef \
+                      $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
+
+.PHONY: handoff
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc)
+
+# --------------------------------------------------------------
+# Views
+# --------------------------------------------------------------
+
+SETTINGS_handoff := HANDOFF_RUN=$(HANDOFF_RUN)
+$(FLOW)/handoff.inputs: $(FINAL_GDS) $(FLOW_TCL) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl \
+                        scripts/trunk_report.tcl $(SDC_FILES)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_LAYOUT) &: $(FLOW)/handoff.inputs
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 || \
+	    (tail -20 $(HANDOFF_LOGS)/layout.log; false)
+
+$(HANDOFF)/$(DESIGN).func.%.sdc $(HANDOFF)/$(DESIGN).shift.%.sdc $(HANDOFF)/work/func.%.sdc: $(FLOW)/handoff.inputs
+	@mkdir -p $(HANDOFF_LOGS)
+	FLOW_CORNER=$* HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || \
+	    (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; false)
+
+# Each corner's model is written in a session of its own.
+$(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF)/work/func.%.sdc
+	FLOW_CORNER=$* HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || \
+	    (tail -20 $(HANDOFF_LOGS)/liberty_$*.log; false)
+
+# The kit's extraction rules hold one model, so every corner gets the
+# same extraction.
+$(HANDOFF)/$(DESIGN).%.spef: $(FLOW)/handoff.inputs
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).spef $@
+
+$(HANDOFF)/$(DESIGN).gds: $(FLOW)/handoff.inputs
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+# A missed target still leaves its report, whose last line says so, and
+# the views go on. Any other failure stops them.
+$(HANDOFF)/$(DESIGN).trunk.txt: $(FLOW)/handoff.inputs
+	@mkdir -p $(HANDOFF_LOGS)
+	FLOW_CORNER=slow TRUNK_STAGE=final TRUNK_SPEF=$(FINAL)/$(DESIGN).spef TRUNK_REPORT=$@ \
+	    $(LAYOUT) scripts/trunk_report.tcl > $(HANDOFF_LOGS)/trunk.log 2>&1 || \
+	    { [ $$? -eq 2 ] && grep -Eq '^[1-9][0-9]* targets missed' $@ && echo "trunk report: targets missed, see $@"; } || \
+	    { tail -20 $(HANDOFF_LOGS)/trunk.log; rm -f $@; false; }
+
+$(HANDOFF)/README.rst: $(FLOW)/handoff.inputs doc/handoff.rst
+	@mkdir -p $(@D)
+	sed 's/^\.\. |run| replace:: .*$$/.. |run| replace:: run $(HANDOFF_RUN)/' doc/handoff.rst > $@
