@@ -1,6 +1,6 @@
 # ==============================================================
 # handoff.mk
-# Hand-off views of the final layout
+# Hand-off views and their model check
 # ==============================================================
 
 # The layout run that the views are labelled with, as runs/runs.rst
@@ -15,7 +15,7 @@ HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN
                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef \
                       $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
 
-.PHONY: handoff
+.PHONY: handoff model-check model-check-fails
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc)
 
 # --------------------------------------------------------------
@@ -65,3 +65,22 @@ $(HANDOFF)/$(DESIGN).trunk.txt: $(FLOW)/handoff.inputs
 $(HANDOFF)/README.rst: $(FLOW)/handoff.inputs doc/handoff.rst
 	@mkdir -p $(@D)
 	sed 's/^\.\. |run| replace:: .*$$/.. |run| replace:: run $(HANDOFF_RUN)/' doc/handoff.rst > $@
+
+# --------------------------------------------------------------
+# Model check
+# --------------------------------------------------------------
+
+MODEL_CHECK := build/model_check
+
+MODEL_RUN = MODEL_LAYOUT="$(LAYOUT)" tclsh scripts/model_check.tcl $(HANDOFF)
+
+model-check: handoff
+	$(MODEL_RUN) $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)
+
+# The check must find one setup arc of the slow model moved by 25 ps.
+model-check-fails: handoff
+	@mkdir -p $(MODEL_CHECK)/cases
+	tclsh tests/cases/shift_liberty_arc.tcl $(HANDOFF)/$(DESIGN).slow.lib s_axi_wvalid clk_core setup_rising 25 \
+	    $(MODEL_CHECK)/cases/shifted_arc.slow.lib
+	$(call expect_failure,model_check,$(MODEL_CHECK)/cases/shifted_arc.log,^s_axi_wvalid +CLK_CORE +setup +slow .* MISS,\
+	    $(MODEL_RUN) $(MODEL_CHECK)/cases/shifted_arc.slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)/cases)

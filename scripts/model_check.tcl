@@ -1,0 +1,164 @@
+#!/usr/bin/env tclsh
+# ==============================================================
+# model_check.tcl
+# Timing models and abstract against the routed block
+# ==============================================================
+
+# MODEL_LAYOUT="LAYOUT COMMAND" tclsh scripts/model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT
+
+proc cannot_run {reason} {
+    puts "FAIL model_check: $reason"
+    exit 1
+}
+
+if {[llength $argv] != 4} {
+    cannot_run "usage: model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT"
+}
+lassign $argv handoff slow_lib fast_lib output
+if {![info exists ::env(MODEL_LAYOUT)]} {
+    cannot_run "MODEL_LAYOUT names no layout tool"
+}
+set design  anchovy_wlb
+set libs    [dict create slow $slow_lib fast $fast_lib]
+set lef     $handoff/$design.lef
+set netlist $handoff/$design.v
+foreach file [list $lef $netlist $slow_lib $fast_lib] {
+    if {![file readable $file]} {
+        cannot_run "$file is missing"
+    }
+}
+file mkdir $output
+
+# A difference within the larger of these passes.
+set limit_ps  5.0
+set limit_pct 1.0
+
+# --------------------------------------------------------------
+# Wrapper
+# --------------------------------------------------------------
+
+# The wrapper has the block's ports and one instance of it, so that the
+# model is timed at the top as the chip will time it.
+set handle [open $netlist r]
+set text [read $handle 200000]
+close $handle
+set start [string first "module $design (" $text]
+set end   [string first ");" $text $start]
+if {$start < 0 || $end < 0} {
+    cannot_run "$netlist has no module $design"
+}
+set ports [lmap name [split [string range $text [expr {$start + [string length "module $design ("]}] [expr {$end - 1}]] ,] {
+    string trim $name
+}]
+set declared {}
+foreach line [lrange [split [string range $text [expr {$end + 2}] end] \n] 1 end] {
+    if {[string trim $line] eq ""} break
+    if {![regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);$} $line]} {
+        cannot_run "$netlist: unparsed port declaration '$line'"
+    }
+    lappend declared "  [string trim $line]"
+}
+if {[llength $declared] != [llength $ports]} {
+    cannot_run "$netlist declares [llength $declared] of its [llength $ports] ports"
+}
+set wrapper $output/wrapper.v
+set handle [open $wrapper w]
+puts $handle "module ${design}_wrapper ([join $ports {, }]);"
+puts $handle [join $declared \n]
+puts $handle "  $design u_block ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
+puts $handle "endmodule"
+close $handle
+
+# --------------------------------------------------------------
+# Timing of both sides at each corner
+# --------------------------------------------------------------
+
+proc session {side corner settings} {
+    global output
+    set log $output/${side}_$corner.log
+    set env [list FLOW_CORNER=$corner MODEL_SIDE=$side MODEL_SDC=$::handoff/work/func.$corner.sdc \
+                 MODEL_OUT=$output/${side}_$corner.txt {*}$settings]
+    if {[catch {exec sh -c "[join $env] $::env(MODEL_LAYOUT) scripts/model_timing.tcl" > $log 2>@1}]} {
+        set tail [lrange [split [string trim [exec tail -5 $log]] \n] end-2 end]
+        cannot_run "the $side session at $corner failed: [join $tail { | }]"
+    }
+}
+
+proc figures {file} {
+    if {![file readable $file]} {
+        cannot_run "$file is missing"
+    }
+    set handle [open $file r]
+    set found {}
+    foreach line [split [string trim [read $handle]] \n] {
+        if {[llength $line] != 4} {
+            cannot_run "$file: unparsed line '$line'"
+        }
+        lassign $line port clock check value
+        if {$value ne "none" && ![string is double -strict $value]} {
+            cannot_run "$file: unparsed figure in '$line'"
+        }
+        dict set found [list $port $clock $check] $value
+    }
+    close $handle
+    if {[dict size $found] == 0} {
+        cannot_run "$file holds no figure"
+    }
+    return $found
+}
+
+set rows {}
+dict for {corner lib} $libs {
+    session block $corner [list MODEL_SPEF=$handoff/$design.$corner.spef]
+    session model $corner [list MODEL_LEF=$lef MODEL_LIB=$lib MODEL_WRAPPER=$wrapper \
+                               MODEL_PORTS=$output/block_$corner.txt]
+    set block [figures $output/block_$corner.txt]
+    set model [figures $output/model_$corner.txt]
+    dict for {key value} $block {
+        set other none
+        if {[dict exists $model $key]} {
+            set other [dict get $model $key]
+        }
+        lappend rows [list {*}$key $corner $other $value]
+    }
+}
+
+# --------------------------------------------------------------
+# Table
+# --------------------------------------------------------------
+
+set lines [list [format "%-20s %-9s %-8s %-7s %10s %10s %10s  %s" \
+    port clock check corner model_ps block_ps diff_ps result]]
+lappend lines [string repeat - 91]
+set misses 0
+foreach row [lsort -index 0 [lsort -index 2 [lsort -index 3 -decreasing $rows]]] {
+    lassign $row port clock check corner model block
+    if {$model eq "none" || $block eq "none"} {
+        set difference --
+        set result "MISS, no path"
+        incr misses
+    } else {
+        set difference [format %.2f [expr {$model - $block}]]
+        set limit [expr {max($limit_ps, $limit_pct / 100.0 * abs($block))}]
+        set result ok
+        if {abs($difference) > $limit} {
+            set result MISS
+            incr misses
+        }
+    }
+    lappend lines [format "%-20s %-9s %-8s %-7s %10s %10s %10s  %s" \
+        $port $clock $check $corner $model $block $difference $result]
+}
+lappend lines "" [format "%d rows, %d misses, limit %.0f ps or %.0f%% of the block's figure, the larger" \
+    [llength $rows] $misses $limit_ps $limit_pct]
+
+set handle [open $output/model_check.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+if {$misses} {
+    puts "FAIL model_check $misses of [llength $rows] rows missed"
+    exit 1
+}
+puts "PASS model_check [llength $rows] rows within limits"
