@@ -1,6 +1,6 @@
 # ==============================================================
 # handoff.mk
-# Hand-off views and their model check
+# Hand-off views, their model check and integration tables
 # ==============================================================
 
 # The layout run that the views are labelled with, as runs/runs.rst
@@ -15,7 +15,7 @@ HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN
                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef \
                       $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
 
-.PHONY: handoff model-check model-check-fails
+.PHONY: handoff model-check model-check-fails integration-tables
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc)
 
 # --------------------------------------------------------------
@@ -84,3 +84,12 @@ model-check-fails: handoff
 	    $(MODEL_CHECK)/cases/shifted_arc.slow.lib
 	$(call expect_failure,model_check,$(MODEL_CHECK)/cases/shifted_arc.log,^s_axi_wvalid +CLK_CORE +setup +slow .* MISS,\
 	    $(MODEL_RUN) $(MODEL_CHECK)/cases/shifted_arc.slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)/cases)
+
+# --------------------------------------------------------------
+# Integration notes
+# --------------------------------------------------------------
+
+# Rewrites the generated tables of doc/integration.rst from the views,
+# the model check and the last sign-off report under build/.
+integration-tables: handoff
+	tclsh scripts/integration_tables.tcl $(HANDOFF) $(MODEL_CHECK)/model_check.txt doc/integration.rst
