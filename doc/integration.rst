@@ -463,7 +463,10 @@ The items below are known limits of the views or are still open.
 * The stand-alone constraints give the reference arrival as a number,
   so the reconvergence credit that the sign-off gets between the
   reference register and a port's own register is lost, and their
-  budgets are up to that credit tighter than the sign-off's.
+  budgets are up to that credit tighter than the sign-off's. In run 11
+  they gave the same worst slacks as the sign-off constraints in both
+  modes and corners, except the worst CLK_CORE setup slack at SS, a port
+  path, at 25.4 ps against 34.2 ps.
 * The scan shift mode has no timing model, and capture at speed is not
   constrained.
 * The CLK_CORE insertion delay meets its limit of 350 ps by 0.2 ps in

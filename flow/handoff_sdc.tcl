@@ -146,11 +146,11 @@ proc standalone_sdc {file arrivals} {
             lappend output [format "%-16s -clock %s -%s %s %s" $delay $clock $side \
                 "\[expr {$value $sign \$arrival_${arrival}($clock)}\]" $target]
         } elseif {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\s} $text]} {
-            error "handoff: $file: cannot write '$text' without the sign-off helper"
+            error "handoff: $file: '$text' cannot stand alone"
         } else {
             foreach variable [dict keys $referenced] {
                 if {[string first "\$$variable" $text] >= 0} {
-                    error "handoff: $file: cannot write '$text' without the sign-off helper"
+                    error "handoff: $file: '$text' cannot stand alone"
                 }
             }
             lappend output $text
