@@ -425,6 +425,7 @@ module anchovy_wlb_tb #(
     if (!value[cause] || (value & ~((1 << cause) | others)) != 0)
       fail($sformatf("FAULT is 0x%02h, expected bit %0d", value, cause));
     reg_read(REG_FAULT_INFO, info);
+    note($sformatf("FAULT 0x%02h FAULT_INFO 0x%08h", value, info));
     if ((info & ~32'h8000_1FF7) != 0)
       fail($sformatf("FAULT_INFO 0x%08h has bits outside its fields", info));
     // Mismatch, timeout and uncorrectable records name a master and tag
@@ -889,11 +890,49 @@ module anchovy_wlb_tb #(
   // Run 6: timeout
   // ------------------------------------------------------------
 
+  // Matched records of each master ahead of the one that times out. The
+  // counts all differ, so a tag taken from any other master's count shows.
+  int hold_counts[MASTERS] = '{5, 12, 1, 33, 7, 20, 2, 260};
+
+  // A partner record of the master that this SoC never captures ages in
+  // the hold buffer, and FAULT_INFO must name it
+  task automatic hold_timeout(int master, int timeout_us);
+    west_burst   list[$];
+    west_burst   b;
+    partner_item items[$];
+    int          left;
+    int          previous;
+    realtime     received;
+
+    reset_pair();
+    for (int m = 0; m < MASTERS; m++) begin
+      left = hold_counts[m];
+      while (left > 0) begin
+        b = incr(m, left > 16 ? 16 : left);
+        left -= int'(b.aw.len) + 1;
+        list.push_back(b);
+      end
+    end
+    send(list, 1);
+    wait_idle();
+    reg_write(REG_TIMEOUT, timeout_us - 1);
+    u_scoreboard.fault_allowed = 1;
+    u_partner.lag_ns           = -1.0;
+    previous = u_scoreboard.partner_records_given;
+    b = single(master, 8'h02);
+    partner_items(b, items);
+    partner_stream.push_back(items[0]);
+    wait (u_scoreboard.partner_records_given > previous);
+    received = $realtime;
+    expect_fault(CAUSE_TIMEOUT, received + timeout_us * us_ns(),
+                 received + (timeout_us + 1) * us_ns() + 20.0 * period_ns + 5.0 * PCLK_NS,
+                 master, hold_counts[master], 1 << CAUSE_LINK);
+  endtask
+
   task automatic test_timeout();
     realtime     sent;
     realtime     first;
     west_burst   b;
-    partner_item items[$];
 
     note("1 us at the real time base, local record never confirmed");
     reset_pair();
@@ -904,22 +943,9 @@ module anchovy_wlb_tb #(
     expect_fault(CAUSE_TIMEOUT, sent - 10.0 * period_ns + us_ns(),
                  sent + 2.0 * us_ns() + 5.0 * PCLK_NS, 3, 0, 1 << CAUSE_LINK);
 
-    note("Partner record that this SoC never captures, 2 us, after three records of master 2");
-    reset_pair();
-    for (int i = 0; i < 3; i++)
-      one_write(2, null, sent);
-    wait_idle();
-    reg_write(REG_TIMEOUT, 1);
-    u_scoreboard.fault_allowed = 1;
-    u_partner.lag_ns           = -1.0;
-    b = single(6, 8'h02);
-    partner_items(b, items);
-    foreach (items[i])
-      partner_stream.push_back(items[i]);
-    wait (u_scoreboard.partner_records_given > 0);
-    sent = $realtime;
-    expect_fault(CAUSE_TIMEOUT, sent + 2.0 * us_ns(), sent + 3.0 * us_ns() + 20.0 * period_ns + 5.0 * PCLK_NS,
-                 6, 0, 1 << CAUSE_LINK);
+    note("Partner record that this SoC never captures, for every master, 1 or 2 us");
+    for (int k = 0; k < MASTERS; k++)
+      hold_timeout(k, 1 + k % 2);
 
     note("64 us at the reset value of TIMEOUT, with a 32-cycle microsecond");
     reset_pair();

@@ -163,6 +163,7 @@ module scoreboard #(
   logic [127:0] rel_wdata;
   logic [15:0]  rel_wstrb;
   int      outstanding;
+  bit      ready_released;
   bit      wready_reported;
   bit      awready_reported;
   bit      west_b_waiting;
@@ -202,6 +203,7 @@ module scoreboard #(
     rel_aw_busy          = 0;
     rel_w_busy           = 0;
     outstanding          = 0;
+    ready_released       = 0;
     wready_reported      = 0;
     awready_reported     = 0;
     west_b_waiting       = 0;
@@ -615,6 +617,17 @@ module scoreboard #(
       return;
     if (usable() && m_axi_bready !== 1'b1)
       fail("m_axi_bready low out of reset");
+
+    // The synchronized core reset ends for every port in the same cycle,
+    // and from that cycle the empty address queue, the empty holding
+    // register and the B channel are all ready. So the three rise together.
+    if (!ready_released &&
+        (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || m_axi_bready === 1'b1)) begin
+      ready_released = 1;
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || m_axi_bready !== 1'b1)
+        fail($sformatf("ready outputs left core reset apart: awready %b wready %b bready %b",
+                       s_axi_awready, s_axi_wready, m_axi_bready));
+    end
 
     // Address and data rise together and each falls after its handshake
     if (rel_aw_busy) begin
