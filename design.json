@@ -95,7 +95,9 @@
       "+test=apb +seed=7",
       "+test=resets +seed=8",
       "+test=link +seed=9",
-      "+test=stress +seed=10"
+      "+test=stress +seed=10",
+      "+test=powerup +seed=11 +verilator+rand+reset+2",
+      "+test=powerup +reset_order=core +seed=12 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -233,6 +233,11 @@ module anchovy_wlb_tb #(
     #(t);
   endtask
 
+  task automatic wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
   task automatic reg_write(logic [11:0] addr, logic [31:0] value);
     u_apb.expect_write(addr, value, 0);
     if (addr == REG_PRESCALE) begin
@@ -450,6 +455,81 @@ module anchovy_wlb_tb #(
                        i, model.bursts[i].aw.id));
   endtask
 
+  // A write presented as the core reset input rises is taken by the fifth
+  // edge, the first cycle after the synchronizer's four
+  task automatic write_after_core_reset(int master);
+    west_burst b;
+    int        edges;
+    b = single(master, 8'h05);
+    send_one(b);
+    edges = 0;
+    while (!(s_axi_awvalid && s_axi_awready)) begin
+      @(posedge clk_core);
+      edges++;
+    end
+    if (edges > 5 || !(s_axi_wvalid && s_axi_wready))
+      fail($sformatf("first write after core reset taken at edge %0d", edges));
+  endtask
+
+  // Releases the APB reset and reads with the setup phase on the fourth
+  // PCLK edge, the latest first usable cycle that the reset allows
+  task automatic read_after_apb_reset();
+    @(posedge pclk);
+    #(PCLK_NS / 4.0);
+    rst_apb_n = 1'b1;
+    repeat (3)
+      @(posedge pclk);
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  // ------------------------------------------------------------
+  // Open share of the regional clock gates
+  // ------------------------------------------------------------
+
+  string gate_order[$] = '{"u_capture_gate", "g_bank_gate[0].u_bank_gate", "g_bank_gate[1].u_bank_gate",
+                           "g_bank_gate[2].u_bank_gate", "g_bank_gate[3].u_bank_gate", "u_link_gate",
+                           "u_retire_gate"};
+  string gate_lines[$];
+
+  // The window opens and closes between edges, so it holds whole cycles
+  task automatic gate_share_begin();
+    @(negedge clk_core);
+    foreach (gate_meters[i]) begin
+      gate_meters[i].cycles = 0;
+      gate_meters[i].open   = 0;
+    end
+    gate_window = 1;
+  endtask
+
+  // The monitors are bound only into the measuring build and only find a
+  // clock_gate level in the RTL, so other builds report no figure
+  task automatic gate_share_end(string window);
+    gate_meter listed[$];
+    gate_meter found[$];
+    @(negedge clk_core);
+    gate_window = 0;
+    if (gate_meters.size() == 0) begin
+      gate_lines.push_back($sformatf("GATE_SHARE %s not measured: no clock gate monitor in this build", window));
+      return;
+    end
+    foreach (gate_order[i]) begin
+      found = gate_meters.find(meter) with (meter.name == gate_order[i]);
+      if (found.size() != 1)
+        fail($sformatf("clock gate %s not found for the %s share", gate_order[i], window));
+      else
+        listed.push_back(found[0]);
+    end
+    foreach (gate_meters[i]) begin
+      found = listed.find(meter) with (meter.name == gate_meters[i].name);
+      if (found.size() == 0)
+        listed.push_back(gate_meters[i]);
+    end
+    foreach (listed[i])
+      gate_lines.push_back($sformatf("GATE_SHARE %-8s %-26s %9d %9d %7.2f", window, listed[i].name,
+                                     listed[i].open, listed[i].cycles,
+                                     100.0 * real'(listed[i].open) / real'(listed[i].cycles)));
+  endtask
+
   function automatic west_burst single(int master, logic [7:0] id_low = 8'h00);
     west_burst b;
     b       = random_burst(master, 4, 1);
@@ -501,6 +581,7 @@ module anchovy_wlb_tb #(
     u_memory.latency_min       = 6;
     u_memory.latency_max       = 40;
     u_scoreboard.measure       = 1;
+    gate_share_begin();
 
     total = 0;
     while (total < beats) begin
@@ -518,6 +599,7 @@ module anchovy_wlb_tb #(
     end
     wait_idle(50000.0);
     u_scoreboard.measure = 0;
+    gate_share_end("workload");
     check_counts();
 
     cycles_per_beat = real'(u_scoreboard.last_beat_edge - u_scoreboard.first_beat_edge) /
@@ -1466,6 +1548,77 @@ module anchovy_wlb_tb #(
   endtask
 
   // ------------------------------------------------------------
+  // Run 11: power-up from a random state, then an idle link
+  // ------------------------------------------------------------
+
+  // The first domain leaves reset at the minimum length from time 0. In
+  // the orders core and apb the other domain follows 1 us later.
+  task automatic test_powerup();
+    string order;
+    int    idle_cycles;
+
+    order = "together";
+    void'($value$plusargs("reset_order=%s", order));
+    idle_cycles = 6000;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    note($sformatf("Power-up from the start state, reset order %s", order));
+    u_scoreboard.link_drop_allowed = 1;
+    wait_ns(RESET_NS - PCLK_NS);
+
+    case (order)
+      "together": begin
+        fork
+          read_after_apb_reset();
+          begin
+            wait_until(RESET_NS);
+            rst_core_n    = 1'b1;
+            rst_lrx_n     = 1'b1;
+            partner_rst_n = 1'b1;
+            write_after_core_reset(0);
+          end
+        join
+      end
+      "core": begin
+        wait_ns(PCLK_NS);
+        rst_core_n    = 1'b1;
+        rst_lrx_n     = 1'b1;
+        partner_rst_n = 1'b1;
+        write_after_core_reset(0);
+        wait_until(3.0 * RESET_NS - PCLK_NS);
+        read_after_apb_reset();
+      end
+      "apb": begin
+        read_after_apb_reset();
+        reg_expect(REG_STATUS, STATUS_RESET);
+        reg_expect(REG_FAULT, 0, 1);
+        reg_expect(REG_FAULT_INFO, 0, 1);
+        wait_until(3.0 * RESET_NS);
+        rst_core_n    = 1'b1;
+        rst_lrx_n     = 1'b1;
+        partner_rst_n = 1'b1;
+        write_after_core_reset(0);
+      end
+      default: begin
+        fail($sformatf("unknown reset order %s", order));
+        return;
+      end
+    endcase
+    check_reset_values();
+    wait_link();
+    wait_idle();
+    reg_expect(REG_FAULT, 0);
+    u_scoreboard.link_drop_allowed = 0;
+
+    note($sformatf("Idle link for %0d cycles", idle_cycles));
+    gate_share_begin();
+    core_cycles(idle_cycles);
+    gate_share_end("idle");
+    reg_expect(REG_STATUS, STATUS_IDLE);
+    traffic_and_wait();
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------
   // Run 10: mixed stress with the partner ahead
   // ------------------------------------------------------------
 
@@ -1590,6 +1743,8 @@ module anchovy_wlb_tb #(
 
     if (test_name == "link") begin
       test_link();
+    end else if (test_name == "powerup") begin
+      test_powerup();
     end else begin
       wait_ns(RESET_NS);
       case (test_name)
@@ -1607,6 +1762,8 @@ module anchovy_wlb_tb #(
     end
 
     core_cycles(20);
+    foreach (gate_lines[i])
+      $display("%s", gate_lines[i]);
     if (errors == 0)
       $display("BENCH PASS");
     else

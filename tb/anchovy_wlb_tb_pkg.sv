@@ -81,6 +81,19 @@ package anchovy_wlb_tb_pkg;
   write_model model = new;
 
   // ------------------------------------------------------------
+  // Open share of the regional clock gates
+  // ------------------------------------------------------------
+
+  class gate_meter;
+    string  name;
+    longint cycles;
+    longint open;
+  endclass
+
+  gate_meter gate_meters[$];
+  bit        gate_window = 0;
+
+  // ------------------------------------------------------------
   // Random bursts
   // ------------------------------------------------------------
 
