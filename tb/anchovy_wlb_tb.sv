@@ -1238,8 +1238,10 @@ module anchovy_wlb_tb #(
     west_burst   b;
     realtime     start;
     partner_item items[$];
-    int          edges;
     bit          error;
+    bit          done;
+    int          offsets;
+    logic [31:0] value;
 
     note("APB reset alone in mid-traffic: the core keeps its configuration");
     reset_pair();
@@ -1248,11 +1250,7 @@ module anchovy_wlb_tb #(
     core_cycles(200);
     rst_apb_n = 1'b0;
     wait_ns(RESET_NS);
-    @(negedge pclk);
-    rst_apb_n = 1'b1;
-    repeat (3)
-      @(posedge pclk);
-    reg_expect(REG_ID, ID_VALUE);
+    read_after_apb_reset();
     reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
     wait_idle();
     check_counts();
@@ -1286,15 +1284,7 @@ module anchovy_wlb_tb #(
     partner_rst_n = 1'b0;
     wait_ns(RESET_NS / 2.0);
     rst_core_n = 1'b1;
-    b = single(4, 8'h05);
-    send_one(b);
-    edges = 0;
-    while (!(s_axi_awvalid && s_axi_awready)) begin
-      @(posedge clk_core);
-      edges++;
-    end
-    if (edges > 5 || !(s_axi_wvalid && s_axi_wready))
-      fail($sformatf("first write after core reset taken at edge %0d", edges));
+    write_after_core_reset(4);
     wait_ns(RESET_NS);
     partner_rst_n = 1'b1;
     wait_link();
@@ -1408,8 +1398,127 @@ module anchovy_wlb_tb #(
       reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
       reg_expect(REG_FAULT, 0);
     end
+
+    note("Core reset in each core cycle of a configuration write crossing to the core");
+    done = 0;
+    for (offsets = 0; !done; offsets++) begin
+      reset_pair();
+      u_scoreboard.link_drop_allowed = 1;
+      fork
+        u_apb.expect_write(REG_TIMEOUT, 5, 0);
+        begin
+          @(posedge pclk iff apb_psel && apb_penable);
+          core_cycles(offsets);
+          @(negedge clk_core);
+          done = !(apb_psel && apb_penable);
+          core_reset_alone();
+        end
+      join
+      reg_expect(REG_TIMEOUT, 5);
+      finish_core_reset();
+      timeout_works();
+    end
+    note($sformatf("%0d core cycles from the access phase to the end of the write", offsets - 1));
+
+    note("Core reset in each core cycle of a status read crossing from the core");
+    done = 0;
+    for (offsets = 0; !done; offsets++) begin
+      reset_pair();
+      u_scoreboard.link_drop_allowed = 1;
+      fork
+        begin
+          u_apb.read(REG_STATUS, value, error);
+          if (!(value == STATUS_IDLE || value == STATUS_RESET) || error)
+            fail($sformatf("STATUS read across a core reset gave 0x%08h error %0d", value, error));
+        end
+        begin
+          @(posedge pclk iff apb_psel && apb_penable);
+          core_cycles(offsets);
+          @(negedge clk_core);
+          done = !(apb_psel && apb_penable);
+          core_reset_alone();
+        end
+      join
+      finish_core_reset();
+      reg_expect(REG_STATUS, STATUS_IDLE);
+    end
+    note($sformatf("%0d core cycles from the access phase to the end of the read", offsets - 1));
+
+    note("APB reset in each PCLK cycle of a status read crossing from the core");
+    reset_pair();
+    done = 0;
+    for (offsets = 0; !done; offsets++) begin
+      fork
+        u_apb.read(REG_STATUS, value, error);
+        begin
+          @(posedge pclk iff apb_psel);
+          repeat (offsets)
+            @(posedge pclk);
+          #(PCLK_NS / 4.0);
+          done = !apb_psel;
+          rst_apb_n = 1'b0;
+        end
+      join
+      wait_ns(RESET_NS);
+      read_after_apb_reset();
+      reg_expect(REG_STATUS, STATUS_IDLE);
+      reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
+    end
+    note($sformatf("%0d PCLK cycles from the setup phase to the end of the read", offsets - 1));
+
+    note("Link receive reset in each CLK_LRX cycle of a record pair crossing to the core");
+    for (int k = 0; k < 12; k++) begin
+      reset_pair();
+      u_scoreboard.fault_allowed = 1;
+      u_partner.lag_ns = -1.0;
+      items.delete();
+      b = single(k % MASTERS, 8'h03);
+      partner_items(b, items);
+      partner_stream.push_back(items[0]);
+      @(posedge clk_lrx iff phy_rx_valid && phy_rx_sof && phy_rx_data[128 + H_RECORD]);
+      repeat (k)
+        @(posedge clk_lrx);
+      @(negedge clk_lrx);
+      start = $realtime;
+      rst_lrx_n = 1'b0;
+      wait_ns(RESET_NS);
+      rst_lrx_n = 1'b1;
+      expect_fault(CAUSE_LINK, start, start + 200.0, -1, -1, 0);
+    end
+
+    reset_pair();
     traffic_and_wait();
     check_counts();
+  endtask
+
+  // Core reset of this SoC alone at the minimum length, with the partner
+  // reset beside it so that the pair comes back up
+  task automatic core_reset_alone();
+    rst_core_n    = 1'b0;
+    partner_rst_n = 1'b0;
+    partner_stream.delete();
+    wait_ns(RESET_NS);
+    rst_core_n    = 1'b1;
+    partner_rst_n = 1'b1;
+  endtask
+
+  task automatic finish_core_reset();
+    wait_link();
+    reg_expect(REG_FAULT, 0);
+    u_scoreboard.link_drop_allowed = 0;
+  endtask
+
+  // The configuration handshake still carries both registers into the
+  // core: a record never confirmed times out after 1 to 2 short us
+  task automatic timeout_works();
+    realtime sent;
+    reg_write(REG_PRESCALE, 31);
+    reg_write(REG_TIMEOUT, 0);
+    u_scoreboard.fault_allowed = 1;
+    u_partner.conf_hold        = 1;
+    one_write(1, null, sent);
+    expect_fault(CAUSE_TIMEOUT, sent - 10.0 * period_ns + us_ns(),
+                 sent + 2.0 * us_ns() + 5.0 * PCLK_NS, 1, model.records[1].size() - 1, 1 << CAUSE_LINK);
   endtask
 
   // ------------------------------------------------------------
