@@ -525,10 +525,16 @@ module anchovy_wlb_tb #(
         listed.push_back(gate_meters[i]);
     end
     foreach (listed[i])
-      gate_lines.push_back($sformatf("GATE_SHARE %-8s %-26s %9d %9d %7.2f", window, listed[i].name,
-                                     listed[i].open, listed[i].cycles,
+      gate_lines.push_back($sformatf("GATE_SHARE %s %s %9d %9d %7.2f", padded(window, 8),
+                                     padded(listed[i].name, 26), listed[i].open, listed[i].cycles,
                                      100.0 * real'(listed[i].open) / real'(listed[i].cycles)));
   endtask
+
+  function automatic string padded(string text, int width);
+    while (text.len() < width)
+      text = {text, " "};
+    return text;
+  endfunction
 
   function automatic west_burst single(int master, logic [7:0] id_low = 8'h00);
     west_burst b;
