@@ -18,7 +18,8 @@ every port and judges each output against the reference model and the
 rules of the interface specification. The bench reaches no signal inside
 the design, overrides no parameter, uses no DPI and writes no files. It is
 built from the RTL file list, the kit cell and macro models and
-``tb/bench.f``, and runs once for each line of ``tb/runs.txt``.
+``tb/bench.f``, and runs once for each line of ``tb/runs.txt``. A second
+build for measurement only adds the gate monitor of section 1.5.
 
 The parts of the bench are listed in the table below.
 
@@ -32,6 +33,7 @@ File                                Part
 ``tb/partner_model.sv``             Partner SoC at the PHY
 ``tb/apb_driver.sv``                APB3 requester
 ``tb/scoreboard.sv``                Port monitors and cycle rules
+``tb/gate_monitor.sv``              Open cycles of each clock gate, measuring build only
 ``model/anchovy_wlb_model_pkg.sv``  Reference model
 ==================================  =======================================================
 
@@ -47,10 +49,14 @@ stopped. PCLK runs at 10 ns. SCAN_CLK, ``test_mode`` and ``scan_en`` stay
 low, because scan is checked by its own shift simulation.
 
 Every reset in the tests is held for the specification's minimum of
-500 ns. Inputs are driven on falling edges and outputs are sampled on
+500 ns, apart from the domain that follows 1 us later in a staggered
+power-up. Inputs are driven on falling edges and outputs are sampled on
 rising edges, so a netlist with zero-delay clock buffers sees the same
 stimulus as the RTL. No output is judged before a reset has acted, so the
-runs also hold from a random start state.
+runs also hold from a random start state. The two ``powerup`` runs start
+every register at a random value (``+verilator+rand+reset+2``), and the
+sign-off's own gate-level runs start each run from three random states
+and from all ones.
 
 1.2 Reference model
 -------------------
@@ -127,78 +133,175 @@ Section    Rule
            its response, SLVERR for an exclusive burst
 6          No record, no link up, no ready and no new release while frozen
 6, 8.1     ``fault`` stays high until a core reset, also over an APB reset
+6, 7.1     ``FAULT_INFO`` valid for mismatch, timeout and uncorrectable
+           causes only, and then naming the record's master and tag
 8.2        Ports low in reset from the second edge after the reset falls,
            ``m_axi_bready`` high out of reset
+8.2, 8.3   ``s_axi_awready``, ``s_axi_wready`` and ``m_axi_bready`` rise in
+           the same cycle after a core reset
 2.5, 8.2   ``apb_pready`` low in APB reset, high within 64 cycles otherwise
 =========  ====================================================================
 
 A registered output can change only on a clock edge, so the rules for
 ports in reset are applied from the second rising edge after the reset
-input falls.
+input falls. The cycle in which the synchronized core reset ends cannot
+be seen directly, but from that cycle on the empty address queue, the
+empty holding register and the B channel must all be ready. The three
+ready outputs therefore mark it together, and one that rises alone is a
+port active in reset or a port not ready out of reset.
+
+1.5 Open share of the clock gates
+---------------------------------
+
+The open share of a regional clock gate is the share of CLK_CORE cycles
+in which the gate passes the clock in function, that is with
+``enable`` high and ``test_enable`` low before the rising edge. It is
+counted by ``tb/gate_monitor.sv``, which is bound to the ``clock_gate``
+module and reads only those two pins of each instance (``u_capture_gate``,
+``g_bank_gate[0]`` to ``g_bank_gate[3]``, ``u_link_gate`` and
+``u_retire_gate``). The sign-off's bench does not contain it, because
+the bench must stay outside the design, so its logs print that the
+share was not measured. ``make bench-gates`` builds the bench with the
+monitor, runs the two measuring runs and writes
+``build/bench/gate_share.txt``. It fails when a run has no
+``BENCH PASS`` or a gate has no figure, which its bad input
+(``make bench-gates-fails``, a log without the link gate) shows.
+
+Two windows are counted. The idle window is 6,000 cycles of the run
+``+test=powerup +seed=11``, after both SoCs have left reset, the link is
+up and every credit has been granted, with no AXI traffic. The workload
+window is the traffic of ``+test=workload +seed=1``, from the first
+burst until every record has been released and answered. The bench
+prints one line for each gate and window at the end of the run, in the
+format below (window, gate, open cycles, cycles, percent)::
+
+    GATE_SHARE idle     u_link_gate                     6000      6000  100.00
 
 2 Runs
 ======
 
-The ten runs and what each one checks are listed in the table below. Each
-run line in ``tb/runs.txt`` is given ``+period_ns`` last by sign-off.
+The twelve runs and what each one checks are listed in the table below.
+Each run line in ``tb/runs.txt`` is given ``+period_ns`` last by sign-off.
 
-=========================  ==================================================================
-Run                        Checks
-=========================  ==================================================================
-``+test=workload``         200,000 beats of random bursts from all eight masters at full
-                           rate, random masters and so bank conflicts, partner 30 ns behind
-                           in an order shuffled within 32 records, CLK_LRX 100 ppm fast.
-                           Prints ``FIGURE cycles_per_beat``, fails above 2.02.
-``+test=latency``          Idle block with credits held, one single-beat write at a time
-                           from every master with AW and W together, W before AW and AW
-                           before W. Each must give flit A 4 or 5 cycles after presentation.
-                           Prints ``FIGURE beat_to_flit_cycles`` (worst).
-``+test=bursts``           INCR, WRAP and FIXED bursts of sizes 1 to 16 bytes from every
-                           master, unaligned INCR and 256-beat narrow bursts, memory and B
-                           backpressure, pair gaps. Single-bit errors in partner records are
-                           corrected. 400 single beats of one master at full rate. Two
-                           masters interleaved here, one after the other at the partner.
-``+test=order``            Master A writes n records, then master B, and the partner sees
-                           B first. n = 63 completes with the partner ahead and behind.
-                           n = 64 sends exactly 64 records, releases none and ends in the
-                           timeout fault within its microsecond.
-``+test=faults``           Exclusive bursts among ordinary traffic, with SLVERR behind an
-                           earlier write of the same ID. Then one case each, with FAULT,
-                           FAULT_INFO, freeze and completion of sent releases: mismatch,
-                           CRC error, double error, parity bit error, record tag out of
-                           sequence, memory error response (its west B still goes out),
-                           confirmation out of sequence, broken pair, credit beyond 64,
-                           record without a free hold entry.
-``+test=timeout``          1 us at the real PRESCALE (local record never confirmed), 2 us on
-                           a partner record never captured here, 64 us at the reset value
-                           of TIMEOUT with a 32-cycle microsecond, and three records
-                           captured together and released at 3, 6 and 9 us with a 4 us
-                           timeout, which must fault between 4 and 5 us.
-``+test=apb``              Reset value of every register, read-write fields, reserved bits,
-                           ignored address bits, unlisted addresses, writes to read-only
-                           registers, counts of every master, log readout while frozen,
-                           PSLVERR cases, APB reset while frozen, core state reads during a
-                           core reset.
-``+test=resets``           APB reset, link receive reset and core reset each alone in
-                           mid-traffic, an access in the first cycle after each, all resets
-                           together at 500 ns with one pair in the quiet time (not taken)
-                           and one after it, core reset in each of 10 cycles of a record
-                           pair crossing to the core, core reset in each of 8 cycles of a
-                           link fault crossing to the fault line, APB reset in each of 6
-                           PCLK cycles of a configuration write.
-``+test=link``             Power-up with CLK_LRX stopped through a core reset, then a core
-                           reset with it still stopped, then started. Partner leaving reset
-                           1 us late with a write in the first cycle here. This SoC reset
-                           2 us before the partner. This SoC reset alone while the idle
-                           partner grants its credits, which must end with no fault.
-                           Partner reset alone after captures.
-``+test=stress``           Partner ahead without limit, CLK_LRX 150 ppm slow with 15% idle
-                           cycles between pairs, W before AW on a quarter of the bursts,
-                           gaps between beats, memory ready 60%, latency up to 150 cycles,
-                           B ready 60%, exclusive bursts.
-=========================  ==================================================================
+=============================  ==================================================================
+Run                            Checks
+=============================  ==================================================================
+``+test=workload``             200,000 beats of random bursts from all eight masters at full
+                               rate, random masters and so bank conflicts, partner 30 ns behind
+                               in an order shuffled within 32 records, CLK_LRX 100 ppm fast.
+                               Prints ``FIGURE cycles_per_beat``, fails above 2.02.
+``+test=latency``              Idle block with credits held, one single-beat write at a time
+                               from every master with AW and W together, W before AW and AW
+                               before W. Each must give flit A 4 or 5 cycles after presentation.
+                               Prints ``FIGURE beat_to_flit_cycles`` (worst).
+``+test=bursts``               INCR, WRAP and FIXED bursts of sizes 1 to 16 bytes from every
+                               master, unaligned INCR and 256-beat narrow bursts, memory and B
+                               backpressure, pair gaps. Single-bit errors in partner records are
+                               corrected. 400 single beats of one master at full rate. Two
+                               masters interleaved here, one after the other at the partner.
+``+test=order``                Master A writes n records, then master B, and the partner sees
+                               B first. n = 63 completes with the partner ahead and behind.
+                               n = 64 sends exactly 64 records, releases none and ends in the
+                               timeout fault within its microsecond.
+``+test=faults``               Exclusive bursts among ordinary traffic, with SLVERR behind an
+                               earlier write of the same ID. Then one case each, with FAULT,
+                               FAULT_INFO, freeze and completion of sent releases: mismatch,
+                               CRC error, double error, parity bit error, record tag out of
+                               sequence, memory error response (its west B still goes out),
+                               confirmation out of sequence, broken pair, credit beyond 64,
+                               record without a free hold entry.
+``+test=timeout``              1 us at the real PRESCALE (local record never confirmed). For each
+                               of the eight masters a partner record never captured here, with
+                               a 1 or 2 us timeout, after 5, 12, 1, 33, 7, 20, 2 and 260
+                               matched records of masters 0 to 7. ``FAULT_INFO`` must give
+                               exactly that master and its count as the tag. 64 us at the reset
+                               value of TIMEOUT with a 32-cycle microsecond, and three records
+                               captured together and released at 3, 6 and 9 us with a 4 us
+                               timeout, which must fault between 4 and 5 us.
+``+test=apb``                  Reset value of every register, read-write fields, reserved bits,
+                               ignored address bits, unlisted addresses, writes to read-only
+                               registers, counts of every master, log readout while frozen,
+                               PSLVERR cases, APB reset while frozen, core state reads during a
+                               core reset.
+``+test=resets``               APB reset, link receive reset and core reset each alone in
+                               mid-traffic, an access in the first cycle after each, all resets
+                               together at 500 ns with one pair in the quiet time (not taken)
+                               and one after it. Resets swept across the crossings, as listed
+                               in section 2.1.
+``+test=link``                 Power-up with CLK_LRX stopped through a core reset, then a core
+                               reset with it still stopped, then started. Partner leaving reset
+                               1 us late with a write in the first cycle here. This SoC reset
+                               2 us before the partner. This SoC reset alone while the idle
+                               partner grants its credits, which must end with no fault.
+                               Partner reset alone after captures.
+``+test=stress``               Partner ahead without limit, CLK_LRX 150 ppm slow with 15% idle
+                               cycles between pairs, W before AW on a quarter of the bursts,
+                               gaps between beats, memory ready 60%, latency up to 150 cycles,
+                               B ready 60%, exclusive bursts.
+``+test=powerup``              Every register random at the start. All three resets released
+``+seed=11``                   together at exactly 500 ns, a write presented as the core reset
+``+verilator+rand+reset+2``    rises and an APB read set up on the fourth PCLK edge after the
+                               APB reset rises, reset values, link up, then 6,000 idle cycles
+                               (the idle window of section 1.5) and traffic.
+``+test=powerup``              As above, but the core and link receive resets are released at
+``+reset_order=core``          500 ns and the APB reset 1 us later, so the core leaves its
+``+seed=12``                   minimum reset from a random state while the APB side is still in
+``+verilator+rand+reset+2``    reset.
+=============================  ==================================================================
 
-2.1 Review findings
+2.1 Reset cases
+---------------
+
+The reset cases of the interface specification, section 8, are covered
+as listed in the table below. Each reset is held for 500 ns unless
+stated otherwise. A sweep places the reset at every offset of one
+transfer, counted from the edge given, and ends at the first offset at
+which the transfer had already completed, so it follows the length of
+the handshake in the design (the counts are those of the last run).
+
+==========================================  =============  =================================================
+Case                                        Run            How
+==========================================  =============  =================================================
+Core reset alone in mid-traffic             ``resets``     Partner reset 250 ns later, then no fault, link
+                                                           up, traffic and counts
+Link receive reset alone in mid-traffic     ``resets``     Link fault within 200 ns, sent releases complete
+APB reset alone in mid-traffic              ``resets``     Registers at reset values, the core keeps its
+                                                           1 us timeout
+Access after the core reset                 ``resets``,    Write presented as the input rises, taken by the
+                                            ``powerup``,   fifth CLK_CORE edge
+                                            ``link``
+Access after the APB reset                  ``resets``,    Read with its setup phase on the fourth PCLK
+                                            ``powerup``    edge after the input rises
+Access after the link receive reset         ``resets``     Pair in the first CLK_LRX cycle after all resets,
+                                                           dropped in the quiet time, next pair taken
+Each reset alone at 500 ns                  ``resets``     The three mid-traffic cases above
+All resets together at 500 ns               ``resets``     With the pairs of the quiet time
+Together at 500 ns from a random start      ``powerup``    All registers random at time 0
+Core and link receive resets at 500 ns      ``powerup``    APB reset released 1 us later
+from a random start, APB reset held         core order
+APB reset at 500 ns from a random start,    none           ``make bench-random-starts`` only (section 3.3)
+core reset held
+Core reset in a record pair crossing to     ``resets``     10 CLK_CORE cycles after the partner's pair
+the core
+Core reset in a link fault crossing to the  ``resets``     8 offsets, 2 to 16 CLK_CORE cycles after a
+fault line                                                 broken pair
+Core reset in a configuration write         ``resets``     Every CLK_CORE cycle from the access phase, 16
+crossing to the core                                       cycles. Then a timeout set through the handshake
+                                                           must act
+Core reset in a STATUS read crossing from   ``resets``     Every CLK_CORE cycle from the access phase, 49
+the core                                                   cycles. The read must end within 64 PCLK cycles
+                                                           with the running or the in-reset value
+APB reset in a configuration write          ``resets``     6 PCLK cycles from the setup phase
+APB reset in a STATUS read                  ``resets``     Every PCLK cycle from the setup phase, 6 cycles
+Link receive reset in a record pair         ``resets``     12 CLK_LRX cycles from flit A. Link cause only,
+crossing to the core                                       no mismatch or uncorrectable record
+==========================================  =============  =================================================
+
+The link receive reset cannot be held at its minimum from a random start
+on its own, because the core reset also asserts it, and a link receive
+reset alone while the core runs is a link fault by definition.
+
+2.2 Review findings
 -------------------
 
 The design review findings that need a bench run are covered as listed in
@@ -216,7 +319,8 @@ R2       ``workload``                CLK_LRX runs 100 ppm fast over 400,000 core
 R3       ``link``                    CLK_LRX stopped from power-up and through a core reset, with
                                      no link up, credit, confirmation or fault until it starts.
 R4       all                         Every reset is held for the minimum length. The random
-                                     starts are sign-off's gate-level runs of these same runs.
+                                     starts are sign-off's gate-level runs of these same runs
+                                     and the two ``powerup`` runs (section 2.1).
 R5       none                        Floorplan finding, checked by the floorplan checks.
 R6       ``apb``                     APB reset held 500 ns while frozen, with ``fault`` checked
                                      on every PCLK edge.
@@ -229,7 +333,7 @@ R10      ``faults``                  Exclusive burst among ordinary traffic of t
 R11      none                        Clock tree finding, checked by the trunk report.
 =======  ==========================  ==============================================================
 
-2.2 Cases of the second review
+2.3 Cases of the second review
 ------------------------------
 
 The six cases of the second review are covered as listed in the table
@@ -255,12 +359,19 @@ in a partner record, which the compare reads back from the hold buffer.
 3 Results
 =========
 
+3.1 Runs
+--------
+
 The runs are made by the sign-off command in Verilator 5.046
 (``--binary --timing`` with a 1ns/1ps timescale), built from the RTL
 file list, the cell and macro models and ``tb/bench.f``, with
-``+period_ns=0.938``. In the run of commit 2385c21 all ten runs passed,
-with ``cycles_per_beat`` 2.000 (goal 2.0) and ``beat_to_flit_cycles`` 5
-(goal 6), in 54 s including the build.
+``+period_ns=0.938``. In the run of commit 55facde
+(``signoff run signoff/anchovy_wlb.toml --only lock,design,bench,coverage,mutants``)
+all twelve runs passed, with ``cycles_per_beat`` 2.000 (goal 2.0) and
+``beat_to_flit_cycles`` 5 (goal 6). The twelve runs took 17.6 s
+together, of which 10.7 s were the workload, on a machine shared with
+other jobs. Coverage of the design's own bench was 98.5% of lines and
+98.6% of branches.
 
 The scoreboard allows one flit B after the edge at which a core reset
 is seen, because a pair whose flit A had left is completed (interface
@@ -272,6 +383,95 @@ the quiet time was added, the bring-up rule failed in the message model
 with credits in flight at a reset, and the old design failed every run
 of this bench once the quiet time was specified.
 
+3.2 Mutants
+-----------
+
+The sign-off's mutants check was run with its default draw on commit
+d772855, before the changes of this section, and on commit 55facde.
+Its figures for the design's own bench are compared in the table below.
+The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+===============================  ===================  ===================
+Figure                           Commit d772855       Commit 55facde
+===============================  ===================  ===================
+Caught over all modules          28 of 30 (93.3%)     29 of 30 (96.7%)
+Caught in control logic          18 of 20 (90.0%)     19 of 20 (95.0%)
+Survivors                        28, 109              none
+Caught by the test-mode bench    20, 99               20, 99
+only
+===============================  ===================  ===================
+
+The two survivors of commit d772855 were reported as follows::
+
+    survivor 28 (all): rtl/compare.sv:117: bit 2 of a constant inverted in
+        'taken[m]', in the logic of u_compare.taken_count
+    survivor 109 (control): rtl/retire.sv:493: u_retire.bready_q stuck at 1
+
+On commit 55facde they fail in the first run that meets them, as
+follows::
+
+    28, test=timeout,seed=6:  BENCH FAIL at 23952.500 ns: FAULT_INFO 0x80000054,
+                              expected master 4 tag 7
+    109, test=latency,seed=2: BENCH FAIL at 1003.191 ns: ready outputs left core
+                              reset apart: awready 0 wready 0 bready 1
+
+Mutant 28 gives one master the compare count of the master four
+numbers away, and the tag that ``FAULT_INFO`` reports for a hold-buffer
+timeout is taken from that count. The timeout run had a single
+hold-buffer timeout, of master 6 with tag 0 after three records of
+master 2, and the mutant changes master 4. The run now times out a
+partner record of every master after matched records whose counts all
+differ (section 2).
+
+Mutant 109 holds the B ready register at 1, so ``m_axi_bready`` follows
+the synchronized core reset alone. The specification has no case in
+which the block holds BREADY low outside a core reset (sections 2.3 and
+8.2), so no port sequence gives the two designs a different transfer.
+They differ only in the last cycle of the synchronized reset, in which
+the mutant already raises BREADY while ``s_axi_awready`` and
+``s_axi_wready`` are still low. That cycle is still in reset by the
+specification, because out of reset the empty queue and holding
+register must be ready, so the mutant drives a port that is active in
+reset. The scoreboard rule of section 1.4 sees this at every core
+reset, and the first run that has one fails.
+
+Mutants 20 and 99 are in the clock and reset paths of test mode, which
+this bench keeps low, and are caught only by the test-mode bench. The
+``lock`` check failed in both runs, because this branch did not yet
+hold the locked limits of the frozen outline. That failure is not the
+bench's.
+
+3.3 Random starts
+-----------------
+
+``make bench-random-starts`` runs the ``powerup`` test in all three
+reset orders (``together``, ``core`` and ``apb``) from random starts 1
+to 4 of every register, in the project's simulator. On commit 55facde
+all twelve passed. The order ``apb`` holds the core reset 1 us after the
+APB reset has ended at its minimum, with the core-state registers read
+as in reset.
+
+3.4 Open share of the clock gates
+---------------------------------
+
+The open share of each regional gate from ``make bench-gates`` is
+listed in the table below, for the idle window (6,000 cycles of
+``+test=powerup +seed=11``) and the workload window (400,136 cycles of
+``+test=workload +seed=1``). The figures are of commit 55facde, on the
+RTL whose link gate has a constant enable.
+
+==============================  ==========  ==========
+Gate                            Idle        Workload
+==============================  ==========  ==========
+``u_capture_gate``              0.00%       99.97%
+``g_bank_gate[0].u_bank_gate``  0.00%       58.62%
+``g_bank_gate[1].u_bank_gate``  0.00%       58.65%
+``g_bank_gate[2].u_bank_gate``  0.00%       58.61%
+``g_bank_gate[3].u_bank_gate``  0.00%       58.69%
+``u_link_gate``                 100.00%     100.00%
+``u_retire_gate``               0.90%       99.98%
+==============================  ==========  ==========
+
 4 Limits of the bench
 =====================
 
@@ -281,10 +481,9 @@ The bench does not cover the following.
 * Receive FIFO overflow as a fault cause. A partner that keeps to the
   protocol cannot fill the FIFO, since the core drains a pair in every
   cycle.
-* Scan shift, ``test_mode`` and ``scan_out``.
-* Which fault causes load a master and tag into ``FAULT_INFO``. The
-  specification does not say, so the bench checks master and tag only
-  when the valid bit is set, and that no bit outside the fields is set.
+* Scan shift, ``test_mode`` and ``scan_out``, so the mutants of test
+  mode (20 and 99 of section 3.2) are caught only by the test-mode
+  bench.
 * Which other sticky causes follow the first one. After a freeze the
   partner sees link up fall and records age, so the link and timeout bits
   are accepted beside the expected cause.
@@ -306,3 +505,13 @@ The bench does not cover the following.
 * A flip of only the overall parity bit is taken as uncorrectable, as
   section 3.1 defines it.
 * ``awsize`` above 4 and ``awburst`` 3, whose result is undefined.
+* An APB transfer set up before the synchronized APB reset has ended,
+  which section 8.3 does not allow. In the design a transfer set up on
+  the first or second PCLK edge after the reset input rises never gets
+  ``apb_pready``, so the bench sets up its first access on the fourth.
+* The APB-first power-up order from a random start in the sign-off's
+  runs. It runs in ``make bench-random-starts`` only, because a bench
+  has twelve runs at most.
+* The open share of the clock gates on a netlist. The netlists have no
+  ``clock_gate`` level to bind to, and the sign-off's bench does not
+  contain the monitor, so both print that the share was not measured.
