@@ -365,13 +365,15 @@ in a partner record, which the compare reads back from the hold buffer.
 The runs are made by the sign-off command in Verilator 5.046
 (``--binary --timing`` with a 1ns/1ps timescale), built from the RTL
 file list, the cell and macro models and ``tb/bench.f``, with
-``+period_ns=0.938``. In the run of commit 55facde
-(``signoff run signoff/anchovy_wlb.toml --only lock,design,bench,coverage,mutants``)
+``+period_ns=0.938``. In the run of commit 86715d9, which holds the
+link gate's enable
+(``signoff run signoff/anchovy_wlb.toml --only lock,design,bench,coverage,mutants``),
 all twelve runs passed, with ``cycles_per_beat`` 2.000 (goal 2.0) and
-``beat_to_flit_cycles`` 5 (goal 6). The twelve runs took 17.6 s
-together, of which 10.7 s were the workload, on a machine shared with
+``beat_to_flit_cycles`` 5 (goal 6). The twelve runs took 14.1 s
+together, of which 9.2 s were the workload, on a machine shared with
 other jobs. Coverage of the design's own bench was 98.5% of lines and
-98.6% of branches.
+98.6% of branches. The run of commit 55facde, before the link gate's
+enable, gave the same figures in 17.6 s.
 
 The scoreboard allows one flit B after the edge at which a core reset
 is seen, because a pair whose flit A had left is completed (interface
@@ -387,19 +389,22 @@ of this bench once the quiet time was specified.
 -----------
 
 The sign-off's mutants check was run with its default draw on commit
-d772855, before the changes of this section, and on commit 55facde.
-Its figures for the design's own bench are compared in the table below.
-The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+d772855, before the changes of this section, on commit 55facde with
+them, and on commit 86715d9, which adds the link gate's enable and its
+receive filter to the RTL. Its figures for the design's own bench are
+compared in the table below. The bars are 26 of 30 over all modules and
+14 of 20 in control logic. Mutant numbers belong to the draw of each
+run, and the RTL change of commit 86715d9 moved part of the draw.
 
-===============================  ===================  ===================
-Figure                           Commit d772855       Commit 55facde
-===============================  ===================  ===================
-Caught over all modules          28 of 30 (93.3%)     29 of 30 (96.7%)
-Caught in control logic          18 of 20 (90.0%)     19 of 20 (95.0%)
-Survivors                        28, 109              none
-Caught by the test-mode bench    20, 99               20, 99
+===============================  ================  ================  ================
+Figure                           Commit d772855    Commit 55facde    Commit 86715d9
+===============================  ================  ================  ================
+Caught over all modules          28 of 30 (93.3%)  29 of 30 (96.7%)  30 of 30 (100%)
+Caught in control logic          18 of 20 (90.0%)  19 of 20 (95.0%)  18 of 20 (90.0%)
+Survivors                        28, 109           none              106
+Caught by the test-mode bench    20, 99            20, 99            99
 only
-===============================  ===================  ===================
+===============================  ================  ================  ================
 
 The two survivors of commit d772855 were reported as follows::
 
@@ -435,21 +440,41 @@ register must be ready, so the mutant drives a port that is active in
 reset. The scoreboard rule of section 1.4 sees this at every core
 reset, and the first run that has one fails.
 
-Mutants 20 and 99 are in the clock and reset paths of test mode, which
-this bench keeps low, and are caught only by the test-mode bench. The
-``lock`` check failed in both runs, because this branch did not yet
-hold the locked limits of the frozen outline. That failure is not the
-bench's.
+The draw of commit 86715d9 keeps mutant 28 and no longer holds the
+BREADY mutant. Both were applied by hand to a copy of that RTL and run
+in the project's simulator, and both fail as above (``test=timeout``
+and ``test=latency``).
+
+Mutant 106 of commit 86715d9 survives::
+
+    survivor 106 (control): rtl/link_rx.sv:139: u_link_rx.fresh_q stuck at 0
+        in '~fresh_q', in the logic of u_link_rx.pair_news
+
+It makes the receive filter write every good pair into the receive
+FIFO. The filter changes nothing at the ports (implementation plan,
+section 5.2), only the cycle in which a pair that arrives while the link
+gate is closed is taken, two cycles later and within the 26 cycles of
+the interface specification, section 4.3. No port sequence can
+therefore tell the mutant from the design, and it stays a survivor (see
+section 4). Its effect is on power. With the mutant applied by hand to
+a copy of the RTL, the idle run of the measuring build gives the link
+gate an open share of 100.00% instead of 1.50%.
+
+Mutants 20 and 99 of the first two draws and 99 of the third are in
+the clock and reset paths of test mode, which this bench keeps low, and
+are caught only by the test-mode bench. The ``lock`` check failed on
+commits d772855 and 55facde, which did not yet hold the locked limits
+of the frozen outline, and passed on commit 86715d9.
 
 3.3 Random starts
 -----------------
 
 ``make bench-random-starts`` runs the ``powerup`` test in all three
 reset orders (``together``, ``core`` and ``apb``) from random starts 1
-to 4 of every register, in the project's simulator. On commit 55facde
-all twelve passed. The order ``apb`` holds the core reset 1 us after the
-APB reset has ended at its minimum, with the core-state registers read
-as in reset.
+to 4 of every register, in the project's simulator. On commits 55facde
+and 86715d9 all twelve passed. The order ``apb`` holds the core reset
+1 us after the APB reset has ended at its minimum, with the core-state
+registers read as in reset.
 
 3.4 Open share of the clock gates
 ---------------------------------
@@ -457,27 +482,34 @@ as in reset.
 The open share of each regional gate from ``make bench-gates`` is
 listed in the table below, for the idle window (6,000 cycles of
 ``+test=powerup +seed=11``) and the workload window (400,136 cycles of
-``+test=workload +seed=1``). The figures are of commit 55facde, on the
-RTL whose link gate has a constant enable.
+``+test=workload +seed=1``). Commit 55facde has the constant enable of
+the link gate, and commit 86715d9 the enable formed from the link
+region's work.
 
-==============================  ==========  ==========
-Gate                            Idle        Workload
-==============================  ==========  ==========
-``u_capture_gate``              0.00%       99.97%
-``g_bank_gate[0].u_bank_gate``  0.00%       58.62%
-``g_bank_gate[1].u_bank_gate``  0.00%       58.65%
-``g_bank_gate[2].u_bank_gate``  0.00%       58.61%
-``g_bank_gate[3].u_bank_gate``  0.00%       58.69%
-``u_link_gate``                 100.00%     100.00%
-``u_retire_gate``               0.90%       99.98%
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Gate                            Idle        Workload    Idle        Workload
+                                55facde     55facde     86715d9     86715d9
+==============================  ==========  ==========  ==========  ==========
+``u_capture_gate``              0.00%       99.97%      0.00%       99.97%
+``g_bank_gate[0].u_bank_gate``  0.00%       58.62%      0.00%       58.62%
+``g_bank_gate[1].u_bank_gate``  0.00%       58.65%      0.00%       58.65%
+``g_bank_gate[2].u_bank_gate``  0.00%       58.61%      0.00%       58.61%
+``g_bank_gate[3].u_bank_gate``  0.00%       58.69%      0.00%       58.69%
+``u_link_gate``                 100.00%     100.00%     1.50%       100.00%
+``u_retire_gate``               0.90%       99.98%      0.90%       99.98%
+==============================  ==========  ==========  ==========  ==========
+
+With the new enable the link gate is open in 90 of the 6,000 idle
+cycles, and in 400,119 of the 400,136 workload cycles, which rounds to
+100.00%. The retire gate opens in 54 idle cycles.
 
 4 Limits of the bench
 =====================
 
 The bench does not cover the following.
 
-* An uncorrectable error in a log entry at release (case 1 above).
+* An uncorrectable error in a log entry at release (case 1 of section
+  2.3).
 * Receive FIFO overflow as a fault cause. A partner that keeps to the
   protocol cannot fill the FIFO, since the core drains a pair in every
   cycle.
@@ -506,12 +538,17 @@ The bench does not cover the following.
   section 3.1 defines it.
 * ``awsize`` above 4 and ``awburst`` 3, whose result is undefined.
 * An APB transfer set up before the synchronized APB reset has ended,
-  which section 8.3 does not allow. In the design a transfer set up on
-  the first or second PCLK edge after the reset input rises never gets
-  ``apb_pready``, so the bench sets up its first access on the fourth.
+  which section 8.3 does not allow. In the design of commits 55facde and
+  86715d9 a read set up on the first or second PCLK edge after the reset
+  input rises never gets ``apb_pready``, one set up on the third or
+  fourth does, so the bench sets up its first access on the fourth.
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
+* Mutant 106 of commit 86715d9 (section 3.2), which only writes the
+  idle pairs that the receive filter would drop. It changes no port
+  beyond the latency that the specification leaves open, and shows
+  only in the open share of the link gate.
 * The open share of the clock gates on a netlist. The netlists have no
   ``clock_gate`` level to bind to, and the sign-off's bench does not
   contain the monitor, so both print that the share was not measured.
