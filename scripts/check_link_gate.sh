@@ -33,13 +33,13 @@ if [ "$runs" -eq 0 ]; then
 fi
 
 grep '^+test=' tb/runs.txt | while read -r args; do
-    name=$(echo "$args" | sed -e 's/^+test=\([a-z_]*\).*/\1/')
+    name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
     echo "SIM_THREADS=1 \"$GATE_SIM\" $filelist anchovy_wlb_tb $args > $out/$name.log 2>&1"
 done | xargs -P "${CHECK_JOBS:-5}" -I{} sh -c "{}"
 
 failures=0
 while read -r args; do
-    name=$(echo "$args" | sed -e 's/^+test=\([a-z_]*\).*/\1/')
+    name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
     log=$out/$name.log
     events=$(grep -c 'link gate closed at an event' "$log")
     if [ "$events" -gt 0 ]; then
