@@ -1663,7 +1663,7 @@ module anchovy_wlb_tb #(
   endtask
 
   // ------------------------------------------------------------
-  // Run 11: power-up from a random state, then an idle link
+  // Runs 11 and 12: power-up from a random state, then an idle link
   // ------------------------------------------------------------
 
   // The first domain leaves reset at the minimum length from time 0. In
