@@ -474,7 +474,11 @@ reset orders (``together``, ``core`` and ``apb``) from random starts 1
 to 4 of every register, in the project's simulator. On commits 55facde
 and 86715d9 all twelve passed. The order ``apb`` holds the core reset
 1 us after the APB reset has ended at its minimum, with the core-state
-registers read as in reset.
+registers read as in reset. By hand, the ``powerup`` runs of
+``tb/runs.txt`` and the ``resets`` run also passed on the synthesized
+netlist of commit 86715d9 (``tools/sim_netlist.sh`` with the kit's cell
+models), and the order ``apb`` there from random starts 1 to 3. The
+sign-off's own gate-level check was not run on this branch.
 
 3.4 Open share of the clock gates
 ---------------------------------
