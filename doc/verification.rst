@@ -365,15 +365,15 @@ in a partner record, which the compare reads back from the hold buffer.
 The runs are made by the sign-off command in Verilator 5.046
 (``--binary --timing`` with a 1ns/1ps timescale), built from the RTL
 file list, the cell and macro models and ``tb/bench.f``, with
-``+period_ns=0.938``. In the run of commit 86715d9, which holds the
+``+period_ns=0.938``. In the run of commit e6ac621, which holds the
 link gate's enable
 (``signoff run signoff/anchovy_wlb.toml --only lock,design,bench,coverage,mutants``),
 all twelve runs passed, with ``cycles_per_beat`` 2.000 (goal 2.0) and
 ``beat_to_flit_cycles`` 5 (goal 6). The twelve runs took 14.1 s
 together, of which 9.2 s were the workload, on a machine shared with
 other jobs. Coverage of the design's own bench was 98.5% of lines and
-98.6% of branches. The run of commit 55facde, before the link gate's
-enable, gave the same figures in 17.6 s.
+98.6% of branches. The same bench on the RTL before the link gate's
+enable gave the same figures in 17.6 s.
 
 The scoreboard allows one flit B after the edge at which a core reset
 is seen, because a pair whose flit A had left is completed (interface
@@ -389,15 +389,16 @@ of this bench once the quiet time was specified.
 -----------
 
 The sign-off's mutants check was run with its default draw on commit
-d772855, before the changes of this section, on commit 55facde with
-them, and on commit 86715d9, which adds the link gate's enable and its
+d772855, before the changes of this section, on the same bench with
+them and the RTL before the link gate's enable (a working state that
+is not a commit of the history), and on commit e6ac621, which adds the link gate's enable and its
 receive filter to the RTL. Its figures for the design's own bench are
 compared in the table below. The bars are 26 of 30 over all modules and
 14 of 20 in control logic. Mutant numbers belong to the draw of each
-run, and the RTL change of commit 86715d9 moved part of the draw.
+run, and the RTL change of commit e6ac621 moved part of the draw.
 
 ===============================  ================  ================  ================
-Figure                           Commit d772855    Commit 55facde    Commit 86715d9
+Figure                           Commit d772855    New bench only    Commit e6ac621
 ===============================  ================  ================  ================
 Caught over all modules          28 of 30 (93.3%)  29 of 30 (96.7%)  30 of 30 (100%)
 Caught in control logic          18 of 20 (90.0%)  19 of 20 (95.0%)  18 of 20 (90.0%)
@@ -412,7 +413,7 @@ The two survivors of commit d772855 were reported as follows::
         'taken[m]', in the logic of u_compare.taken_count
     survivor 109 (control): rtl/retire.sv:493: u_retire.bready_q stuck at 1
 
-On commit 55facde they fail in the first run that meets them, as
+With the new bench they fail in the first run that meets them, as
 follows::
 
     28, test=timeout,seed=6:  BENCH FAIL at 23952.500 ns: FAULT_INFO 0x80000054,
@@ -440,12 +441,12 @@ register must be ready, so the mutant drives a port that is active in
 reset. The scoreboard rule of section 1.4 sees this at every core
 reset, and the first run that has one fails.
 
-The draw of commit 86715d9 keeps mutant 28 and no longer holds the
+The draw of commit e6ac621 keeps mutant 28 and no longer holds the
 BREADY mutant. Both were applied by hand to a copy of that RTL and run
 in the project's simulator, and both fail as above (``test=timeout``
 and ``test=latency``).
 
-Mutant 106 of commit 86715d9 survives::
+Mutant 106 of commit e6ac621 survives::
 
     survivor 106 (control): rtl/link_rx.sv:139: u_link_rx.fresh_q stuck at 0
         in '~fresh_q', in the logic of u_link_rx.pair_news
@@ -463,20 +464,20 @@ gate an open share of 100.00% instead of 1.50%.
 Mutants 20 and 99 of the first two draws and 99 of the third are in
 the clock and reset paths of test mode, which this bench keeps low, and
 are caught only by the test-mode bench. The ``lock`` check failed on
-commits d772855 and 55facde, which did not yet hold the locked limits
-of the frozen outline, and passed on commit 86715d9.
+commit d772855 and the working state, which did not yet hold the locked limits
+of the frozen outline, and passed on commit e6ac621.
 
 3.3 Random starts
 -----------------
 
 ``make bench-random-starts`` runs the ``powerup`` test in all three
 reset orders (``together``, ``core`` and ``apb``) from random starts 1
-to 4 of every register, in the project's simulator. On commits 55facde
-and 86715d9 all twelve passed. The order ``apb`` holds the core reset
+to 4 of every register, in the project's simulator. With the RTL
+before the link gate's enable and on commit e6ac621 all twelve passed. The order ``apb`` holds the core reset
 1 us after the APB reset has ended at its minimum, with the core-state
 registers read as in reset. By hand, the ``powerup`` runs of
 ``tb/runs.txt`` and the ``resets`` run also passed on the synthesized
-netlist of commit 86715d9 (``tools/sim_netlist.sh`` with the kit's cell
+netlist of commit e6ac621 (``tools/sim_netlist.sh`` with the kit's cell
 models), and the order ``apb`` there from random starts 1 to 3. The
 sign-off's own gate-level check was not run on this branch.
 
@@ -486,13 +487,13 @@ sign-off's own gate-level check was not run on this branch.
 The open share of each regional gate from ``make bench-gates`` is
 listed in the table below, for the idle window (6,000 cycles of
 ``+test=powerup +seed=11``) and the workload window (400,136 cycles of
-``+test=workload +seed=1``). Commit 55facde has the constant enable of
-the link gate, and commit 86715d9 the enable formed from the link
-region's work.
+``+test=workload +seed=1``). The first two columns are the RTL
+before the link gate's enable, with its constant enable, and commit
+e6ac621 has the enable formed from the link region's work.
 
 ==============================  ==========  ==========  ==========  ==========
 Gate                            Idle        Workload    Idle        Workload
-                                55facde     55facde     86715d9     86715d9
+                                old RTL     old RTL     e6ac621     e6ac621
 ==============================  ==========  ==========  ==========  ==========
 ``u_capture_gate``              0.00%       99.97%      0.00%       99.97%
 ``g_bank_gate[0].u_bank_gate``  0.00%       58.62%      0.00%       58.62%
@@ -542,14 +543,14 @@ The bench does not cover the following.
   section 3.1 defines it.
 * ``awsize`` above 4 and ``awburst`` 3, whose result is undefined.
 * An APB transfer set up before the synchronized APB reset has ended,
-  which section 8.3 does not allow. In the design of commits 55facde and
-  86715d9 a read set up on the first or second PCLK edge after the reset
+  which section 8.3 does not allow. In the design before and after the link
+  gate's enable a read set up on the first or second PCLK edge after the reset
   input rises never gets ``apb_pready``, one set up on the third or
   fourth does, so the bench sets up its first access on the fourth.
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
-* Mutant 106 of commit 86715d9 (section 3.2), which only writes the
+* Mutant 106 of commit e6ac621 (section 3.2), which only writes the
   idle pairs that the receive filter would drop. It changes no port
   beyond the latency that the specification leaves open, and shows
   only in the open share of the link gate.
