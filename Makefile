@@ -120,14 +120,19 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The whole sign-off on the final layout, in both modes, beside the
-# hand-off views. Its run takes about 20 minutes and up to 36 GB.
+# The release run on the final layout: the hand-off views and their
+# model check, the whole sign-off with the release bars and its figures
+# written to runs/signoff.csv, the trunk report and the project's own
+# checks. The sign-off takes about 20 minutes and up to 36 GB.
+SIGNOFF_OPTIONS ?= --release --record
 signoff: $(FINAL_GDS)
 	@mkdir -p $(FLOW)/trunk
 	status=0; \
-	$(MAKE) handoff || status=1; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) || status=1; \
+	$(MAKE) handoff model-check || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(TRUNK_RUN) || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) check-link-gate || status=1; \
 	cat $(TRUNK); \
 	exit $$status
 

@@ -11,27 +11,32 @@ Anchovy-WLB project checks
 ========
 
 Anchovy-WLB is signed off by the installed sign-off command in the
-``func`` and ``shift`` modes. Four targets that the command does not
+``func`` and ``shift`` modes. Five targets that the command does not
 measure are checked by the project's own scripts: the
-share of CLK_CORE flops behind a regional clock gate, the share of SLVT
-cells, a scan shift through every chain, and a four-state simulation of
-the control outputs after reset. The checks are listed in the table
-below.
+share of CLK_CORE flops behind a regional clock gate that can close,
+the share of SLVT cells, a scan shift through every chain, a four-state
+simulation of the control outputs after reset, and the link region's
+gate against the events that enter the region. The checks are listed
+in the table below.
 
 ==============  ==========================================  ===================  =================
 Check           Target                                      Input                Make target
 ==============  ==========================================  ===================  =================
 gating_share    At least 90% of CLK_CORE flops behind a     Stage DEF            ``check-gating``
-                regional clock gate
+                regional clock gate whose enable is driven
+                by logic
 slvt_share      At most 35% of standard cells in SLVT       Stage DEF            ``check-slvt``
 scan_shift      All 16 chains shift at 100 MHz with the     Stage netlist,       ``check-scan``
                 length and content of the chain report      chain report
 reset_x         No control output unknown after the         Stage netlist        ``check-reset-x``
                 resets, starting from X
+link_gate       No one-cycle event into the link region     RTL, every bench     ``check-link-gate``
+                meets a closed link gate                    run
 ==============  ==========================================  ===================  =================
 
-``make checks`` runs all four and ``make checks-fail`` runs each on its
-bad input. Every check prints one line that starts with ``PASS`` or
+``make checks`` runs the first four on a layout stage and ``make
+checks-fail`` runs each on its bad input. ``make check-link-gate`` and
+``make check-link-gate-fails`` do the same for the fifth. Every check prints one line that starts with ``PASS`` or
 ``FAIL``, the check name and its figure, and exits non-zero on a
 failure. A check that cannot run (missing input, unparsed report line,
 crash or time-out) prints ``FAIL`` with a colon after the name and also
@@ -64,10 +69,11 @@ every ICG cell that it meets. Each flop is assigned to the gate that its
 CLK pin is reached through. Macros are listed but not counted. A gate
 input that leads through buffers and inverters to a tie cell is reported
 as constant, and a gate whose ENA or SE is tied high never closes. The
-target counts every flop behind a gate, and the share behind gates that
-can close is printed beside it.
+target counts only the flops behind gates whose enable is driven by
+logic, and the share behind any gate is printed beside it.
 
-The run on the placed netlist gave the flop counts in the table below.
+The run on the placed netlist of commit 2751b6c gave the flop counts in
+the table below.
 
 ====================================  ======  ======  =============================
 Gate                                  Flops   Macros  Enable
@@ -77,16 +83,20 @@ Gate                                  Flops   Macros  Enable
 ``g_bank_gate[1].u_bank_gate.u_icg``  20      2       Logic
 ``g_bank_gate[2].u_bank_gate.u_icg``  20      2       Logic
 ``g_bank_gate[3].u_bank_gate.u_icg``  20      2       Logic
-``u_link_gate.u_icg``                 2,445   1       Tied high, never closes
+``u_link_gate.u_icg``                 2,148   1       Logic
 ``u_retire_gate.u_icg``               3,680   0       Logic
-No gate                               11      0
-Total                                 7,392   9
+No gate                               320     0
+Total                                 7,404   9
 ====================================  ======  ======  =============================
 
-The share is 99.9% counting every gate and 66.8% without the link gate.
-The 11 flops without a gate are the four bank enable registers, the
-capture busy and retire enable registers, ``readout_pending``, and the
-two stages each of the core reset synchronizer and ``u_receiver_running``.
+The share is 95.7%. The 320 flops without a gate are the framer's flit
+registers and pair phase, the prescaler, the synchronizers of the
+receive FIFO and of the APB requests, the link enable and linger
+registers, the other enable registers, ``readout_pending``, and the
+stages of the core reset synchronizer and ``u_receiver_running``
+(implementation plan, section 5.2). Before the link gate got its
+enable, the same check gave 66.8%, with 2,445 flops behind the link
+gate's constant enable.
 
 4 SLVT share
 ============
@@ -177,7 +187,24 @@ did not start from X.
 On the placed netlist all 11 control outputs were unknown before the
 reset, all were known at its end and none was unknown after it.
 
-7 Failure cases
+7 Link gate events
+==================
+
+``scripts/check_link_gate.sh`` runs every run of ``tb/runs.txt`` on the
+RTL with ``tests/link_gate_checks.sv`` bound into the top. The bound
+module checks at every CLK_CORE edge outside reset and test mode that
+none of the one-cycle events that the link region takes from the
+capture and retire regions and from the prescaler (``credit_take``,
+``free_valid``, ``hold_read_valid``, the compare and release faults,
+``memory_error``, ``scan_take``, ``scan_result_valid``,
+``readout_done`` and the tick) is high while ``link_enable_q`` is low,
+so that the region's gated clock passes the edge that takes it. Levels
+that wait until they are taken, such as a word in the receive FIFO or
+an APB request, are not checked, because the region takes them when
+the gate opens. The bench itself checks the ports in every run. On
+commit 2751b6c every run passed with no event at a closed gate.
+
+8 Failure cases
 ===============
 
 Each check was seen to fail on the bad input in the table below, which
@@ -187,8 +214,12 @@ prints its own failing figure and names the planted fault.
 ================  ====================================================  ====================================
 Check             Bad input                                             Result
 ================  ====================================================  ====================================
-gating_share      ``tests/cases/ungated_flops.def``, 3 of 5 flops on    FAIL, 40.0%, the link gate reported
-                  the bare clock and 2 behind a gate tied open          as never closing
+gating_share      ``tests/cases/ungated_flops.def``, 3 of 5 flops on    FAIL, 0.0%, the three flops reported
+                  the bare clock and 2 behind a gate tied open          without a gate
+gating_share      ``tests/cases/tied_enable.def``, 4 of 5 flops behind  FAIL, 20.0%, the link gate reported
+                  the link gate with its enable tied high               as never closing
+link_gate         The top without the retire region's wake term         FAIL, events at a closed gate in
+                  (``tests/cases/lost_wake.sed``)                       most runs
 slvt_share        ``tests/cases/slvt_heavy.def``, 3 of 6 cells SLVT,    FAIL, 50.0% of 6 cells, tap and
                   with a tap and a decap cell                           decap excluded
 scan_shift        Placed netlist with the SI pin of the last flop of    FAIL, chain 3 never known at
@@ -201,7 +232,7 @@ reset_x           Placed netlist with the port buffer of                FAIL, ``
 The two netlist copies are written under ``build/checks/cases`` from the
 netlist that ``CHECK_NETLIST`` names.
 
-8 Limits
+9 Limits
 ========
 
 Both simulations run without delays apart from the 10 ps above, so they
