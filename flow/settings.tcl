@@ -9,7 +9,6 @@
 
 set design                 anchovy_wlb
 set build_dir              build/flow
-set threads                8
 set vts                    {R L SL}
 set signal_layers          {M2 M7}
 set supply_layers          {M8 M9}

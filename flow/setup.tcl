@@ -9,8 +9,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 
-set_thread_count $threads
-
 # Options that the layout tool adds to OpenROAD's commands, by step, from
 # the hook file that the make include names
 set flow_hooks {}
