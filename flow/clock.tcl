@@ -9,6 +9,12 @@ source scripts/balance_clock.tcl
 load_stage place
 read_timing
 
+# The router puts the trunk and the upper tree levels on the trunk layers,
+# and the estimates of the layout tool price them by those layers once
+# they are named. Without them every clock wire was priced as an average
+# signal wire, and the branches came out 20 to 38 ps earlier when routed.
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
 set dir   [stage_dir clock]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -150,13 +156,18 @@ foreach iterm [loads_of $core_root] {
     }
 }
 puts "CLK_CORE: [dict size $gates] regional gates, [llength $ungated] ungated registers"
+set gate_master [[ord::get_db] findMaster $gate_cell]
 dict for {region gate} $gates {
-    clock_vt $gate
+    $gate swapMaster $gate_master
 }
 
-# Each gate stands beside the trunk at the median x of its sinks, on the
-# side of the channel where most of them lie. The ungated registers
-# (gate enables, reset and receive synchronizers) get a tap of their own.
+# The tree builder balances every sink of a gate to its farthest one, so
+# each gate stands beside the trunk at the middle of the x extent of its
+# sinks, on the side of the channel where most of them lie. At the median
+# x the link gate stood 43 um east of that point, and the clock ran along
+# the trunk and back again to the hold buffer registers at x = 90 um. The
+# ungated registers (gate enables, reset and receive synchronizers) get a
+# tap of their own.
 set trunk_x0 [expr {$core_x0 + $mux_inset + 5.0}]
 set trunk_x1 [expr {$core_x1 - 5.0}]
 
@@ -168,7 +179,8 @@ proc tap_place {sinks} {
         lappend xs $x
         lappend ys $y
     }
-    set x [expr {min(max([median $xs], $::trunk_x0), $::trunk_x1)}]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set x [expr {min(max($middle, $::trunk_x0), $::trunk_x1)}]
     set side [expr {[median $ys] > $::channel_y ? 1 : -1}]
     list $x [expr {$::channel_y + $side * $::gate_offset}]
 }
@@ -186,7 +198,9 @@ dict set taps ungated [tap_place $ungated]
 # --------------------------------------------------------------
 
 # Taps are grouped from west to east, and each group gets one trunk
-# buffer at its mean x.
+# buffer at its mean x. The clock mux, an AO22, drives only a trunk buffer
+# beside it, and repeaters keep the trunk buffers at most trunk_step
+# apart.
 set groups {}
 set group  {}
 foreach {region place} [lsort -real -stride 2 -index {1 0} $taps] {
@@ -204,17 +218,23 @@ foreach iterm [loads_of $core_root] {
 }
 
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-set previous     $core_root
-set trunk_cells  {}
+set trunk_cells  [list [new_buffer $trunk_master clock_trunk_0 $trunk_x0 $channel_y $core_root]]
+set previous     [output_net [lindex $trunk_cells 0]]
+set last_x       $trunk_x0
 set tap_net      {}
 foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap place [dict values $group] {lindex $place 0}]] / [dict size $group]}]
-    set buffer [new_buffer $trunk_master clock_trunk_[llength $trunk_cells] $x $channel_y $previous]
-    set previous [output_net $buffer]
+    set steps [expr {int(ceil(($x - $last_x) / $trunk_step))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set at [expr {$last_x + $step * ($x - $last_x) / $steps}]
+        set buffer [new_buffer $trunk_master clock_trunk_[llength $trunk_cells] $at $channel_y $previous]
+        set previous [output_net $buffer]
+        lappend trunk_cells $buffer
+    }
+    set last_x $x
     foreach region [dict keys $group] {
         dict set tap_net $region $previous
     }
-    lappend trunk_cells $buffer
 }
 puts "trunk of [llength $trunk_cells] buffers at x [join [lmap cell $trunk_cells {format %.1f [lindex [location_of $cell] 0]}] {, }]"
 
@@ -231,29 +251,7 @@ global_connect
 join_regions
 detailed_placement
 
-# --------------------------------------------------------------
-# Trunk padding
-# --------------------------------------------------------------
-
-# Taps nearer the entry are padded in front of their gate until every
-# gate sees the latest trunk latency within trunk_aim.
-set_wire_rc -clock -layer $clock_wire_layer
-set_propagated_clock [get_clocks CLK_CORE]
-estimate_parasitics -placement
-
-proc gate_arrival {region} {
-    arrival [[dict get $::gates $region] findITerm CLK]
-}
-
-proc pad_gate_input {region cell} {
-    set gate [dict get $::gates $region]
-    pad_before [$gate findITerm CLK] $cell [location_of $gate]
-}
-
-set trunk_pads [balance_branches [dict keys $gates] gate_arrival pad_gate_input $trunk_pad_cells $trunk_aim $pad_limit]
 dict set gates ungated $ungated_tap
-join_regions
-detailed_placement
 estimate_parasitics -placement
 
 # --------------------------------------------------------------
@@ -271,7 +269,7 @@ foreach clock {CLK_LRX PCLK} {
 # The SRAM clock pins stay on their gate nets. The tree builder clocks
 # them with the registers of their region, within its skew limit.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    {*}[hook_options clock_tree]
+    -sink_clustering_max_diameter $tree_cluster_span {*}[hook_options clock_tree]
 report_cts -out_file $dir/reports/cts.txt
 
 # Beyond the outermost M5 straps of the core grid the rails alone feed
@@ -316,20 +314,37 @@ detailed_placement
 estimate_parasitics -placement
 
 # --------------------------------------------------------------
-# Region balancing
+# Trunk and region balancing
 # --------------------------------------------------------------
 
-# The tree builder balances each gated net alone, so the regions are
-# lined up here. Each is padded at its gate output, below the trunk,
-# until its latest leaf lies within region_aim of the latest leaf of the
-# deepest region. The deepest region then sets the insertion delay.
+# The tree builder balances each gated net alone, so the regions are lined
+# up here, with pads in front of the gates and below them. A region's depth
+# is its latest leaf less the arrival at its gate (or at the ungated tap).
+# The deepest region is left as it stands and sets the insertion delay.
+# The trunk window only asks that every gate lies within trunk_aim of the
+# latest gate, so a deep region keeps its gate early and a shallow one is
+# padded in front of its gate first and below it for the rest.
 set region_pins {}
 dict for {region gate} $gates {
     dict set region_pins $region [leaf_pins [output_net $gate]]
 }
 
+proc entry_pin {region} {
+    set gate [dict get $::gates $region]
+    expr {$region eq "ungated" ? [$gate findITerm A] : [$gate findITerm CLK]}
+}
+
+proc region_entry {region} {
+    arrival [entry_pin $region]
+}
+
 proc region_latest {region} {
     lindex [latency_range [dict get $::region_pins $region]] 1
+}
+
+proc pad_gate_input {region cell} {
+    set gate [dict get $::gates $region]
+    pad_before [entry_pin $region] $cell [location_of $gate]
 }
 
 proc pad_gate_output {region cell} {
@@ -337,23 +352,61 @@ proc pad_gate_output {region cell} {
     pad_after [output_net $gate] $cell [location_of $gate]
 }
 
-set region_pads [balance_branches [dict keys $gates] region_latest pad_gate_output \
-    $region_pad_cells $region_aim $pad_limit]
+set gated [lsearch -all -inline -not -exact [dict keys $gates] ungated]
+set depth {}
+dict for {region gate} $gates {
+    dict set depth $region [expr {[region_latest $region] - [region_entry $region]}]
+}
+
+# Pads in front of the gates take load off the trunk, since their input is
+# smaller than a gate's clock pin, so the latest gate moves and the targets
+# are worked out again after every round.
+proc trunk_targets {} {
+    set entry {}
+    foreach region $::gated {
+        dict set entry $region [region_entry $region]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $entry]]
+    set floor  [expr {$latest - $::trunk_aim}]
+    set goal   [tcl::mathfunc::max {*}[lmap region $::gated {
+        expr {max([dict get $entry $region], $floor) + [dict get $::depth $region]}
+    }]]
+    set targets {}
+    foreach region $::gated {
+        set want [expr {$goal - [dict get $::depth $region]}]
+        dict set targets $region [expr {min($latest, max($floor, $want))}]
+    }
+    return $targets
+}
+
+set trunk_pads {}
+for {set round 0} {$round < $pad_limit} {incr round} {
+    set added [pad_to_targets [trunk_targets] region_entry pad_gate_input $trunk_pad_cells 0.0 1]
+    if {[dict size $added] == 0} break
+    dict for {region entries} $added {
+        dict lappend trunk_pads $region {*}$entries
+    }
+}
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+set region_pads [balance_branches [dict keys $gates] region_latest pad_gate_output $region_pad_cells \
+    $region_aim $pad_limit]
 join_regions
 detailed_placement
 estimate_parasitics -placement
 
 set handle [open $dir/reports/clock_tree.txt w]
-puts $handle [format "%-12s %10s %6s %9s %9s %9s %7s" region trunk_ps sinks leaf_min leaf_max leaf_mid skew]
+puts $handle [format "%-12s %9s %9s %6s %9s %9s %7s" region trunk_ps depth_ps sinks leaf_min leaf_max skew]
 set lows   {}
 set highs  {}
 set trunks {}
 dict for {region pins} $region_pins {
-    set gate [dict get $gates $region]
-    set trunk [arrival [$gate findITerm [expr {$region eq "ungated" ? "A" : "CLK"}]]]
+    set trunk [region_entry $region]
     lassign [latency_range $pins] low high
-    puts $handle [format "%-12s %10.1f %6d %9.1f %9.1f %9.1f %7.1f" $region $trunk [llength $pins] $low $high \
-        [expr {($low + $high) / 2}] [expr {$high - $low}]]
+    puts $handle [format "%-12s %9.1f %9.1f %6d %9.1f %9.1f %7.1f" $region $trunk [dict get $depth $region] \
+        [llength $pins] $low $high [expr {$high - $low}]]
     lappend lows $low
     lappend highs $high
     if {$region ne "ungated"} {

@@ -22,14 +22,15 @@ read_timing
 # --------------------------------------------------------------
 
 # The clock stage padded the trunk and the regions on placement
-# estimates, and short branches came out later than long ones once
-# routed. Pads are taken out again in two steps. In front of the gates,
+# estimates, so a padded branch can come out later than the one it was
+# padded to. Pads are taken out again in two steps. In front of the gates,
 # a pad goes where its gate sees the clock more than trunk_aim after the
 # earliest gate, unless that would bring it more than twice trunk_aim
-# before. Below the gates, a pad goes where a region's latest leaf lies
-# above insertion_limit less region_aim, unless that would bring the
-# region more than twice region_aim below that line. Only the functional
-# mode is loaded here, so the arrivals are those of CLK_CORE.
+# before. Below the gates, the regions without pads there are the deepest
+# and set the line, their latest leaf. A pad goes where a region's latest
+# leaf lies above that line, unless that would bring the region more than
+# twice region_aim below it. Only the functional mode is loaded here, so
+# the arrivals are those of CLK_CORE.
 proc is_pad {inst} {
     string match clock_pad_* [$inst getName]
 }
@@ -113,7 +114,14 @@ dict for {name arrival} $trunk {
     }
 }
 
-set line [expr {$insertion_limit - $region_aim}]
+set deepest {}
+dict for {name gate} $gates {
+    if {[llength [region_pads $gate]] == 0} {
+        lappend deepest [dict get $latest $name]
+    }
+}
+set line [tcl::mathfunc::max {*}$deepest]
+puts [format "regions without pads below the gate end at %.1f ps" $line]
 dict for {name gate} $gates {
     set value [dict get $latest $name]
     foreach pad [region_pads $gate] {

@@ -109,18 +109,21 @@ set scan_gate_cell         AND2x2_ASAP7_75t_L
 # CLK_CORE runs from its clock mux along the central channel to the
 # regional gates. Gates closer than trunk_merge share one trunk buffer,
 # and each gate stands gate_offset north or south of the trunk, on the
-# side of its registers.
+# side of its registers. The gates take the strongest ICG, which drives
+# the root of its subtree in about half the time of the ICGx2 of the RTL.
 set trunk_buffer           BUFx12f_ASAP7_75t_SL
+set gate_cell              ICGx8DC_ASAP7_75t_SL
 set clock_cell_vt          SL
 set trunk_layers           {M6 M7}
 set trunk_merge            50.0
+set trunk_step             100.0
 set gate_offset            3.0
 set mux_inset              1.0
 
-# Trunk latency to every gate within trunk_window, padded to trunk_aim
-# to leave room for routing. Regions are padded at the gate output until
-# their latest leaves lie within region_aim of the deepest region. Times
-# are in ps at the slow corner.
+# Every gate lies within trunk_aim of the latest gate, and the regions
+# are padded in front of and below their gates until their latest leaves
+# lie within region_aim of the deepest region. Times are in ps at the
+# slow corner.
 set trunk_window           30.0
 set trunk_aim              10.0
 set region_aim             10.0
@@ -128,12 +131,14 @@ set pad_limit              6
 set trunk_pad_cells        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set region_pad_cells       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Subtrees below the gates and the CLK_LRX and PCLK trees
-set tree_buffers           {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Subtrees below the gates and the CLK_LRX and PCLK trees. BUFx4 and
+# BUFx8 are left out, as their two stages cost about 8 ps more than the
+# f cells at every load.
+set tree_buffers           {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_root_buffer       BUFx16f_ASAP7_75t_SL
 set tree_max_skew          30
-set tree_max_slew          70
-set clock_wire_layer       M5
+set tree_max_slew          40
+set tree_cluster_span      40.0
 
 # Clock buffers stay between the outermost straps of this layer.
 set strap_edge_layer       M5

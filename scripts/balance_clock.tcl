@@ -96,40 +96,73 @@ proc pad_after {net cell location} {
 }
 
 # Tries each cell on a pad and keeps the one that brings the measure
-# closest to the target without passing it.
+# closest to the target without passing it. Returns an empty name when
+# every cell passes the target.
 proc fit_pad {inst cells measure target} {
     set best {}
-    set best_cost 1e9
+    set best_error 1e9
     foreach cell $cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         set error [expr {$target - [{*}$measure]}]
-        set cost [expr {$error < 0 ? 1e6 - $error : $error}]
-        if {$cost < $best_cost} {
+        if {$error >= 0 && $error < $best_error} {
             set best $cell
-            set best_cost $cost
+            set best_error $error
         }
     }
-    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+    }
     return $best
 }
 
-# Pads the early branches of a set until each lies within the aim below
-# the latest one, as measured before any padding, and never above it. [measure NAME] gives the
-# latency of a branch, and [pad NAME CELL] inserts one buffer on it. Each
-# round adds at most one pad to a branch. Returns the pads by branch.
-proc balance_branches {names measure pad cells aim rounds} {
-    set target [tcl::mathfunc::max {*}[lmap name $names {{*}$measure $name}]]
+# Takes a pad out again, its loads back on its input net
+proc drop_pad {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+# Pads each branch until its measure lies within the aim below its own
+# target, and never above it. targets holds the target of each branch,
+# [measure NAME] gives the latency of a branch, and [pad NAME CELL] inserts
+# one buffer on it. Each round adds at most one pad to a branch. Returns
+# the pads by branch.
+proc pad_to_targets {targets measure pad cells aim rounds} {
     set pads {}
-    for {set round 0} {$round < $rounds} {incr round} {
-        set padded 0
-        foreach name $names {
+    set open [dict keys $targets]
+    for {set round 0} {$round < $rounds && [llength $open]} {incr round} {
+        set next {}
+        foreach name $open {
+            set target [dict get $targets $name]
             if {$target - [{*}$measure $name] <= $aim} continue
             set inst [{*}$pad $name [lindex $cells 0]]
             set cell [fit_pad $inst $cells [list {*}$measure $name] $target]
+            if {$cell eq ""} {
+                drop_pad $inst
+                continue
+            }
             dict lappend pads $name "[$inst getName] $cell"
-            set padded 1
+            lappend next $name
         }
-        if {!$padded} break
+        set open $next
     }
     return $pads
+}
+
+# Pads the early branches of a set until each lies within the aim below
+# the latest one, as measured before any padding.
+proc balance_branches {names measure pad cells aim rounds} {
+    set target [tcl::mathfunc::max {*}[lmap name $names {{*}$measure $name}]]
+    set targets {}
+    foreach name $names {
+        dict set targets $name $target
+    }
+    pad_to_targets $targets $measure $pad $cells $aim $rounds
 }
