@@ -12,7 +12,7 @@ Anchovy-WLB layout runs
 
 Run 0 is the trial synthesis and placement (``00_trial_place.rst``).
 Each later run started from the placed database of ``make place`` (setup slack
-+44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 11 started from
++44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 12 started from
 the RTL that closes a pair opened by the power-up state in the first
 reset. The runs are listed in the table below. Setup and hold are the
 worst slacks in ps over both modes at SS and FF, on placement estimates
@@ -38,6 +38,7 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 9    Final, GDS        +11.7    0      +0.6    0         0    --      --
 10   Sign-off          +54.9    0      +7.8    0         0    31,762  56,049
 11   Sign-off          +50.7    0      +9.2    0         0    31,734  55,956
+12   Final, GDS        +37.1    0      +8.9    0         0    31,805  56,362
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
@@ -66,6 +67,8 @@ The runs that decided something are recorded as follows:
 - ``09_trunk_rtl.rst``: trunk taps after the RTL change.
 - ``10_eco_clock_pads.rst``: clock pads taken out on extracted wires.
 - ``11_grid_m5.rst``: denser M5 straps and the last sign-off run.
+- ``12_clock_subtrees.rst``: shallower subtrees and padding after the
+  tree.
 
 The routed layout of run 11 (M2 to M7) is shown below.
 
