@@ -251,6 +251,7 @@ global_connect
 join_regions
 detailed_placement
 
+set gated [dict keys $gates]
 dict set gates ungated $ungated_tap
 estimate_parasitics -placement
 
@@ -271,6 +272,21 @@ foreach clock {CLK_LRX PCLK} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_max_diameter $tree_cluster_span {*}[hook_options clock_tree]
 report_cts -out_file $dir/reports/cts.txt
+
+# The tree builder drives each gated net from a root buffer beside the
+# gate. ICGx8DC drives about as strongly as that BUFx16f, so the root
+# buffer is taken out and the gate drives the first level itself, which
+# saves one stage.
+set roots 0
+foreach region $gated {
+    set loads [loads_of [output_net [dict get $gates $region]]]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    drop_buffer $root
+    incr roots
+}
+puts "took out $roots root buffers behind the gates"
 
 # Beyond the outermost M5 straps of the core grid the rails alone feed
 # the cells, and the busiest clock buffers of CLK_LRX there dropped the
@@ -352,7 +368,6 @@ proc pad_gate_output {region cell} {
     pad_after [output_net $gate] $cell [location_of $gate]
 }
 
-set gated [lsearch -all -inline -not -exact [dict keys $gates] ungated]
 set depth {}
 dict for {region gate} $gates {
     dict set depth $region [expr {[region_latest $region] - [region_entry $region]}]
@@ -391,7 +406,16 @@ join_regions
 detailed_placement
 estimate_parasitics -placement
 
-set region_pads [balance_branches [dict keys $gates] region_latest pad_gate_output $region_pad_cells \
+# Routing has put padded branches up to 5 ps later than estimated, and a
+# pad that drives the first tree level is too coarse for the ECO stage to
+# take out again, so padded regions aim route_margin below the deepest
+# region, which stands unpadded.
+set goal [tcl::mathfunc::max {*}[lmap region [dict keys $gates] {region_latest $region}]]
+set region_targets {}
+foreach region [dict keys $gates] {
+    dict set region_targets $region [expr {$goal - $route_margin}]
+}
+set region_pads [pad_to_targets $region_targets region_latest pad_gate_output $region_pad_cells \
     $region_aim $pad_limit]
 join_regions
 detailed_placement

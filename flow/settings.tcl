@@ -110,7 +110,7 @@ set scan_gate_cell         AND2x2_ASAP7_75t_L
 # regional gates. Gates closer than trunk_merge share one trunk buffer,
 # and each gate stands gate_offset north or south of the trunk, on the
 # side of its registers. The gates take the strongest ICG, which drives
-# the root of its subtree in about half the time of the ICGx2 of the RTL.
+# the first tree level about as fast as a BUFx16f.
 set trunk_buffer           BUFx12f_ASAP7_75t_SL
 set gate_cell              ICGx8DC_ASAP7_75t_SL
 set clock_cell_vt          SL
@@ -122,11 +122,12 @@ set mux_inset              1.0
 
 # Every gate lies within trunk_aim of the latest gate, and the regions
 # are padded in front of and below their gates until their latest leaves
-# lie within region_aim of the deepest region. Times are in ps at the
-# slow corner.
+# lie within region_aim below a line route_margin under the deepest
+# region. Times are in ps at the slow corner.
 set trunk_window           30.0
 set trunk_aim              10.0
 set region_aim             10.0
+set route_margin           5.0
 set pad_limit              6
 set trunk_pad_cells        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set region_pad_cells       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

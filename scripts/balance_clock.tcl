@@ -115,8 +115,8 @@ proc fit_pad {inst cells measure target} {
     return $best
 }
 
-# Takes a pad out again, its loads back on its input net
-proc drop_pad {inst} {
+# Takes a buffer out, its loads back on its input net
+proc drop_buffer {inst} {
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -145,7 +145,7 @@ proc pad_to_targets {targets measure pad cells aim rounds} {
             set inst [{*}$pad $name [lindex $cells 0]]
             set cell [fit_pad $inst $cells [list {*}$measure $name] $target]
             if {$cell eq ""} {
-                drop_pad $inst
+                drop_buffer $inst
                 continue
             }
             dict lappend pads $name "[$inst getName] $cell"
