@@ -274,9 +274,9 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tre
 report_cts -out_file $dir/reports/cts.txt
 
 # The tree builder drives each gated net from a root buffer beside the
-# gate. ICGx8DC drives about as strongly as that BUFx16f, so the root
-# buffer is taken out and the gate drives the first level itself, which
-# saves one stage.
+# gate. At the load of a first level ICGx8DC is only about 7 ps slower
+# than that BUFx16f, so the root buffer, a stage of about 19 ps, is taken
+# out and the gate drives the first level itself.
 set roots 0
 foreach region $gated {
     set loads [loads_of [output_net [dict get $gates $region]]]

@@ -110,7 +110,7 @@ set scan_gate_cell         AND2x2_ASAP7_75t_L
 # regional gates. Gates closer than trunk_merge share one trunk buffer,
 # and each gate stands gate_offset north or south of the trunk, on the
 # side of its registers. The gates take the strongest ICG, which drives
-# the first tree level about as fast as a BUFx16f.
+# the first tree level nearly as fast as a BUFx16f.
 set trunk_buffer           BUFx12f_ASAP7_75t_SL
 set gate_cell              ICGx8DC_ASAP7_75t_SL
 set clock_cell_vt          SL
