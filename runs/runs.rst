@@ -12,7 +12,7 @@ Anchovy-WLB layout runs
 
 Run 0 is the trial synthesis and placement (``00_trial_place.rst``).
 Each later run started from the placed database of ``make place`` (setup slack
-+44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 12 started from
++44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 13 started from
 the RTL that closes a pair opened by the power-up state in the first
 reset. The runs are listed in the table below. Setup and hold are the
 worst slacks in ps over both modes at SS and FF, on placement estimates
@@ -39,6 +39,7 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 10   Sign-off          +54.9    0      +7.8    0         0    31,762  56,049
 11   Sign-off          +50.7    0      +9.2    0         0    31,734  55,956
 12   Final, GDS        +37.1    0      +8.9    0         0    31,805  56,362
+13   Final, GDS        +30.9    0      +3.9    0         0    31,675  55,029
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
@@ -69,6 +70,8 @@ The runs that decided something are recorded as follows:
 - ``11_grid_m5.rst``: denser M5 straps and the last sign-off run.
 - ``12_clock_subtrees.rst``: shallower subtrees and padding after the
   tree.
+- ``13_gate_drive.rst``: gates on the first tree level and the padding
+  margin.
 
 The routed layout of run 11 (M2 to M7) is shown below.
 
