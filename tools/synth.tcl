@@ -10,7 +10,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set top      anchovy_wlb
 
-set_thread_count 8
+# The make include passes its thread count, TOOL_THREADS.
+set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 8}]
 
 # --------------------------------------------------------------
 # Libraries

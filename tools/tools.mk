@@ -10,7 +10,7 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Synthesis, layout, equivalence and simulation
 # --------------------------------------------------------------
 
-SYNTHESIS   := gatesyn tools/synth.tcl
+SYNTHESIS   := TOOL_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
 LAYOUT      := FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 EQUIVALENCE := tools/eqcheck/run.sh
 SIMULATOR   := poppy
