@@ -269,6 +269,10 @@ foreach clock {CLK_LRX PCLK} {
 
 # The SRAM clock pins stay on their gate nets. The tree builder clocks
 # them with the registers of their region, within its skew limit.
+set placed_before {}
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] 1
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_max_diameter $tree_cluster_span {*}[hook_options clock_tree]
 report_cts -out_file $dir/reports/cts.txt
@@ -287,6 +291,62 @@ foreach region $gated {
     incr roots
 }
 puts "took out $roots root buffers behind the gates"
+
+# The tree builder keeps its buffers out of the unit fences, so the leaf
+# buffers of fenced registers stood outside, up to 70 um from their loads,
+# and the capture registers saw slews of 157 ps. A tree buffer whose loads
+# lie in a fence on the whole moves to their centre and joins that fence's
+# group at the next legalization. Its driver is looked at again in the
+# next round, since its loads have moved.
+set fences {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+        lappend fences [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+
+proc in_fence {x y} {
+    foreach fence $::fences {
+        lassign $fence x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tree_cells [lmap inst [$block getInsts] {
+    if {[dict exists $placed_before [$inst getName]]} continue
+    set inst
+}]
+set fenced 0
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach inst $tree_cells {
+        set loads [loads_of [output_net $inst]]
+        if {[llength $loads] == 0} continue
+        set xs 0.0
+        set ys 0.0
+        foreach iterm $loads {
+            lassign [center_of [$iterm getBBox]] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        set x [expr {$xs / [llength $loads]}]
+        set y [expr {$ys / [llength $loads]}]
+        lassign [center_of [$inst getBBox]] bx by
+        if {![in_fence $x $y] || [in_fence $bx $by]} continue
+        place_at $inst $x $y
+        incr moved
+    }
+    incr fenced $moved
+    if {$moved == 0} break
+}
+puts "moved $fenced tree buffers into the fences of their loads"
+join_regions
+detailed_placement
 
 # Beyond the outermost M5 straps of the core grid the rails alone feed
 # the cells, and the busiest clock buffers of CLK_LRX there dropped the
