@@ -14,7 +14,8 @@ Run 0 is the trial synthesis and placement (``00_trial_place.rst``).
 Each later run started from the placed database of ``make place`` (setup slack
 +44 ps at SS on ideal clocks, 53,398 cells). Runs 9 to 13 started from
 the RTL that closes a pair opened by the power-up state in the first
-reset. The runs are listed in the table below. Setup and hold are the
+reset, and run 14 from synthesis of the RTL in which the link region's
+gate closes (42,264 cells). The runs are listed in the table below. Setup and hold are the
 worst slacks in ps over both modes at SS and FF, on placement estimates
 for the clock stage, on extracted wires for the flow's own figures and
 from the sign-off run where one was made (runs 6, 7, 8, 10 and 11).
@@ -40,6 +41,7 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 11   Sign-off          +50.7    0      +9.2    0         0    31,734  55,956
 12   Final, GDS        +37.1    0      +8.9    0         0    31,805  56,362
 13   Final, GDS        +30.9    0      +3.9    0         0    31,675  55,029
+14   Final, GDS        +55.2    0      +7.6    0         0    31,756  55,636
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
@@ -72,6 +74,8 @@ The runs that decided something are recorded as follows:
   tree.
 - ``13_gate_drive.rst``: gates on the first tree level and the padding
   margin.
+- ``14_link_gate_fences.rst``: the RTL with a closing link gate, and
+  tree buffers moved into the fences.
 
 The routed layout of run 11 (M2 to M7) is shown below.
 
