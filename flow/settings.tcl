@@ -108,8 +108,8 @@ set scan_gate_cell         AND2x2_ASAP7_75t_L
 
 # CLK_CORE runs from its clock mux along the central channel to the
 # regional gates. Gates closer than trunk_merge share one trunk buffer,
-# and each gate stands gate_offset north or south of the trunk, on the
-# side of its registers. The gates take the strongest ICG, which drives
+# trunk buffers stand at most trunk_step apart, and each gate stands
+# gate_offset north or south of the trunk, on the side of its registers. The gates take the strongest ICG, which drives
 # the first tree level nearly as fast as a BUFx16f.
 set trunk_buffer           BUFx12f_ASAP7_75t_SL
 set gate_cell              ICGx8DC_ASAP7_75t_SL
@@ -134,7 +134,8 @@ set region_pad_cells       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
 
 # Subtrees below the gates and the CLK_LRX and PCLK trees. BUFx4 and
 # BUFx8 are left out, as their two stages cost about 8 ps more than the
-# f cells at every load.
+# f cells at every load. Leaves of 64 sinks at a slew of 70 ps took 45 to
+# 60 ps, so they aim at 40 ps in clusters of at most 40 um.
 set tree_buffers           {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_root_buffer       BUFx16f_ASAP7_75t_SL
 set tree_max_skew          30

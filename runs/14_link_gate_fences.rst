@@ -120,4 +120,14 @@ end at 283.3 ps, while the gate's clock pin sees the clock at 141.4 ps.
 
 CLK_LRX rose from 191.7 to 227.8 ps. Its clock mux, an AO22x2, drives
 the root of its tree 97 um away in 57 ps, and the RTL change moved that
-root. The sign-off command was not run on this layout.
+root.
+
+Only the clocks and electrical checks of the sign-off command were run
+on this layout (``--only clocks,electrical``). The clocks check passed.
+The electrical check failed at two pins of the ``scan_en`` tree, where
+an INVxp33 left by placement repair drives 29 um::
+
+    fail slew/func/SS: 2 pins over; worst rebuffer1500/A 0.326 ns (at most 0.32), rebuffer1382/Y 0.3259 ns (at most 0.32)
+
+The flow holds ``scan_en`` by case analysis after its repair of the
+static nets in the route stage, so its own reports do not show the miss.
