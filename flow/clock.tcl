@@ -166,8 +166,10 @@ dict for {region gate} $gates {
 # sinks, on the side of the channel where most of them lie. At the median
 # x the link gate stood 43 um east of that point, and the clock ran along
 # the trunk and back again to the hold buffer registers at x = 90 um. The
-# ungated registers (gate enables, reset and receive synchronizers) get a
-# tap of their own.
+# ungated registers (gate enables, the framer's flit registers and the
+# synchronizers that must see work while a gate is closed) get a tap of
+# their own, placed the same way, and their subtree is balanced with the
+# regions.
 set trunk_x0 [expr {$core_x0 + $mux_inset + 5.0}]
 set trunk_x1 [expr {$core_x1 - 5.0}]
 
