@@ -152,8 +152,17 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup_before hold_before
 report_checks -path_delay max -group_path_count 10 -digits 1 -format end > $dir/reports/setup_before.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_before.txt
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remove" \
-    $setup_before $hold_before [llength $removed]]
+
+# Slew and load limits on extracted wires, with the static test ports
+# free, since the sign-off judges their nets too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+report_check_types -max_slew -max_capacitance -violators > $dir/reports/electrical_before.txt
+read_timing
+read_shift_mode
+
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remove, %d slew or load misses" \
+    $setup_before $hold_before [llength $removed] $electrical_before]
 
 # --------------------------------------------------------------
 # Repair
@@ -165,9 +174,13 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remo
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
-if {[llength $removed] || $setup_before < 0 || $hold_before < 0} {
+if {[llength $removed] || $setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     remove_fillers
     global_route -start_incremental
+    if {$electrical_before > 0} {
+        repair_static_nets
+        read_shift_mode
+    }
 
     # A removed pad's loads move to its input net, which is routed anew.
     # The clock structure is held against repair, so the cells and nets

@@ -3,11 +3,7 @@
 # Final layout, parasitics and timing reports
 # ==============================================================
 
-# setup.tcl applies the thread count of the settings, and the command
-# line's count is restored after it, since other runs share the machine.
-set command_threads [thread_count]
 source flow/setup.tcl
-set_thread_count $command_threads
 
 load_stage eco
 set ::clock_tree_built 1

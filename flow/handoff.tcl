@@ -3,10 +3,7 @@
 # Abstract LEF and netlists for integration
 # ==============================================================
 
-# Thread count of the command line, not of the settings
-set command_threads [thread_count]
 source flow/setup.tcl
-set_thread_count $command_threads
 
 set handoff build/handoff
 set run     $::env(HANDOFF_RUN)

@@ -3,10 +3,7 @@
 # Timing model of the routed block at one corner
 # ==============================================================
 
-# Thread count of the command line, not of the settings
-set command_threads [thread_count]
 source flow/setup.tcl
-set_thread_count $command_threads
 
 # Each corner is modelled in a session of its own, so that no delay of
 # the other corner reaches its model.

@@ -3,10 +3,7 @@
 # Stand-alone constraints and clock figures of one corner
 # ==============================================================
 
-# Thread count of the command line, not of the settings
-set command_threads [thread_count]
 source flow/setup.tcl
-set_thread_count $command_threads
 
 set corner [dict keys $lib_corners]
 if {[llength $corner] != 1} {

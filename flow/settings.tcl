@@ -149,13 +149,19 @@ set strap_edge_layer       M5
 set scan_clock_buffer      BUFx6f_ASAP7_75t_SL
 set scan_clock_step        60.0
 
-# Limits of the specification, checked on every tree
-set insertion_limit        350.0
+# Limits checked on every tree. CLK_CORE is held to 330 ps, 20 ps inside
+# the specification's 350 ps, as margin for the typical-only SRAM views
+# and the top's clock budget. CLK_LRX keeps the specification's limit.
+set insertion_limit        330.0
+set lrx_insertion_limit    350.0
 set skew_limit             80.0
 set gating_share           90.0
 
-# Repair after the tree, at both corners and in both modes
+# Repair after the tree, at both corners and in both modes. The nets of
+# the static test ports are repaired on estimates, which came out 2% short
+# of the routed slew, so they aim 10% below the limit.
 set hold_margin            10
+set static_slew_margin     10
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 # --------------------------------------------------------------

@@ -173,7 +173,7 @@ proc join_regions {} {
 # constraints are read again.
 proc repair_static_nets {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $::static_slew_margin
     read_timing
 }
 

@@ -3,10 +3,7 @@
 # Port timing of the routed block or its model
 # ==============================================================
 
-# Thread count of the command line, not of the settings
-set command_threads [thread_count]
 source flow/setup.tcl
-set_thread_count $command_threads
 
 set side   $::env(MODEL_SIDE)
 set sdc    $::env(MODEL_SDC)

@@ -6,11 +6,8 @@
 # Run by the layout tool with FLOW_CORNER=slow, TRUNK_STAGE (a stage of
 # build/flow), TRUNK_SPEF (its parasitics) and TRUNK_REPORT (the output).
 # Latencies are late arrivals at the slow corner with the derates of the
-# functional constraints, counted from the clock port. The command line's
-# thread count is restored after setup.tcl, which applies the settings'.
-set command_threads [thread_count]
+# functional constraints, counted from the clock port.
 source flow/setup.tcl
-set_thread_count $command_threads
 
 set stage  $::env(TRUNK_STAGE)
 set spef   $::env(TRUNK_SPEF)
@@ -236,7 +233,7 @@ lassign [range_of $lrx] lrx_min lrx_max
 rule "CLK_LRX leaf insertion from clk_lrx"
 line [format "%-14s %7s %10s %10s %10s" clock sinks min_ps max_ps skew_ps]
 line [format "%-14s %7d %10.1f %10.1f %10.1f" CLK_LRX [llength $lrx] $lrx_min $lrx_max [expr {$lrx_max - $lrx_min}]]
-verdict "CLK_LRX insertion" $lrx_max $insertion_limit
+verdict "CLK_LRX insertion" $lrx_max $lrx_insertion_limit
 verdict "CLK_LRX skew" [expr {$lrx_max - $lrx_min}] $skew_limit
 
 # --------------------------------------------------------------
