@@ -63,12 +63,17 @@ table below.
 ==========================  ===============  ==================================
 Region                      x, um            Contents
 ==========================  ===============  ==================================
-Capture                     0 to 45.0        AXI slave registers, capture gate
-Log                         45.0 to 235.0    Four bank pairs, bank gates
+Capture                     0 to 45.0        AXI slave registers
+Log                         45.0 to 235.0    Four bank pairs
 Central channel             45.0 to 235.0    Trunk, transit register, write bus
 Link and retire             235.0 to 301.8   Framer, receive FIFO, hold buffer,
                                              release, APB registers
 ==========================  ===============  ==================================
+
+The regional clock gates stand on the trunk in the central channel, each
+at the middle of the x extent of its registers, and are not held in
+their regions. The capture gate stands at about x = 140 um, because the
+transit and log registers on its clock reach x = 246 um.
 
 The log region holds two columns of bank pairs. Each pair is two banks
 and the 24 um pin channel between them, 90.5 um in all, and the pairs

@@ -182,7 +182,9 @@ behind a regional gate.
 
 The trunk runs from the west entry along the central channel on M6 and
 M7. It taps the regional gates of capture, each log bank pair, link and
-retire, which sit beside the trunk in their regions. Taps nearer the
+retire, and the ungated branch. Each gate stands on the trunk at the
+middle of the x extent of its registers, and the layout sizes it up to
+an SLVT ICGx8DC that drives the first level of its subtree itself. Taps nearer the
 entry are padded so that every gate sees the same trunk latency within
 30 ps. The subtrees below the gates are built by the tree builder and
 balanced against each other by the project's own script, because the
