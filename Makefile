@@ -121,10 +121,13 @@ trunk-report-fails: $(FINAL_GDS)
 	fi
 
 # The release run on the final layout: the hand-off views and their
-# model check, the whole sign-off with the release bars and its figures
-# written to runs/signoff.csv, the trunk report and the project's own
-# checks. The sign-off takes about 20 minutes and up to 36 GB.
-SIGNOFF_OPTIONS ?= --release --record
+# model check, the whole sign-off with the release bars, the trunk report
+# and the project's own checks. The sign-off takes about 20 minutes and
+# up to 36 GB. A release compares its figures with runs/signoff.csv, so
+# a layout that moves them is first signed off with
+# SIGNOFF_OPTIONS=--record, which writes that file, and the file is
+# committed before the release run.
+SIGNOFF_OPTIONS ?= --release
 signoff: $(FINAL_GDS)
 	@mkdir -p $(FLOW)/trunk
 	status=0; \
