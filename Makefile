@@ -26,7 +26,7 @@ RTL_FILES   = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+incdir+/d' $(RTL_L
 SDC_FILES  := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_TCL   := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff picture \
+.PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff picture picture-final \
         check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow FORCE
 
 all: place
@@ -142,6 +142,10 @@ signoff: $(FINAL_GDS)
 picture: $(PLACED)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/place/picture.log 2>&1
+
+picture-final: $(FINAL_GDS)
+	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/$(DESIGN).png PICTURE_ROUTES=1 PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
 # --------------------------------------------------------------
 # Checks

@@ -17,10 +17,12 @@ read_lef $lef_dir/$bank_master.lef
 read_lef $lef_dir/$hold_master.lef
 read_def $::env(PICTURE_DEF)
 
-set grid [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)}]
+set grid   [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)}]
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    set shown [expr {$grid && $layer in {M5 M6 M8 M9}}]
+    set shown [expr {($grid && $layer in {M5 M6 M8 M9}) || ($routes && $layer in {M2 M3 M4 M5 M6 M7})}]
     lappend options -display_option [list Layers/$layer $shown]
 }
-save_image -resolution 0.25 {*}$options [file normalize $::env(PICTURE_PNG)]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options [file normalize $::env(PICTURE_PNG)]
