@@ -5,7 +5,7 @@
 
 # The layout run that the views are labelled with, as runs/runs.rst
 # numbers it. Set it for every new routed database.
-HANDOFF_RUN  ?= 15
+HANDOFF_RUN  ?= 16
 HANDOFF      := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 VIEW_CORNERS := slow fast
