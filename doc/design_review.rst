@@ -105,23 +105,26 @@ F1     serious   The link region's gate had a constant        The gate's enable 
                  CLK_CORE) were clocked in every cycle, and   section 5.2). The gating check and the    enable tied high, the link gate
                  the gating check counted them as gated.      trunk report count only gates whose       event checks, the open-share
                                                               enable is driven by logic.                table of the testbench
-F2     serious   CLK_CORE insertion met 350 ps by 0.2 ps.     The subtrees below the gates and the      Trunk report of the final run
-                 Every subtree took 185 to 200 ps against     trunk padding are rebuilt (run records
-                 the 120 ps of the budget.                    from run 12 on).
+F2     serious   CLK_CORE insertion met 350 ps by 0.2 ps.     The subtrees are rebuilt: tree buffers    Trunk report of run 15: 293.5
+                 Every subtree took 185 to 200 ps against     inside the fences of their loads, gates   ps insertion, 31.2 ps skew,
+                 the 120 ps of the budget.                    on the trunk driving the first level,     11.1 ps trunk window (runs 12
+                                                              f buffers, smaller leaves, and pads       to 15)
+                                                              placed after the tree.
 F3     moderate  The floorplan stage derived the outline      The core is fixed in the flow settings    Floorplan check, its bad input
                  from the synthesized area, so an RTL change  at the frozen outline, and the floorplan  with an outline one site
                  after freeze moved it.                       check holds it.                           narrower
-F4     moderate  Two mutants survived: the FAULT_INFO tag of  A hold-buffer timeout for each of the     Mutants check of the sign-off
-                 a hold-buffer timeout for some masters, and  eight masters with the tag checked. For
-                 the ``m_axi_bready`` register stuck high.    BREADY, see the verification plan.
+F4     moderate  Two mutants survived: the FAULT_INFO tag of  A hold-buffer timeout for each of the     ``timeout`` and every run
+                 a hold-buffer timeout for some masters, and  eight masters with the tag checked, and   (verification plan, section
+                 the ``m_axi_bready`` register stuck high.    a rule that the three ready outputs       3.2), mutants check of run 15
+                                                              leave core reset in the same cycle.
 F5     moderate  The README said that the macros have one     The figures that touch an SRAM are        README, implementation plan,
                  timing view for each corner. The kit has     marked as estimates on the typical        section 10
                  one typical-only view, read at every         view, and the 10% SRAM derate stays.
                  corner.
-F6     minor     The run record gave no paths.                The final run's record shows the worst    Record of the final run
-                                                              setup and hold path of each mode and
-                                                              corner and the worst enable check of
-                                                              each regional gate.
+F6     minor     The run record gave no paths.                The record shows the worst setup and      Record of run 15, section 4
+                                                              hold path of each mode and corner and
+                                                              the worst enable check of each
+                                                              regional gate.
 =====  ========  ===========================================  ========================================  ================================
 
 1.4 Review of the link gate

@@ -364,8 +364,10 @@ enable formed from the region's own work, the framer's flit registers,
 the prescaler and the synchronizers that must see new work moved to the
 ungated clock, and the receiver stopped writing idle pairs into the
 receive FIFO (section 5.2). The change was reviewed before it was made
-(design review, section 1.4). It added 960 cells in synthesis (42,264) and
-leaves the outline as it was.
+(design review, section 1.4). That change, commit ec4a19e, is now the
+last change to ``rtl/``. It added 960 cells in synthesis, and the
+sign-off of run 15 counts 42,255 synthesized cells, 10,281 registers
+and 55.8% utilization when routed, on the same outline.
 
 10 SRAM timing views
 ====================
