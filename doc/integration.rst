@@ -20,7 +20,8 @@ registers is given in the Anchovy-WLB interface specification.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
-of run 11, the routed layout that passed sign-off in both modes. The
+of run 16, the release run, whose routed layout passed sign-off in both
+modes with the release bars, unless a figure names another run. The
 tables that follow a generated-table mark are written by ``make
 integration-tables`` (``scripts/integration_tables.tcl``) from the
 views, the model check and the last sign-off report under ``build/``,
@@ -35,7 +36,7 @@ target after a new layout.
 
 .. generated table: outline
 
-The outline of run 11 is given in the table below.
+The outline of run 16 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -65,7 +66,7 @@ reset beside it.
 
 .. generated table: pins
 
-The pins of run 11 are listed by edge in the table below, south or west
+The pins of run 16 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -120,7 +121,7 @@ only through these straps.
 
 .. generated table: supply
 
-The supply pins of run 11 are the straps in the table below. Widths,
+The supply pins of run 16 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -151,17 +152,17 @@ input.
 
 .. generated table: clocks
 
-The clock entry points and insertion delays of run 11 are given in the
+The clock entry points and insertion delays of run 16 are given in the
 table below. The delays run from the clock pin to the clock pins of the
 registers and SRAMs, late, with the derates of the constraints, in ps.
 
 ========  ============  =============  =====  ==============  ==============  =====
 Clock     Pin           Entry, um      Layer  SS              FF              Sinks
 ========  ============  =============  =====  ==============  ==============  =====
-CLK_CORE  ``clk_core``  West, 96.16    M4     314.7 to 349.8  193.2 to 222.4  7410
-CLK_LRX   ``clk_lrx``   East, 162.83   M4     178.0 to 191.7  117.3 to 128.0  2785
-PCLK      ``pclk``      North, 265.02  M5     86.0 to 90.7    52.5 to 57.6    88
-SCAN_CLK  ``scan_clk``  South, 2.60    M5     388.7 to 428.1  238.1 to 267.3  10283
+CLK_CORE  ``clk_core``  West, 96.16    M4     262.4 to 293.5  167.1 to 197.2  7413
+CLK_LRX   ``clk_lrx``   East, 162.83   M4     210.9 to 228.4  131.3 to 147.1  2789
+PCLK      ``pclk``      North, 265.02  M5     83.8 to 95.7    51.6 to 60.2    88
+SCAN_CLK  ``scan_clk``  South, 2.60    M5     413.0 to 451.5  256.5 to 286.6  10290
 ========  ============  =============  =====  ==============  ==============  =====
 
 .. end of generated table
@@ -231,16 +232,16 @@ each corner, so each corner has its own constraint file.
 
 .. generated table: arrivals
 
-The reference arrivals of run 11 are given in the table below, in ps
+The reference arrivals of run 16 are given in the table below, in ps
 from the clock pin.
 
 =====  ========  ========  =======  ========  =======
 Mode   Clock     SS early  SS late  FF early  FF late
 =====  ========  ========  =======  ========  =======
-func   CLK_CORE  284.8     329.7    183.2     211.7
-func   CLK_LRX   158.2     188.5    106.4     124.4
-func   PCLK      75.1      89.3     47.6      55.9
-shift  SCAN_CLK  350.1     402.7    223.5     256.5
+func   CLK_CORE  242.7     285.1    157.7     184.4
+func   CLK_LRX   192.4     223.8    122.9     142.0
+func   PCLK      74.7      88.4     47.2      55.6
+shift  SCAN_CLK  376.9     436.2    237.3     274.4
 =====  ========  ========  =======  ========  =======
 
 .. end of generated table
@@ -269,17 +270,17 @@ it.
 
 .. generated table: model
 
-The model check of run 11 compared 128 figures and found 0 misses. The
+The model check of run 16 compared 120 figures and found 0 misses. The
 largest differences, model less block, are given in ps in the table
 below.
 
 ======================  =====  =====
 Figure                  SS     FF
 ======================  =====  =====
-Input setup             +0.44  +0.25
+Input setup             +0.32  +0.59
 Input hold              +0.00  +0.00
-Clock to output, late   +1.06  +0.38
-Clock to output, early  -0.57  -0.22
+Clock to output, late   -0.40  +0.37
+Clock to output, early  -0.43  -0.20
 ======================  =====  =====
 
 .. end of generated table
@@ -359,21 +360,21 @@ with ``scan_en``.
 
 .. generated table: chains
 
-The 16 chains of run 11, with 10,207 flops in all, are listed in the
+The 16 chains of run 16, with 10,210 flops in all, are listed in the
 table below.
 
 =====  ===============  ================  ========  =====
 Chain  Input            Output            Domain    Flops
 =====  ===============  ================  ========  =====
 0      ``scan_in[0]``   ``scan_out[0]``   CLK_CORE  737
-1      ``scan_in[1]``   ``scan_out[1]``   CLK_CORE  737
+1      ``scan_in[1]``   ``scan_out[1]``   CLK_CORE  738
 2      ``scan_in[2]``   ``scan_out[2]``   CLK_CORE  737
 3      ``scan_in[3]``   ``scan_out[3]``   CLK_CORE  737
-4      ``scan_in[4]``   ``scan_out[4]``   CLK_CORE  737
+4      ``scan_in[4]``   ``scan_out[4]``   CLK_CORE  738
 5      ``scan_in[5]``   ``scan_out[5]``   CLK_CORE  737
 6      ``scan_in[6]``   ``scan_out[6]``   CLK_CORE  737
 7      ``scan_in[7]``   ``scan_out[7]``   CLK_CORE  737
-8      ``scan_in[8]``   ``scan_out[8]``   CLK_CORE  737
+8      ``scan_in[8]``   ``scan_out[8]``   CLK_CORE  738
 9      ``scan_in[9]``   ``scan_out[9]``   CLK_CORE  737
 10     ``scan_in[10]``  ``scan_out[10]``  CLK_LRX   552
 11     ``scan_in[11]``  ``scan_out[11]``  CLK_LRX   553
@@ -429,18 +430,18 @@ power and drop are estimates to that extent.
 .. generated table: power
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 11, for the run test=workload,seed=1 of the testbench, mode func,
+of run 16, for the run test=workload,seed=1 of the testbench, mode func,
 corner TT. The figures are given in the table below.
 
 ==================  ============================  ================
 Figure              Value                         Source
 ==================  ============================  ================
-Power, VDD and VSS  126.4 mW, 180.6 mA at 0.70 V  sign-off, run 11
-SRAM share          93.8 mW, 74%                  sign-off, run 11
-Static drop, VDD    1.91%, 13.3 mV                sign-off, run 11
-Static drop, VSS    1.89%, 13.2 mV                sign-off, run 11
-Leakage, SS         1.59 mW                       model, run 11
-Leakage, FF         1.20 mW                       model, run 11
+Power, VDD and VSS  127.7 mW, 182.4 mA at 0.70 V  sign-off, run 16
+SRAM share          93.8 mW, 73%                  sign-off, run 16
+Static drop, VDD    1.74%, 12.2 mV                sign-off, run 16
+Static drop, VSS    1.97%, 13.8 mV                sign-off, run 16
+Leakage, SS         1.52 mW                       model, run 16
+Leakage, FF         1.19 mW                       model, run 16
 ==================  ============================  ================
 
 .. end of generated table
@@ -469,8 +470,8 @@ The items below are known limits of the views or are still open.
   path, at 25.4 ps against 34.2 ps.
 * The scan shift mode has no timing model, and capture at speed is not
   constrained.
-* The CLK_CORE insertion delay meets its limit of 350 ps by 0.2 ps in
-  run 11.
+* The stand-alone constraints were compared with the sign-off
+  constraints by hand in run 11 only, not on the release layout.
 * The model check covers a set of ports of every interface, not every
   port, and does not compare the clock tree paths of the models.
 * The views have not yet been read into a top level. The abstract has

@@ -18,7 +18,8 @@ reset, and run 14 from synthesis of the RTL in which the link region's
 gate closes (42,264 cells). The runs are listed in the table below. Setup and hold are the
 worst slacks in ps over both modes at SS and FF, on placement estimates
 for the clock stage, on extracted wires for the flow's own figures and
-from the sign-off run where one was made (runs 6, 7, 8, 10 and 11).
+from the sign-off run where one was made (runs 6, 7, 8, 10, 11, 15
+and 16). Runs 15 and 16 built the same layout from clean checkouts.
 Overflow counts routing tracks beyond the free tracks of the global
 route. Area is the design area with the macros, and cells are the
 placed cells without fill and taps. A dash marks a figure that the run
@@ -42,6 +43,8 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 12   Final, GDS        +37.1    0      +8.9    0         0    31,805  56,362
 13   Final, GDS        +30.9    0      +3.9    0         0    31,675  55,029
 14   Final, GDS        +55.2    0      +7.6    0         0    31,756  55,636
+15   Sign-off          +40.6    0      +10.3   0         0    31,561  55,543
+16   Release sign-off  +40.6    0      +10.3   0         0    31,561  55,543
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
@@ -76,8 +79,11 @@ The runs that decided something are recorded as follows:
   margin.
 - ``14_link_gate_fences.rst``: the RTL with a closing link gate, and
   tree buffers moved into the fences.
+- ``15_closure_signoff.rst``: repair of the static test nets on
+  extracted wires, and the sign-off run that recorded the figures.
+- ``16_release.rst``: the release run from a clean checkout.
 
-The routed layout of run 11 (M2 to M7) is shown below.
+The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
 .. image:: img/route.png
    :width: 600
