@@ -96,6 +96,11 @@ PCLK        func    81.5   61.9   51.3
 SCAN_CLK    shift   411.0  313.4  260.3
 ==========  ======  =====  =====  =====
 
+The routed layout of this run (M2 to M7) is shown below.
+
+.. image:: img/route.png
+   :width: 600
+
 4 Worst paths
 =============
 
