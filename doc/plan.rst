@@ -221,7 +221,9 @@ flit output registers load in every cycle and run on the ungated
 clock, as do the prescaler of the microsecond tick and the
 synchronizers that must see new work while the gate is closed (the
 receive FIFO's write pointer, write-side reset and overflow flag, and
-the three APB requests). These 309 flops form the ungated branch. The
+the three APB requests). These 309 flops and the 11 enable, reset and
+readout registers that were ungated before form the ungated branch of
+320 flops. The
 enable register ``link_enable_q`` is clocked by the ungated clock, set
 in reset, and loads the wake terms of the table below ORed with a
 linger count, which keeps the gate open for three cycles after the
