@@ -554,6 +554,19 @@ any flit A is dropped without an error. During an APB reset
 Each reset must be held for at least 500 ns, which covers at least 32
 cycles of every running clock that it must clear, including the two
 synchronizer stages of each reset and the clock edges that the gated
-regions need. Ports may be used from the first cycle after the
-synchronized reset ends, which is at most 4 cycles of the port's clock
-after the reset input rises.
+regions need. The AXI and PHY ports may be used from the first cycle
+after the synchronized reset ends, which is at most 4 cycles of the
+port's clock after the reset input rises.
+
+An APB transfer may start on any ``pclk`` edge after ``rst_apb_n``
+rises, the first one included. The synchronized APB reset ends on the
+second ``pclk`` edge after ``rst_apb_n`` rises, and until then
+``apb_pready`` stays low (section 8.2). A transfer whose setup phase
+falls on one of those edges is taken up at the third edge, and then
+completes as a transfer started there. It has the outcome that section
+7 gives for its register just after an APB reset, and the 64-cycle
+bound of section 2.5 counts from the third edge. A transfer that the requester holds in its access phase
+across an APB reset is not answered during the reset and completes in
+the same way after it. An APB reset ends any readout, and a write to
+``LOG_ADDR`` that completes after the reset starts a new one if the
+block is still frozen.
