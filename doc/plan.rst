@@ -383,3 +383,121 @@ pair regions, the macros' share of power, and the IR drop. The
 constraints derate the macros' cell delays by 10% either way, in place
 of the 5% of the other cells, to cover the missing corners. The views
 hold no layout, so nothing inside a macro is checked.
+
+11 APB start change of release 1.1
+==================================
+
+11.1 Change
+-----------
+
+Release 1.1 lets an APB transfer start on any ``pclk`` edge after
+``rst_apb_n`` rises (interface specification, section 8.3). In release
+1.0 the register block started a transfer only on a setup phase
+(``apb_psel`` high, ``apb_penable`` low). A setup phase on the first or
+second edge after ``rst_apb_n`` rises falls while the synchronized APB
+reset still holds the machine, so the access phase that follows was
+never answered and the requester hung.
+
+In the idle state the machine now starts a transfer on ``apb_psel``
+unless the cycle is the access phase of a transfer that it answers in
+this cycle (``apb_penable`` and ``pready_q`` both high). Every other
+state returns to idle with ``pready_q`` set, and the idle state answers
+its immediate accesses the same way, so an access phase with
+``pready_q`` low in the idle state is always one whose setup phase fell
+in the APB reset, or one held across that reset. It is decoded exactly
+as a setup phase, one cycle later. ``apb_pready`` stays gated by the
+synchronized reset (section 8.2), and the core side, the link and
+``fault`` are not touched.
+
+The change alters the next state of the 39 registers that the idle
+state loads, listed in the table below. No other register changes, and
+no register is added or removed.
+
+============================  ====  ========================================
+Register                      Bits  Loaded in the idle state
+============================  ====  ========================================
+``u_apb_regs.state_q``        2     Configuration, snapshot or readout state
+``u_apb_regs.master_sel_q``   3     Write of ``MASTER_SEL``
+``u_apb_regs.prdata_q``       32    Read data of local registers
+``u_apb_regs.pready_q``       1     Immediate answers
+``u_apb_regs.pslverr_q``      1     Immediate errors
+============================  ====  ========================================
+
+11.2 ECO method
+---------------
+
+The change is made as an ECO on the routed and extracted database of
+release 1.0, whose RTL, constraints and flow scripts stay as they are.
+The RTL and test change is a patch applied to a copy, and the copy is
+synthesized with the same script. The fan-in cone of each changed
+register, from its D pin back to registers, ports and constants, is
+copied from that netlist into the database, where registers and ports
+carry the same names. Each new cone is connected to the registers'
+outputs and, for a port, after the port's input buffer. The D pins are
+moved to the new cones, and every cell that then drives nothing is
+removed, back to the registers. Floorplan, placement, clock tree and
+the full route are not run again.
+
+The 1.0 database holds no spare cells, so this is an all-layer ECO:
+new cells are placed on free sites and every layer may change around
+them. A metal-only fix would have needed spare gates in the register
+region, at least a NAND2 and an AND2 for the new start term and a few
+more for its use in the decode, and a net in the netlist that carries
+the setup term alone. Synthesis merged the setup term into the decode
+of the 39 registers, so even with spares its loads would have had to be
+rewired gate by gate, by hand, without a synthesis of the patched RTL
+behind them.
+
+11.3 Cones and goals
+--------------------
+
+The synthesized netlist of the patched RTL gives 445 cells in the cones
+of the 39 registers (443 in the netlist of release 1.0). Their leaves
+are 374 registers, mostly the readout and snapshot registers, and 19
+ports. The cells of the old cones that feed nothing else, with the hold
+and repair buffers that the flow added on them, are 482 cells in the
+1.0 database. These figures come from the two netlists and the 1.0
+database, before the first ECO run, and give the ECO's own goals in the
+table below.
+
+==================  =====  =================================================
+Figure              Bound  Derivation
+==================  =====  =================================================
+``cells_added``     484    445 cone cells and at most one hold buffer for
+                           each of the 39 registers
+``cells_removed``   482    The old cones' own cells, and nothing else
+``cells_resized``   0      No old cell is resized
+``cells_moved``     0      Old cells are locked while new ones are placed
+``nets_rerouted``   1450   445 new nets, 482 removed nets, about 430
+                           existing nets whose pins change (leaves, ports
+                           and the D pins), 39 hold buffer nets, and 50
+                           nets that the router may move beside them
+==================  =====  =================================================
+
+11.4 Placement
+--------------
+
+The changed registers stand in the register region, a fence of 75.0 x
+9.8 um (737.5 um2) against the north edge from x = 229 um to the east
+edge, whose own cells cover 186 um2 (25%). The new cones cover about
+35 um2. Each new cell is put at the mean position of the cells that
+drive its inputs and load its outputs, iterated over the new cells, and
+is then legalized with every old cell locked. A cell whose position
+falls inside the register fence joins its group. The cones that mux
+the readout and snapshot registers take their leaves from the link and
+retire regions, so a few cells land south of the fence, near those
+leaves. Fill leaves the rows before the edit and is placed again after
+it, so it changes only where new cells stand.
+
+11.5 Route and checks
+---------------------
+
+Only the nets whose pins changed are routed again, by incremental
+global routing and detailed routing with their old wires removed. Fill,
+extraction, the netlist and the GDS follow. Hold buffers are added only
+if a new cone misses hold on global routes, with old cells held. After
+the route the nets that the router moved without being edited are
+listed, with the clock nets apart, and the ECO database gets the trunk
+report, the hold slack at FF (10.3 ps in release 1.0), the gating and
+SLVT checks, the scan shift, the reset simulation and the link gate
+checks.
