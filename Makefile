@@ -120,23 +120,33 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run on the final layout: the hand-off views and their
-# model check, the whole sign-off with the release bars, the trunk report
-# and the project's own checks. The sign-off takes about 20 minutes and
-# up to 36 GB. A release compares its figures with runs/signoff.csv, so
-# a layout that moves them is first signed off with
-# SIGNOFF_OPTIONS=--record, which writes that file, and the file is
-# committed before the release run.
+# The release run rebuilds release 1.0 and its ECO. On 1.0: the check
+# that the frozen scripts still give the released layout, the whole
+# sign-off, the trunk report, the project's own checks and the
+# equivalence of the final netlist. On the ECO: the same, and the 1.0
+# testbench on the patched RTL. The hand-off views and their model check
+# come from the ECO's database. Each sign-off takes about 25 minutes and
+# up to 36 GB, so they run one after the other. A release compares its
+# figures with runs/signoff.csv, so a layout that moves them is first
+# signed off with SIGNOFF_OPTIONS=--record, which writes that file, and
+# the file is committed before the release run.
 SIGNOFF_OPTIONS ?= --release
-signoff: $(FINAL_GDS)
-	@mkdir -p $(FLOW)/trunk
+signoff: $(FINAL_GDS) $(ECO_GDS)
+	@mkdir -p $(FLOW)/trunk $(ECO)/trunk
 	status=0; \
+	$(MAKE) release-def || status=1; \
 	$(MAKE) handoff model-check || status=1; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(TRUNK_RUN) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-link-gate || status=1; \
-	cat $(TRUNK); \
+	$(MAKE) equivalence-final || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) eco-trunk-report || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco-bench-base || status=1; \
+	cat $(TRUNK) $(ECO_TRUNK) $(ECO)/layout/reports/route_diff.txt; \
 	exit $$status
 
 picture: $(PLACED)

@@ -5,6 +5,12 @@
 
 source flow/settings.tcl
 
+# The stages of another build, such as the ECO's, are read from
+# FLOW_BUILD.
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
