@@ -7,6 +7,11 @@
 # numbers it. Set it for every new routed database.
 HANDOFF_RUN  ?= 16
 HANDOFF      := build/handoff
+
+# The views of release 1.1 come from the ECO's database.
+HANDOFF_BUILD ?= $(ECO)
+HANDOFF_FINAL := $(HANDOFF_BUILD)/final
+HANDOFF_ENV   := FLOW_BUILD=$(HANDOFF_BUILD) HANDOFF_RUN=$(HANDOFF_RUN)
 HANDOFF_LOGS := $(HANDOFF)/logs
 VIEW_CORNERS := slow fast
 
@@ -22,42 +27,42 @@ HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN
 # Views
 # --------------------------------------------------------------
 
-SETTINGS_handoff := HANDOFF_RUN=$(HANDOFF_RUN)
-$(FLOW)/handoff.inputs: $(FINAL_GDS) $(FLOW_TCL) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl \
+SETTINGS_handoff := HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_BUILD=$(HANDOFF_BUILD)
+$(FLOW)/handoff.inputs: $(HANDOFF_FINAL)/$(DESIGN).gds $(FLOW_TCL) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl \
                         scripts/trunk_report.tcl $(SDC_FILES)
 
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF_LAYOUT) &: $(FLOW)/handoff.inputs
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 || \
+	$(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 || \
 	    (tail -20 $(HANDOFF_LOGS)/layout.log; false)
 
 $(HANDOFF)/$(DESIGN).func.%.sdc $(HANDOFF)/$(DESIGN).shift.%.sdc $(HANDOFF)/work/func.%.sdc: $(FLOW)/handoff.inputs
 	@mkdir -p $(HANDOFF_LOGS)
-	FLOW_CORNER=$* HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || \
+	FLOW_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || \
 	    (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; false)
 
 # Each corner's model is written in a session of its own.
 $(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF)/work/func.%.sdc
-	FLOW_CORNER=$* HANDOFF_RUN=$(HANDOFF_RUN) $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || \
+	FLOW_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || \
 	    (tail -20 $(HANDOFF_LOGS)/liberty_$*.log; false)
 
 # The kit's extraction rules hold one model, so every corner gets the
 # same extraction.
 $(HANDOFF)/$(DESIGN).%.spef: $(FLOW)/handoff.inputs
 	@mkdir -p $(@D)
-	cp $(FINAL)/$(DESIGN).spef $@
+	cp $(HANDOFF_FINAL)/$(DESIGN).spef $@
 
 $(HANDOFF)/$(DESIGN).gds: $(FLOW)/handoff.inputs
 	@mkdir -p $(@D)
-	cp $(FINAL_GDS) $@
+	cp $(HANDOFF_FINAL)/$(DESIGN).gds $@
 
 # A missed target still leaves its report, whose last line says so, and
 # the views go on. Any other failure stops them.
 $(HANDOFF)/$(DESIGN).trunk.txt: $(FLOW)/handoff.inputs
 	@mkdir -p $(HANDOFF_LOGS)
-	FLOW_CORNER=slow TRUNK_STAGE=final TRUNK_SPEF=$(FINAL)/$(DESIGN).spef TRUNK_REPORT=$@ \
+	FLOW_BUILD=$(HANDOFF_BUILD) FLOW_CORNER=slow TRUNK_STAGE=final TRUNK_SPEF=$(HANDOFF_FINAL)/$(DESIGN).spef TRUNK_REPORT=$@ \
 	    $(LAYOUT) scripts/trunk_report.tcl > $(HANDOFF_LOGS)/trunk.log 2>&1 || \
 	    { [ $$? -eq 2 ] && grep -Eq '^[1-9][0-9]* targets missed' $@ && echo "trunk report: targets missed, see $@"; } || \
 	    { tail -20 $(HANDOFF_LOGS)/trunk.log; rm -f $@; false; }
@@ -72,7 +77,7 @@ $(HANDOFF)/README.rst: $(FLOW)/handoff.inputs doc/handoff.rst
 
 MODEL_CHECK := build/model_check
 
-MODEL_RUN = MODEL_LAYOUT="$(LAYOUT)" tclsh scripts/model_check.tcl $(HANDOFF)
+MODEL_RUN = MODEL_LAYOUT="FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT)" tclsh scripts/model_check.tcl $(HANDOFF)
 
 model-check: handoff
 	$(MODEL_RUN) $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)
@@ -92,4 +97,4 @@ model-check-fails: handoff
 # Rewrites the generated tables of doc/integration.rst from the views,
 # the model check and the last sign-off report under build/.
 integration-tables: handoff
-	tclsh scripts/integration_tables.tcl $(HANDOFF) $(MODEL_CHECK)/model_check.txt doc/integration.rst
+	HANDOFF_DEF=$(HANDOFF_FINAL)/$(DESIGN).def tclsh scripts/integration_tables.tcl $(HANDOFF) $(MODEL_CHECK)/model_check.txt doc/integration.rst

@@ -328,6 +328,9 @@ foreach pattern {build/*/report.json build/*/*/report.json build/*/*/*/report.js
     }
 }
 set layout build/flow/final/$design.def
+if {[info exists ::env(HANDOFF_DEF)]} {
+    set layout $::env(HANDOFF_DEF)
+}
 if {![file readable $layout]} {
     fail "$layout is missing"
 }
