@@ -4,7 +4,7 @@
 # Equivalence of the placed netlist and the RTL
 # ==============================================================
 
-# tools/eqcheck/run.sh FILE_LIST NETLIST WORK_DIR LOG_BANKS
+# tools/eqcheck/run.sh FILE_LIST NETLIST WORK_DIR LOG_BANKS [SYNTHESIS_STAGES]
 set -eu
 file_list=$1
 netlist=$2
@@ -13,7 +13,7 @@ log_banks=$4
 
 top=anchovy_wlb
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-stages=build/flow/synth/stages
+stages=${5:-build/flow/synth/stages}
 
 # eqcheck refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with the inputs one level below.
