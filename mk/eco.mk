@@ -23,7 +23,7 @@ RELEASE_DEF  := eco/release_1.0.md5
 BENCH_FILES  := $(wildcard tb/*.sv) tb/bench.f tb/runs.txt
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-route-diff eco-trunk-report eco-checks eco-except \
-        eco-signoff eco-equivalence eco-bench-base equivalence-final release-def release-def-fails
+        eco-signoff eco-equivalence eco-bench-base equivalence-final release-def release-def-fails eco-function
 
 $(ECO)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -113,7 +113,7 @@ equivalence-final: $(FINAL_GDS)
 	$(EQUIVALENCE) $(RTL_LIST) $(FINAL)/$(DESIGN).v $(FLOW)/equivalence_final $(LOG_BANKS)
 
 eco-equivalence: $(ECO_GDS)
-	$(EQUIVALENCE) $(ECO_SOURCE)/files.f $(ECO_FINAL)/$(DESIGN).v $(ECO)/equivalence $(LOG_BANKS)
+	$(EQUIVALENCE) $(ECO_SOURCE)/files.f $(ECO_FINAL)/$(DESIGN).v $(ECO)/equivalence $(LOG_BANKS) $(ECO)/synth/stages
 
 # --------------------------------------------------------------
 # Release 1.0 database
@@ -123,14 +123,22 @@ eco-equivalence: $(ECO_GDS)
 release-def: $(FINAL_GDS)
 	md5sum -c $(RELEASE_DEF)
 
-release-def-fails: $(FINAL_GDS)
+release-def-fails:
 	@mkdir -p build/checks/cases
-	sed '1s/^/# changed\n/' $(FINAL)/$(DESIGN).def > build/checks/cases/changed.def
+	printf 'VERSION 5.8 ;\nDESIGN anchovy_wlb ;\nEND DESIGN\n' > build/checks/cases/changed.def
 	@if sed 's:$(FINAL)/$(DESIGN).def:build/checks/cases/changed.def:' $(RELEASE_DEF) | md5sum -c - ; then \
 	    echo "the release check passed a changed layout"; false; \
 	else \
 	    echo "the release check rejects a changed layout"; \
 	fi
+
+# --------------------------------------------------------------
+# Function of the patched copy
+# --------------------------------------------------------------
+
+# The checks of the ECO's configuration that need only the sources
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco -j 6
 
 # The testbench of release 1.0, unchanged, on the patched RTL: every run
 # must still end with BENCH PASS.
