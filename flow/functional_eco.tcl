@@ -77,8 +77,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A port's signal is taken after the input buffer that the floorplan put
-# at the port, where there is one.
+# A port's signal is taken after its input buffer, which is the port's
+# only load in the released layout.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -90,11 +90,12 @@ proc port_net {name} {
     }]
     if {[llength $loads] == 1} {
         set inst [[lindex $loads 0] getInst]
-        if {[string match input* [$inst getName]]} {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
             return [[lindex [output_iterms $inst] 0] getNet]
         }
     }
-    return $net
+    error "port $name has no single input buffer"
+
 }
 
 proc register_net {name pin} {
@@ -345,40 +346,57 @@ lassign [worst_slacks] setup_placed hold_placed
 report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_placed.txt
 puts [format "new cells placed: setup %.1f ps, hold %.1f ps" $setup_placed $hold_placed]
 
-# Hold buffers come in only where the new cones miss hold. Old cells are
-# held, so that repair changes only the new logic.
-if {$hold_placed < $hold_margin} {
-    set existing [lmap inst [$block getInsts] {$inst getName}]
-    foreach inst [$block getInsts] {
-        if {![dict exists $is_new [$inst getName]]} {
+# Each repair round holds the old cells, so that only new logic is sized
+# and buffered, and routes the nets of the cells that it added.
+proc repair_round {name command} {
+    set known {}
+    foreach inst [$::block getInsts] {
+        dict set known [$inst getName] 1
+        if {![dict exists $::is_new [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
     global_route -start_incremental
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
-    foreach inst [$block getInsts] {
-        if {![dict exists $is_new [$inst getName]]} {
+    uplevel #0 $command
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::is_new [$inst getName]] && [dict exists $known [$inst getName]]} {
             $inst setDoNotTouch 0
         }
     }
-    set known {}
-    foreach name $existing {
-        dict set known $name 1
-    }
-    foreach inst [$block getInsts] {
+    set added 0
+    foreach inst [$::block getInsts] {
         if {![dict exists $known [$inst getName]]} {
-            dict set is_new [$inst getName] 1
-            lappend new_insts $inst
+            dict set ::is_new [$inst getName] 1
+            lappend ::new_insts $inst
+            incr added
         }
     }
     place_new_cells
     set repaired [new_cell_nets]
     clear_wires [dict values $repaired]
-    set touched [dict merge $touched $repaired]
-    global_route -end_incremental -congestion_report_file $dir/reports/congestion_repaired.rpt
+    set ::touched [dict merge $::touched $repaired]
+    global_route -end_incremental -congestion_report_file $::dir/reports/congestion_$name.rpt
     estimate_parasitics -global_routing
+    puts "repair round $name: $added cells added"
+}
+
+# The new cones come from a netlist without wires, so their slew and load
+# are repaired on global routes, with the static test ports free as in
+# the route stage.
+repair_round design {
+    repair_static_nets
+    read_shift_mode
+}
+lassign [worst_slacks] setup_repaired hold_repaired
+report_checks -path_delay min -group_path_count 10 -digits 1 -format end > $dir/reports/hold_repaired.txt
+
+# Hold buffers come in only where the new cones miss hold.
+if {$hold_repaired < $hold_margin} {
+    repair_round hold {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin
+        set_dont_use $hold_cells
+    }
 }
 lassign [worst_slacks] setup_global hold_global
 puts [format "on global routes: setup %.1f ps, hold %.1f ps" $setup_global $hold_global]
