@@ -458,20 +458,22 @@ ports. The cells of the old cones that feed nothing else, with the hold
 and repair buffers that the flow added on them, are 482 cells in the
 1.0 database. These figures come from the two netlists and the 1.0
 database, before the first ECO run, and give the ECO's own goals in the
-table below.
+table below. The synthesized cones carry no wires, so the ECO repairs
+their slew and load on global routes, and their hold where it is
+missed, with buffers that the bound allows for.
 
 ==================  =====  =================================================
 Figure              Bound  Derivation
 ==================  =====  =================================================
-``cells_added``     484    445 cone cells and at most one hold buffer for
-                           each of the 39 registers
+``cells_added``     484    445 cone cells and at most one buffer for each
+                           of the 39 registers, for slew, load or hold
 ``cells_removed``   482    The old cones' own cells, and nothing else
 ``cells_resized``   0      No old cell is resized
 ``cells_moved``     0      Old cells are locked while new ones are placed
 ``nets_rerouted``   1450   445 new nets, 482 removed nets, about 430
                            existing nets whose pins change (leaves, ports
-                           and the D pins), 39 hold buffer nets, and 50
-                           nets that the router may move beside them
+                           and the D pins), 39 buffer nets, and 50 nets
+                           that the router may move beside them
 ==================  =====  =================================================
 
 11.4 Placement
