@@ -309,9 +309,19 @@ clear. CLK_LRX may be stopped during a reset, because the registers that
 must be cleared without it reset asynchronously. The resets need no
 order at power-up and may be released in any order. A core reset also
 holds the link receive side in reset, so ``rst_lrx_n`` need not follow
-``rst_core_n``. Ports may be used from the first cycle after the
-synchronized reset ends, which is at most 4 cycles of the port's clock
-after the reset pin rises.
+``rst_core_n``. The AXI and PHY ports may be used from the first cycle
+after the synchronized reset ends, which is at most 4 cycles of the
+port's clock after the reset pin rises.
+
+From release 1.1 an APB transfer may be set up on any ``pclk`` edge
+after ``rst_apb_n`` rises, so boot code need not wait for the
+synchronizer. A transfer set up on the first or second edge is taken up
+at the third edge and gets ``apb_pready`` on the fourth edge at the
+earliest, with the outcome of its register just after an APB reset. A
+transfer held in its access phase across an APB reset completes after
+the reset in the same way. In release 1.0 such a transfer never got
+``apb_pready``, so a top built on 1.0 views must keep the first setup
+phase on the fourth edge or later.
 
 5.2 Reset of one domain alone
 -----------------------------

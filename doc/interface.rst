@@ -154,7 +154,7 @@ Port               Dir   Width  Use
 ``apb_paddr``      in    12     Bits 1 and 0 are ignored
 ``apb_pwdata``     in    32
 ``apb_prdata``     out   32     Valid in the cycle in which ``apb_pready`` is high
-``apb_pready``     out   1      May be low for up to 64 ``pclk`` cycles
+``apb_pready``     out   1      Low for at most 64 ``pclk`` cycles after the setup phase
 ``apb_pslverr``    out   1      See section 7
 ``fault``          out   1      High while the block is frozen, on ``pclk``
 =================  ====  =====  ==================================================
@@ -494,20 +494,27 @@ without an error.
 -----------------
 
 ``TIMEOUT`` and ``PRESCALE`` are copied into the core domain after each
-write. The core keeps its copy over an APB reset, so an APB reset alone
-returns the registers to their reset values while the core runs on with
-its last configuration. A core reset returns the core's copy to the
-reset values above.
+write. Each write copies both registers, as they read at that time. The
+core keeps its copy over an APB reset, so an APB reset alone returns
+the registers to their reset values while the core runs on with its
+last configuration, until the next write of either register copies both
+reset values with the new one. A core reset returns the core's copy to
+the reset values above.
 
 7.3 Log readout
 ---------------
 
-A write to ``LOG_ADDR`` while the block is frozen starts a readout of
+A write to ``LOG_ADDR`` while ``fault`` is high starts a readout of
 the stored word at that bank and row: ``LOG_STATUS`` shows busy and
 then data valid, and ``LOG_DATA0`` to ``LOG_DATA7`` hold the 256 stored
-bits as written, without correction. A write while not frozen, or with
-a bank number of ``LOG_BANKS`` or more, returns ``apb_pslverr`` and
-starts nothing. The record of master m with capture index i (the tag
+bits as written, without correction. A write while ``fault`` is low,
+or with a bank number of ``LOG_BANKS`` or more, returns ``apb_pslverr``
+and starts nothing. Note that ``fault`` follows a freeze of the core
+by up to 4 ``pclk`` cycles, so a write in those cycles gets
+``apb_pslverr``. A core reset during a readout ends it: ``LOG_STATUS``
+then reads 0 and ``LOG_DATA0`` to ``LOG_DATA7`` read 0. A readout that
+has completed stays valid over a core reset, until the next write to
+``LOG_ADDR`` or an APB reset. The record of master m with capture index i (the tag
 modulo ``LOG_BANKS`` x 32) is stored in bank ``(m + i) mod LOG_BANKS``
 at row ``m x 32 + i div LOG_BANKS``.
 
@@ -562,11 +569,16 @@ An APB transfer may start on any ``pclk`` edge after ``rst_apb_n``
 rises, the first one included. The synchronized APB reset ends on the
 second ``pclk`` edge after ``rst_apb_n`` rises, and until then
 ``apb_pready`` stays low (section 8.2). A transfer whose setup phase
-falls on one of those edges is taken up at the third edge, and then
-completes as a transfer started there. It has the outcome that section
-7 gives for its register just after an APB reset, and the 64-cycle
-bound of section 2.5 counts from the third edge. A transfer that the requester holds in its access phase
-across an APB reset is not answered during the reset and completes in
-the same way after it. An APB reset ends any readout, and a write to
-``LOG_ADDR`` that completes after the reset starts a new one if the
-block is still frozen.
+falls on one of those edges is taken up at the third edge, as though its
+setup phase fell there, so ``apb_pready`` completes it on the fourth
+edge at the earliest. It has the outcome that section 7 gives for its
+register just after an APB reset, and the 64-cycle bound of section 2.5
+counts from the third edge. A transfer that the requester holds in its
+access phase across an APB reset gets no ``apb_pready`` while
+``rst_apb_n`` is low and completes in the same way after it rises. An
+APB reset ends any readout, and a write to ``LOG_ADDR`` that completes
+after the reset starts a new one if ``fault`` is still high. The
+edges are counted from the first ``pclk`` edge that samples
+``rst_apb_n`` high. A rise within the setup time of the reset
+synchronizer may be taken one edge later, and every edge named here
+then moves with it.
