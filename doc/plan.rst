@@ -403,9 +403,11 @@ unless the cycle is the access phase of a transfer that it answers in
 this cycle (``apb_penable`` and ``pready_q`` both high). Every other
 state returns to idle with ``pready_q`` set, and the idle state answers
 its immediate accesses the same way, so an access phase with
-``pready_q`` low in the idle state is always one whose setup phase fell
-in the APB reset, or one held across that reset. It is decoded exactly
-as a setup phase, one cycle later. ``apb_pready`` stays gated by the
+``pready_q`` low in the idle state is always one whose setup phase the
+synchronized APB reset hid, either because it fell on the first two
+edges after the reset or because the requester held the transfer across
+the reset. It is decoded exactly as a setup phase, at the third edge
+after ``rst_apb_n`` rises. ``apb_pready`` stays gated by the
 synchronized reset (section 8.2), and the core side, the link and
 ``fault`` are not touched.
 
@@ -453,26 +455,29 @@ behind them.
 
 The synthesized netlist of the patched RTL gives 445 cells in the cones
 of the 39 registers (443 in the netlist of release 1.0). Their leaves
-are 374 registers, mostly the readout and snapshot registers, and 19
+are 374 registers, mostly the readout and snapshot registers, and 18
 ports. The cells of the old cones that feed nothing else, with the hold
 and repair buffers that the flow added on them, are 482 cells in the
-1.0 database. These figures come from the two netlists and the 1.0
+1.0 database, so the flow added 39 buffers to 443 synthesized cells
+there. These figures come from the two netlists and the 1.0
 database, before the first ECO run, and give the ECO's own goals in the
 table below. The synthesized cones carry no wires, so the ECO repairs
 their slew and load on global routes, and their hold where it is
-missed, with buffers that the bound allows for.
+missed. The bound allows the new cones as many buffers as the flow gave
+the old ones.
 
 ==================  =====  =================================================
 Figure              Bound  Derivation
 ==================  =====  =================================================
-``cells_added``     484    445 cone cells and at most one buffer for each
-                           of the 39 registers, for slew, load or hold
+``cells_added``     484    445 cone cells and 39 buffers for slew, load
+                           or hold, as many as the old cones got
 ``cells_removed``   482    The old cones' own cells, and nothing else
 ``cells_resized``   0      No old cell is resized
 ``cells_moved``     0      Old cells are locked while new ones are placed
-``nets_rerouted``   1450   445 new nets, 482 removed nets, about 430
-                           existing nets whose pins change (leaves, ports
-                           and the D pins), 39 buffer nets, and 50 nets
+``nets_rerouted``   1450   484 new nets (cones and buffers), 482 removed
+                           nets, about 430 kept nets whose pins change
+                           (374 register leaves, 18 ports and the inputs
+                           of kept cells that lose loads), and 50 nets
                            that the router may move beside them
 ==================  =====  =================================================
 
@@ -480,7 +485,7 @@ Figure              Bound  Derivation
 --------------
 
 The changed registers stand in the register region, a fence of 75.0 x
-9.8 um (737.5 um2) against the north edge from x = 229 um to the east
+9.83 um (737.5 um2) against the north edge from x = 229 um to the east
 edge, whose own cells cover 186 um2 (25%). The new cones cover about
 35 um2. Each new cell is put at the mean position of the cells that
 drive its inputs and load its outputs, iterated over the new cells, and
@@ -496,10 +501,19 @@ it, so it changes only where new cells stand.
 
 Only the nets whose pins changed are routed again, by incremental
 global routing and detailed routing with their old wires removed. Fill,
-extraction, the netlist and the GDS follow. Hold buffers are added only
-if a new cone misses hold on global routes, with old cells held. After
-the route the nets that the router moved without being edited are
-listed, with the clock nets apart, and the ECO database gets the trunk
-report, the hold slack at FF (10.3 ps in release 1.0), the gating and
-SLVT checks, the scan shift, the reset simulation and the link gate
-checks.
+extraction, the netlist and the GDS follow. Slew and load are repaired
+on global routes, and hold buffers are added only if a new cone misses
+hold there, with old cells held in both. After the route the nets that
+the router moved without being edited are listed, with the clock nets
+apart.
+
+A wrong copy of a cone is found by the checks of function: the
+equivalence of the ECO's final netlist with the patched RTL, in the
+project's own run and in the sign-off's, and the testbench with the new
+reset cases on the ECO's netlist, which the sign-off runs from random
+starts. The ECO has its own sign-off configuration with the locked
+limits, a frozen table that keeps the ports, pins, pin order, outline,
+clock tree and placement of release 1.0 (the removed cells excepted) and
+the goals above. The ECO database also gets the trunk report, the hold
+slack at FF (10.3 ps in release 1.0), the gating and SLVT checks, the
+scan shift, the reset simulation and the link gate checks.
