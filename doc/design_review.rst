@@ -161,3 +161,59 @@ G5     minor     A pair that arrives while the gate is        The specification 
                  26 cycles.                                   CLK_LRX with the word's valid flag.
 =====  ========  ===========================================  ========================================  ================================
 
+
+1.5 Review of the APB start change
+----------------------------------
+
+The change of release 1.1, which lets an APB transfer start on any
+``pclk`` edge after ``rst_apb_n`` rises (interface specification,
+section 8.3), was reviewed before its RTL patch was committed, by a
+reader who had only the requirements, the specification change and the
+patch plan (Anchovy-WLB implementation plan, section 11) with the patch.
+The reader found no fault in the RTL change. A random simulation of
+about 230,000 transfers, 2,300 of them across an APB reset, with
+requesters that hold or drop a transfer at the reset, back-to-back
+transfers and core resets at random phases, gave no error, and a
+register-by-register comparison of the two RTL versions showed that only
+the 39 registers of the plan change. The cases worked without a fault
+were a setup phase on each of the first four edges, back-to-back
+transfers with ``apb_psel`` held high, a transfer held across the reset
+or dropped at it, an answer on the edge of the reset, every PSLVERR
+case, and the configuration, snapshot and readout handshakes across
+both resets. The findings are listed in the table below. A6 to A9 lie
+in behaviour that release 1.0 already had, and the specification now
+states it.
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+A1     moderate  The new cones come from a netlist without    The ECO repairs slew and load of the new  ECO sign-off, ``electrical``
+                 wires, with port bits driving up to 71 cone  cones on global routes with old cells     check, and the ``cells_added``
+                 inputs, and the plan had no repair step and  held. The bound allows as many buffers    goal
+                 allowed only hold buffers.                   as the flow gave the old cones (39).
+A2     moderate  A cone copied with a wrong leaf polarity     The plan names the equivalence of the     ``make eco-equivalence``, the
+                 (``pready_q`` inverted) breaks back-to-back  ECO netlist with the patched RTL, the     ECO sign-off's ``equiv``, ``rtl``,
+                 transfers, and none of the checks listed in  testbench on the ECO netlist and the      ``gatesim`` and ``frozen``
+                 the plan runs an APB transfer.               ECO's own sign-off configuration.
+A3     minor     The net bound counted the D-pin nets twice   The bound is derived again from new,      ECO sign-off, ``nets_rerouted``
+                 and left out kept cells that lose loads;     removed and changed nets. The fence is    goal
+                 the fence size was rounded.                  75.0 x 9.83 um.
+A4     minor     The draft patch named an absolute path and   The patch has a/ and b/ paths, applies    ``make eco-source`` in CI
+                 applied only with ``-p0``.                   with ``-p1`` and holds the bench change.
+A5     minor     The RTL comment and the plan left out the    Both name a setup phase that the          Document only
+                 transfer held across the reset and gave the  synchronized reset hid, decoded at the
+                 wrong decode point.                          third edge after the rise.
+A6     minor     The 64-cycle bound of section 2.5 had no     Section 2.5 counts from the setup phase,  ``apb`` and ``resets`` runs
+                 start, and the edges of section 8.3 were     section 8.3 from the third edge, and the  (early and held transfers)
+                 not defined for a rise near a ``pclk``       edges from the first that samples the
+                 edge.                                        reset input high.
+A7     minor     A core reset during a readout ends it and    Section 7.3 states both outcomes.         ``faults`` run (readout and core
+                 a completed readout stays valid over it;                                               reset)
+                 the specification said neither.
+A8     minor     A ``LOG_ADDR`` write in the cycles after a   Section 7.3 names ``fault`` as the        ``faults`` run (writes after a
+                 freeze, before ``fault`` rises, gets         condition and its lag of up to 4 cycles.  freeze)
+                 PSLVERR although the block is frozen.
+A9     minor     After an APB reset alone, a write of one     Section 7.2 states that every write       ``timeout`` run (copy after an
+                 configuration register copies the other's    copies both registers as they read.       APB reset)
+                 reset value into the core.
+=====  ========  ===========================================  ========================================  ================================

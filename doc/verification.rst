@@ -140,6 +140,8 @@ Section    Rule
 8.2, 8.3   ``s_axi_awready``, ``s_axi_wready`` and ``m_axi_bready`` rise in
            the same cycle after a core reset
 2.5, 8.2   ``apb_pready`` low in APB reset, high within 64 cycles otherwise
+8.3        ``apb_pready`` low on the first two PCLK edges after the APB reset
+           input rises
 =========  ====================================================================
 
 A registered output can change only on a clock edge, so the rules for
@@ -222,12 +224,14 @@ Run                            Checks
                                ignored address bits, unlisted addresses, writes to read-only
                                registers, counts of every master, log readout while frozen,
                                PSLVERR cases, APB reset while frozen, core state reads during a
-                               core reset.
+                               core reset. APB transfers set up on each of the first four PCLK
+                               edges after an APB reset, and one held across it (section 2.1).
 ``+test=resets``               APB reset, link receive reset and core reset each alone in
                                mid-traffic, an access in the first cycle after each, all resets
                                together at 500 ns with one pair in the quiet time (not taken)
                                and one after it. Resets swept across the crossings, as listed
-                               in section 2.1.
+                               in section 2.1. The early APB transfers of the apb run with
+                               writes flowing.
 ``+test=link``                 Power-up with CLK_LRX stopped through a core reset, then a core
                                reset with it still stopped, then started. Partner leaving reset
                                1 us late with a write in the first cycle here. This SoC reset
@@ -272,6 +276,12 @@ Access after the core reset                 ``resets``,    Write presented as th
                                             ``link``
 Access after the APB reset                  ``resets``,    Read with its setup phase on the fourth PCLK
                                             ``powerup``    edge after the input rises
+Access set up on PCLK edge 1, 2, 3 or 4     ``apb``,       A read and a write on each edge, with the
+after the APB reset                         ``resets``     outcomes listed below
+Access right after an early one             ``apb``,       No idle cycle after the cases on edges 1 and 2
+                                            ``resets``
+Transfer held across an APB reset           ``apb``,       Reset asserted a quarter PCLK cycle after the
+                                            ``resets``     setup edge, held 500 ns
 Access after the link receive reset         ``resets``     Pair in the first CLK_LRX cycle after all resets,
                                                            dropped in the quiet time, next pair taken
 Each reset alone at 500 ns                  ``resets``     The three mid-traffic cases above
@@ -296,6 +306,37 @@ APB reset in a STATUS read                  ``resets``     Every PCLK cycle from
 Link receive reset in a record pair         ``resets``     12 CLK_LRX cycles from flit A. Link cause only,
 crossing to the core                                       no mismatch or uncorrectable record
 ==========================================  =============  =================================================
+
+The APB cases on the first four edges after an APB reset (the early
+cases) release the reset a quarter PCLK cycle after a rising edge, so
+that the edges after it are counted without a race.
+Before each reset, ``TIMEOUT``, ``MASTER_SEL`` and, in the apb run,
+``PRESCALE`` are written with values other than their reset values. A
+read must then give the reset value and a write must be read back. The
+transfers and their expected outcomes are listed in the table below.
+
+====  =================================================  ==============================================
+Edge  Read, then at once                                 Write, then at once
+====  =================================================  ==============================================
+1     ``TIMEOUT`` 0x3F, ``STATUS`` running               ``TIMEOUT`` 0x11, ``TIMEOUT`` read 0x11
+2     ``PRESCALE`` 0x429, ``TIMEOUT`` 0x3F               ``MASTER_SEL`` 5, ``MASTER_SEL`` read 5
+3     ``ID`` 0x574C4201                                  ``TIMEOUT`` 0x13
+4     ``STATUS`` running                                 ``MASTER_SEL`` 6
+====  =================================================  ==============================================
+
+No transfer may return PSLVERR, including the ``STATUS`` reads of the
+running core (all bits in the apb run, bits 3 to 0 under traffic). A
+transfer set up on edge 1 or 2 must get ``apb_pready`` within 64 cycles
+counted from the third edge after the input rises, and the scoreboard
+holds ``apb_pready`` low on the first two edges in every run. The held
+transfer is a write of 0x2A to ``TIMEOUT`` in the apb run, which must
+be read back, and a read of ``TIMEOUT`` in the resets run, which must
+give 0x3F. It must not get ``apb_pready`` on any edge at which the reset
+input is low, from the first edge after the fall on, and its 64 cycles
+count from the third edge after the rise. In the resets run every
+master keeps writing, and a record must leave during each APB reset.
+``PRESCALE`` is not written there, because a new time base would end
+the epoch checks.
 
 The link receive reset cannot be held at its minimum from a random start
 on its own, because the core reset also asserts it, and a link receive
@@ -508,6 +549,53 @@ With the new enable the link gate is open in 90 of the 6,000 idle
 cycles, and in 400,119 of the 400,136 workload cycles, which rounds to
 100.00%. The retire gate opens in 54 idle cycles.
 
+3.5 APB transfers from the first PCLK edge
+------------------------------------------
+
+The early APB cases of section 2.1 were run in the project's simulator
+on the RTL of release 1.0, which predates the rule of the interface
+specification, section 8.3, that a transfer may be set up on the first
+or second PCLK edge after the APB reset rises. The apb and resets runs
+each failed with 12 errors. Transfers set up on the third and fourth
+edge complete there, but those set up on the first and second edge and
+the held transfer never get ``apb_pready``, and a write that is lost
+leaves its register at the reset value. The first lines of the apb run
+were::
+
+    BENCH FAIL at 16637.500 ns: APB read of 0x010 set up on edge 1 after the APB
+        reset: pready low for more than 64 cycles from edge 3
+    BENCH FAIL at 16642.500 ns: APB read 0x010 set up on edge 1 after the APB reset
+        gave 0x00000000 error 0, expected 0x0000003f error 0 (mask 0xffffffff)
+    BENCH FAIL at 18017.500 ns: APB write of 0x010 set up on edge 1 after the APB
+        reset: pready low for more than 64 cycles from edge 3
+    BENCH FAIL at 18042.500 ns: APB read 0x010 right after an early transfer gave
+        0x0000003f error 0, expected 0x00000011 error 0 (mask 0xffffffff)
+
+With an APB register block changed to follow section 8.3, all twelve
+runs passed in the project's simulator and in the sign-off's bench
+(``signoff run signoff/anchovy_wlb.toml --only design,bench``). In its
+Verilator build the twelve runs took 13.8 s together, against 12.0 s
+without the new cases, of which the apb run took 0.2 s and the resets
+run 2.9 s. The edge after the APB reset on which each transfer got
+``apb_pready`` is compared in the table below. The apb and resets runs
+gave the same edges, and "none" is a transfer that the requester ended
+after 64 cycles.
+
+==========================================  ===========  =============
+Transfer                                    Release 1.0  Changed block
+==========================================  ===========  =============
+Read set up on edge 1, then ``STATUS``      none, 74     4, 10
+Write set up on edge 1, then its read       none, 70     5, 7
+Read set up on edge 2, then ``TIMEOUT``     none, 70     4, 6
+Write set up on edge 2, then its read       none, 70     4, 6
+Read set up on edge 3                       4            4
+Write set up on edge 3                      5            5
+``STATUS`` read set up on edge 4            9            9
+Write set up on edge 4                      5            5
+Write held across the reset (apb run)       none         5
+Read held across the reset (resets run)     none         4
+==========================================  ===========  =============
+
 4 Limits of the bench
 =====================
 
@@ -542,11 +630,10 @@ The bench does not cover the following.
 * A flip of only the overall parity bit is taken as uncorrectable, as
   section 3.1 defines it.
 * ``awsize`` above 4 and ``awburst`` 3, whose result is undefined.
-* An APB transfer set up before the synchronized APB reset has ended,
-  which section 8.3 does not allow. In the design before and after the link
-  gate's enable a read set up on the first or second PCLK edge after the reset
-  input rises never gets ``apb_pready``, one set up on the third or
-  fourth does, so the bench sets up its first access on the fourth.
+* ``apb_pready`` on the third PCLK edge after the APB reset rises, for a
+  transfer set up on the first or second edge. The bench takes it as the
+  completion of that transfer, although a transfer started on the third
+  edge would complete on the fourth at the earliest.
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
