@@ -184,6 +184,13 @@ format below (window, gate, open cycles, cycles, percent)::
 
 The twelve runs and what each one checks are listed in the table below.
 Each run line in ``tb/runs.txt`` is given ``+period_ns`` last by sign-off.
+The bench of release 1.0 is frozen with its RTL. The cases added for
+release 1.1, the APB transfers on the first four PCLK edges after an
+APB reset (apb and resets runs), the configuration copy after an APB
+reset (timeout run) and the readout at the freeze and over a core reset
+(faults run), are part of the ECO's patch (``eco/apb_start.patch``) and
+run in the ECO's configuration. The frozen bench also runs unchanged on
+the patched RTL (``make eco-bench-base``).
 
 =============================  ==================================================================
 Run                            Checks
@@ -211,15 +218,20 @@ Run                            Checks
                                CRC error, double error, parity bit error, record tag out of
                                sequence, memory error response (its west B still goes out),
                                confirmation out of sequence, broken pair, credit beyond 64,
-                               record without a free hold entry.
-``+test=timeout``              1 us at the real PRESCALE (local record never confirmed). For each
-                               of the eight masters a partner record never captured here, with
-                               a 1 or 2 us timeout, after 5, 12, 1, 33, 7, 20, 2 and 260
+                               record without a free hold entry. The broken pair is repeated
+                               with LOG_ADDR writes set up on each PCLK edge near the rise of
+                               ``fault`` and with core resets after and during a readout
+                               (section 2.4).
+``+test=timeout``              1 us at the real PRESCALE (local record never confirmed), which
+                               a TIMEOUT write after an APB reset copies into the core. For
+                               each of the eight masters a partner record never captured here,
+                               with a 1 or 2 us timeout, after 5, 12, 1, 33, 7, 20, 2 and 260
                                matched records of masters 0 to 7. ``FAULT_INFO`` must give
                                exactly that master and its count as the tag. 64 us at the reset
-                               value of TIMEOUT with a 32-cycle microsecond, and three records
-                               captured together and released at 3, 6 and 9 us with a 4 us
-                               timeout, which must fault between 4 and 5 us.
+                               value of TIMEOUT, which a PRESCALE write after an APB reset
+                               copies into the core, with a 32-cycle microsecond, and three
+                               records captured together and released at 3, 6 and 9 us with a
+                               4 us timeout, which must fault between 4 and 5 us.
 ``+test=apb``                  Reset value of every register, read-write fields, reserved bits,
                                ignored address bits, unlisted addresses, writes to read-only
                                registers, counts of every master, log readout while frozen,
@@ -271,6 +283,11 @@ Core reset alone in mid-traffic             ``resets``     Partner reset 250 ns 
 Link receive reset alone in mid-traffic     ``resets``     Link fault within 200 ns, sent releases complete
 APB reset alone in mid-traffic              ``resets``     Registers at reset values, the core keeps its
                                                            1 us timeout
+APB reset alone, then a write of            ``timeout``    PRESCALE 31 before the reset and TIMEOUT 0
+``TIMEOUT`` or ``PRESCALE``                                after it must time out after 1 us at the
+                                                           reset value of PRESCALE. TIMEOUT 0 before and
+                                                           PRESCALE 31 after must time out after 64
+                                                           microseconds of 32 cycles
 Access after the core reset                 ``resets``,    Write presented as the input rises, taken by the
                                             ``powerup``,   fifth CLK_CORE edge
                                             ``link``
@@ -301,6 +318,8 @@ crossing to the core                                       cycles. Then a timeou
 Core reset in a STATUS read crossing from   ``resets``     Every CLK_CORE cycle from the access phase, 49
 the core                                                   cycles. The read must end within 64 PCLK cycles
                                                            with the running or the in-reset value
+Core reset after a completed log readout    ``faults``     First freeze of section 2.4
+Core reset during a log readout             ``faults``     Second freeze of section 2.4
 APB reset in a configuration write          ``resets``     6 PCLK cycles from the setup phase
 APB reset in a STATUS read                  ``resets``     Every PCLK cycle from the setup phase, 6 cycles
 Link receive reset in a record pair         ``resets``     12 CLK_LRX cycles from flit A. Link cause only,
@@ -341,6 +360,13 @@ the epoch checks.
 The link receive reset cannot be held at its minimum from a random start
 on its own, because the core reset also asserts it, and a link receive
 reset alone while the core runs is a link fault by definition.
+
+In the two configuration cases the first access after the APB reset is
+set up on the fourth PCLK edge, so that they do not rest on the early
+cases above. Each write of ``TIMEOUT`` or ``PRESCALE`` copies both
+registers into the core, and the value that the core receives is judged
+from the time of the timeout fault. A copy that left the core's other
+value in place would fault after 1 us of 32 cycles in both cases.
 
 2.2 Review findings
 -------------------
@@ -396,6 +422,42 @@ Case 1 cannot be reached from the ports. A log entry is written from a
 record that the design encodes itself, so a double error in it needs a
 bit flip inside the macro. The same decoder is exercised by a double error
 in a partner record, which the compare reads back from the hold buffer.
+
+2.4 Log readout at the freeze
+-----------------------------
+
+The core freezes up to four PCLK cycles before ``fault`` rises, and only
+the rise is seen at the ports. The faults run therefore counts PCLK
+edges from the first edge that samples ``fault`` high, so that edges -4
+to 1 are the first six edges after the earliest possible freeze. Before
+each broken pair, one record is written and released. ``LOG_ADDR``
+writes of that record's bank and row then follow each other without an
+idle cycle, each refused one followed by a ``LOG_STATUS`` read, and the
+chain ends with the first write that starts a readout. The pair is
+broken 8 PCLK cycles after the chain starts at the first freeze and one
+cycle later at each next one, until a write has been set up on every
+edge from -4 to 1, with eight freezes at most. The expected outcome of
+each write is listed in the table below.
+
+=========================================  ======================================================
+Write                                      Outcome
+=========================================  ======================================================
+Completed before ``fault`` rises           ``apb_pslverr``, and ``LOG_STATUS`` then reads 0
+Set up before the rise, completed at or    Either of the other two outcomes
+after it
+Set up at or after the rise                No ``apb_pslverr``, data valid within 64 reads and
+                                           ``LOG_DATA0`` to ``LOG_DATA7`` equal to the record
+=========================================  ======================================================
+
+At the first freeze the readout completes, and the core is then reset
+alone for 500 ns. ``LOG_STATUS`` must still read 0x1 and the data must
+be unchanged. At the second freeze the core reset input falls in the
+first CLK_CORE cycle after the edge that completes the accepted write,
+before any PCLK edge at which the readout could show data valid, and is
+held for 500 ns. ``LOG_STATUS`` and ``LOG_DATA0`` to ``LOG_DATA7`` must
+then read 0. The partner is reset with the core in both cases, and every
+freeze starts from all resets together, so no readout is left from the
+previous one.
 
 3 Results
 =========
@@ -596,6 +658,47 @@ Write held across the reset (apb run)       none         5
 Read held across the reset (resets run)     none         4
 ==========================================  ===========  =============
 
+3.6 Configuration copy and readout at the freeze
+------------------------------------------------
+
+The configuration cases of section 2.1 and the readout cases of section
+2.4 passed in the project's simulator both on the RTL of release 1.0
+and with the changed APB register block of section 3.5. On release 1.0
+the faults and timeout runs pass, and the apb and resets runs still fail
+with the 12 errors of section 3.5. With the changed block all twelve
+runs passed in the sign-off's bench.
+
+The two register blocks gave the same setup edges in the project's
+simulator, and the changed block gave them again in the sign-off's
+build. They are listed in the table below, counted from the rise of
+``fault``. A refused write completes on
+the edge after its setup phase and a started one an edge later, so both
+blocks refuse the write set up on edge -1, which completes with
+``fault`` high.
+
+======  ===========  ========================  =============
+Freeze  Pair broken  Refused writes set up on  Started write
+======  ===========  ========================  =============
+1       cycle 8      -11, -7, -3               1
+2       cycle 9      -12, -8, -4               0
+3       cycle 10     -13, -9, -5, -1           3
+4       cycle 11     -14, -10, -6, -2          2
+======  ===========  ========================  =============
+
+The run times in the sign-off's Verilator build are compared in the
+table below. The workload run, which the new cases do not touch, gives
+most of the difference in the total, and it is the spread of a machine
+shared with other jobs.
+
+==============  =================  =================
+Run             Before             After
+==============  =================  =================
+``faults``      19 us, 0.18 s      25 us, 0.25 s
+``timeout``     55 us, 0.54 s      56 us, 0.58 s
+``workload``    378 us, 6.61 s     378 us, 7.18 s
+All twelve      10.6 s             11.3 s
+==============  =================  =================
+
 4 Limits of the bench
 =====================
 
@@ -634,6 +737,15 @@ The bench does not cover the following.
   transfer set up on the first or second edge. The bench takes it as the
   completion of that transfer, although a transfer started on the third
   edge would complete on the fourth at the earliest.
+* The edge of a ``LOG_ADDR`` write at which the design samples
+  ``fault``. A write set up before ``fault`` rises and completed after
+  it may have either outcome (section 2.4).
+* A core reset later in a readout than its first CLK_CORE cycle. The
+  ports do not show when a readout completes between two ``LOG_STATUS``
+  reads, so such a reset has no single expected result.
+* Whether a refused ``LOG_ADDR`` write ends a completed readout or
+  changes ``LOG_ADDR``, which the interface specification does not
+  state. Every chain of section 2.4 starts with no readout.
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
