@@ -25,4 +25,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     lappend options -display_option [list Layers/$layer $shown]
 }
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+
+# Optional highlight of instances by name, and a window in um
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
+}
 save_image -resolution $resolution {*}$options [file normalize $::env(PICTURE_PNG)]

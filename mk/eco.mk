@@ -23,7 +23,7 @@ RELEASE_DEF  := eco/release_1.0.md5
 BENCH_FILES  := $(wildcard tb/*.sv) tb/bench.f tb/runs.txt
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-route-diff eco-trunk-report eco-checks eco-except \
-        eco-signoff eco-equivalence eco-bench-base equivalence-final release-def release-def-fails eco-function
+        eco-signoff eco-equivalence eco-bench-base equivalence-final release-def release-def-fails eco-function picture-eco
 
 $(ECO)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -157,3 +157,13 @@ eco-bench-base: $(ECO_DESIGN)
 	    fi; \
 	done < tb/runs.txt; \
 	[ $$failed -eq 0 ]
+
+# Pictures of the ECO's layout: the whole die with its wires, and the
+# north-east corner with the new cells highlighted. Highlights need the
+# viewer's window mode, which runs offscreen here.
+picture-eco: $(ECO_GDS)
+	PICTURE_DEF=$(ECO_FINAL)/$(DESIGN).def PICTURE_PNG=$(ECO_FINAL)/$(DESIGN).png PICTURE_ROUTES=1 PICTURE_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
+	PICTURE_DEF=$(ECO_FINAL)/$(DESIGN).def PICTURE_PNG=$(ECO_FINAL)/$(DESIGN)_cells.png PICTURE_HIGHLIGHT='eco*' \
+	    PICTURE_AREA="200 80 306.126 193.05" PICTURE_RESOLUTION=0.1 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO_FINAL)/picture_cells.log 2>&1
