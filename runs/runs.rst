@@ -82,6 +82,8 @@ The runs that decided something are recorded as follows:
 - ``15_closure_signoff.rst``: repair of the static test nets on
   extracted wires, and the sign-off run that recorded the figures.
 - ``16_release.rst``: the release run from a clean checkout.
+- ``17_eco_first.rst``: first APB start ECO on the release 1.0
+  database: slew misses of the copied cones and one unbuffered port.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
