@@ -5,7 +5,7 @@
 
 # The layout run that the views are labelled with, as runs/runs.rst
 # numbers it. Set it for every new routed database.
-HANDOFF_RUN  ?= 16
+HANDOFF_RUN  ?= 19
 HANDOFF      := build/handoff
 
 # The views of release 1.1 come from the ECO's database.
