@@ -84,6 +84,8 @@ The runs that decided something are recorded as follows:
 - ``16_release.rst``: the release run from a clean checkout.
 - ``17_eco_first.rst``: first APB start ECO on the release 1.0
   database: slew misses of the copied cones and one unbuffered port.
+- ``18_eco_signoff.rst``: the ECO with its repair round, its sign-off
+  and what the router moved.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
