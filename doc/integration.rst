@@ -20,13 +20,16 @@ registers is given in the Anchovy-WLB interface specification.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
-of run 16, the release run, whose routed layout passed sign-off in both
-modes with the release bars, unless a figure names another run. The
-tables that follow a generated-table mark are written by ``make
-integration-tables`` (``scripts/integration_tables.tcl``) from the
-views, the model check and the last sign-off report under ``build/``,
-and each names the run that gave it. They are updated by running that
-target after a new layout.
+of run 19, the release run of release 1.1, whose routed layout is the
+database of the APB start ECO and passed sign-off in both modes with the
+release bars, unless a figure names another run. Release 1.1 kept the
+outline, pins, supply straps, clock tree and scan chains of release 1.0
+(run 16); the insertion delays moved by up to 0.8 ps with the wires of
+the ECO. The tables that follow a generated-table mark are written by
+``make integration-tables`` (``scripts/integration_tables.tcl``) from
+the views, the model check and the last sign-off report under
+``build/``, and each names the run that gave it. They are updated by
+running that target after a new layout.
 
 2 Outline and pins
 ==================
@@ -36,7 +39,7 @@ target after a new layout.
 
 .. generated table: outline
 
-The outline of run 16 is given in the table below.
+The outline of run 19 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -66,7 +69,7 @@ reset beside it.
 
 .. generated table: pins
 
-The pins of run 16 are listed by edge in the table below, south or west
+The pins of run 19 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -121,7 +124,7 @@ only through these straps.
 
 .. generated table: supply
 
-The supply pins of run 16 are the straps in the table below. Widths,
+The supply pins of run 19 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -152,17 +155,17 @@ input.
 
 .. generated table: clocks
 
-The clock entry points and insertion delays of run 16 are given in the
+The clock entry points and insertion delays of run 19 are given in the
 table below. The delays run from the clock pin to the clock pins of the
 registers and SRAMs, late, with the derates of the constraints, in ps.
 
 ========  ============  =============  =====  ==============  ==============  =====
 Clock     Pin           Entry, um      Layer  SS              FF              Sinks
 ========  ============  =============  =====  ==============  ==============  =====
-CLK_CORE  ``clk_core``  West, 96.16    M4     262.4 to 293.5  167.1 to 197.2  7413
-CLK_LRX   ``clk_lrx``   East, 162.83   M4     210.9 to 228.4  131.3 to 147.1  2789
-PCLK      ``pclk``      North, 265.02  M5     83.8 to 95.7    51.6 to 60.2    88
-SCAN_CLK  ``scan_clk``  South, 2.60    M5     413.0 to 451.5  256.5 to 286.6  10290
+CLK_CORE  ``clk_core``  West, 96.16    M4     262.4 to 293.5  167.2 to 197.2  7413
+CLK_LRX   ``clk_lrx``   East, 162.83   M4     210.8 to 228.4  131.1 to 147.0  2789
+PCLK      ``pclk``      North, 265.02  M5     84.4 to 96.5    51.9 to 60.6    88
+SCAN_CLK  ``scan_clk``  South, 2.60    M5     413.0 to 452.1  256.5 to 286.6  10290
 ========  ============  =============  =====  ==============  ==============  =====
 
 .. end of generated table
@@ -232,16 +235,16 @@ each corner, so each corner has its own constraint file.
 
 .. generated table: arrivals
 
-The reference arrivals of run 16 are given in the table below, in ps
+The reference arrivals of run 19 are given in the table below, in ps
 from the clock pin.
 
 =====  ========  ========  =======  ========  =======
 Mode   Clock     SS early  SS late  FF early  FF late
 =====  ========  ========  =======  ========  =======
-func   CLK_CORE  242.7     285.1    157.7     184.4
-func   CLK_LRX   192.4     223.8    122.9     142.0
-func   PCLK      74.7      88.4     47.2      55.6
-shift  SCAN_CLK  376.9     436.2    237.3     274.4
+func   CLK_CORE  242.4     285.5    157.4     184.8
+func   CLK_LRX   192.1     224.0    122.7     142.1
+func   PCLK      75.3      89.2     47.7      56.1
+shift  SCAN_CLK  377.1     436.1    237.8     274.0
 =====  ========  ========  =======  ========  =======
 
 .. end of generated table
@@ -270,16 +273,16 @@ it.
 
 .. generated table: model
 
-The model check of run 16 compared 120 figures and found 0 misses. The
+The model check of run 19 compared 120 figures and found 0 misses. The
 largest differences, model less block, are given in ps in the table
 below.
 
 ======================  =====  =====
 Figure                  SS     FF
 ======================  =====  =====
-Input setup             +0.32  +0.59
+Input setup             +0.19  +0.60
 Input hold              +0.00  +0.00
-Clock to output, late   -0.40  +0.37
+Clock to output, late   +0.45  +0.37
 Clock to output, early  -0.43  -0.20
 ======================  =====  =====
 
@@ -370,7 +373,7 @@ with ``scan_en``.
 
 .. generated table: chains
 
-The 16 chains of run 16, with 10,210 flops in all, are listed in the
+The 16 chains of run 19, with 10,210 flops in all, are listed in the
 table below.
 
 =====  ===============  ================  ========  =====
@@ -440,18 +443,18 @@ power and drop are estimates to that extent.
 .. generated table: power
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 16, for the run test=workload,seed=1 of the testbench, mode func,
+of run 19, for the run test=workload,seed=1 of the testbench, mode func,
 corner TT. The figures are given in the table below.
 
 ==================  ============================  ================
 Figure              Value                         Source
 ==================  ============================  ================
-Power, VDD and VSS  127.7 mW, 182.4 mA at 0.70 V  sign-off, run 16
-SRAM share          93.8 mW, 73%                  sign-off, run 16
-Static drop, VDD    1.74%, 12.2 mV                sign-off, run 16
-Static drop, VSS    1.97%, 13.8 mV                sign-off, run 16
-Leakage, SS         1.52 mW                       model, run 16
-Leakage, FF         1.19 mW                       model, run 16
+Power, VDD and VSS  127.7 mW, 182.4 mA at 0.70 V  sign-off, run 19
+SRAM share          93.8 mW, 73%                  sign-off, run 19
+Static drop, VDD    1.75%, 12.3 mV                sign-off, run 19
+Static drop, VSS    1.97%, 13.8 mV                sign-off, run 19
+Leakage, SS         1.52 mW                       model, run 19
+Leakage, FF         1.19 mW                       model, run 19
 ==================  ============================  ================
 
 .. end of generated table
