@@ -86,6 +86,7 @@ The runs that decided something are recorded as follows:
   database: slew misses of the copied cones and one unbuffered port.
 - ``18_eco_signoff.rst``: the ECO with its repair round, its sign-off
   and what the router moved.
+- ``19_release_1_1.rst``: the release 1.1 run from a clean checkout.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
