@@ -80,7 +80,9 @@ count of the SLVT share::
 The equivalence proofs of both final netlists ended with ``Verdict:
 EQUIVALENT (exit 0)``, the 1.0 netlist against the RTL and the ECO
 netlist against the patched RTL. The 12 runs of the release 1.0 bench
-passed on the patched RTL. Both rtl checks printed the note on the 92
+passed on the patched RTL. The ECO's gatesim check ran the patched
+bench, with its early APB cases, on the resynthesized and the ECO
+netlist and passed all 24 items. Both rtl checks printed the note on the 92
 compare points that rest on random cycles (record of run 18, section
 6). The surviving control mutants were 99 and 106 in both
 configurations.
