@@ -217,7 +217,7 @@ module apb_regs #(
     logic         pslverr_q;
 
     logic [11:0]  address;
-    logic         setup;
+    logic         start;
     logic         core_register;
     logic         log_data_register;
     logic [2:0]   log_data_word;
@@ -245,7 +245,7 @@ module apb_regs #(
     logic [255:0] readout_data_q;
 
     assign address           = {apb_paddr[11:2], 2'b00};
-    assign setup             = apb_psel & ~apb_penable;
+    assign start             = apb_psel & ~(apb_penable & pready_q);
     assign log_data_register = address[11:5] == ADDR_LOG_DATA0[11:5];
     assign log_data_word     = address[4:2];
     assign bank_valid        = 32'(apb_pwdata[11:8]) < LOG_BANKS;
@@ -352,7 +352,10 @@ module apb_regs #(
 
             case (state_q)
                 ST_IDLE: begin
-                    if (setup & apb_pwrite) begin
+                    // A transfer starts on its setup phase, or on an access
+                    // phase still unanswered, whose setup phase the
+                    // synchronized APB reset hid.
+                    if (start & apb_pwrite) begin
                         case (address)
                             ADDR_TIMEOUT,
                             ADDR_PRESCALE:   state_q <= ST_CONFIG;
@@ -381,7 +384,7 @@ module apb_regs #(
                                 pslverr_q <= ~log_data_register;
                             end
                         endcase
-                    end else if (setup) begin
+                    end else if (start) begin
                         if (core_register & core_up) begin
                             state_q <= ST_SNAPSHOT;
                         end else begin

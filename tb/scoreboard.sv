@@ -245,6 +245,7 @@ module scoreboard #(
 
   int      pclk_fall_edges = 0;
   int      apb_fall_edges  = 0;
+  int      apb_rise_edges  = 3;
   realtime apb_fall        = 0.0;
 
   always @(negedge rst_apb_n)
@@ -271,13 +272,21 @@ module scoreboard #(
       end
     end
 
+    // The synchronized APB reset ends on the second edge after the input
+    // rises, so pready stays low up to that edge too
     if (!rst_apb_n) begin
       if ($realtime > apb_fall)
         apb_fall_edges++;
       if (apb_fall_edges >= 2 && apb_pready !== 1'b0)
         fail("apb_pready high during APB reset");
+      apb_rise_edges = apb_fall_edges >= 2 ? 0 : 3;
     end else begin
       apb_fall_edges = 0;
+      if (apb_rise_edges < 3) begin
+        apb_rise_edges++;
+        if (apb_rise_edges < 3 && apb_pready !== 1'b0)
+          fail($sformatf("apb_pready high on PCLK edge %0d after the APB reset rose", apb_rise_edges));
+      end
     end
   end
 
