@@ -8,7 +8,7 @@ include tools/bench.mk
 BENCH_DIR     := build/bench
 BENCH_SOURCES := -f rtl/files.f -f sim/models.f -f tb/bench.f
 BENCH_TOP     := --top anchovy_wlb_tb
-BENCH_PERIOD  := +period_ns=0.938
+BENCH_PERIOD  ?= +period_ns=0.833
 BENCH_SEEDS   ?= 1 2 3 4
 BENCH_ORDERS  := together core apb
 

@@ -1,19 +1,7 @@
 # ==============================================================
 # anchovy_wlb.checks.toml
-# Modes, structure and crossings of every configuration
+# Macros, scan, structure and crossings of both speed grades
 # ==============================================================
-
-# --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # --------------------------------------------------------------
 # Macros

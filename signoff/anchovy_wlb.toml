@@ -1,7 +1,10 @@
 # ==============================================================
 # anchovy_wlb.toml
-# Sign-off configuration of the anchovy_wlb level
+# Sign-off configuration of the 1,066 MHz speed grade
 # ==============================================================
+
+# The routed database of the 1,200 MHz grade, signed off against the
+# limits of the 1,066 MHz grade of releases 1.0 and 1.1.
 
 include = ["signoff/anchovy_wlb.limits.toml", "signoff/anchovy_wlb.checks.toml"]
 design  = "design.json"
@@ -10,3 +13,15 @@ design  = "design.json"
 synth = "build/flow/synth/anchovy_wlb.v"
 def   = "build/flow/final/anchovy_wlb.def"
 gds   = "build/flow/final/anchovy_wlb.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1066.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]

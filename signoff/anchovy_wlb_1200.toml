@@ -1,0 +1,36 @@
+# ==============================================================
+# anchovy_wlb_1200.toml
+# Sign-off configuration of the 1,200 MHz speed grade
+# ==============================================================
+
+include = ["signoff/anchovy_wlb_1200.limits.toml", "signoff/anchovy_wlb.checks.toml"]
+design  = "design_1200.json"
+
+[files]
+synth = "build/flow/synth/anchovy_wlb.v"
+def   = "build/flow/final/anchovy_wlb.def"
+gds   = "build/flow/final/anchovy_wlb.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------
+# Frozen slot
+# --------------------------------------------------------------
+
+# The final DEF of release 1.1, rebuilt from its commit by the release
+# run (make release-1.1).
+[frozen]
+start  = "build/release/1.1/build/eco/final/anchovy_wlb.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = """the 1,200 MHz grade drops into the slot of release 1.1 in the SoC floorplan, so the outline \
+and every port's pin, layer and order stay; macros and cells may move (implementation plan, section 12)"""
