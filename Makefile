@@ -23,11 +23,11 @@ TRUNK      := $(FLOW)/trunk/trunk_report.txt
 SIGNOFF    := build/signoff/$(DESIGN)
 
 RTL_FILES   = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+incdir+/d' $(RTL_LIST) 2>/dev/null)
-SDC_FILES  := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC_FILES  := constraints/func.sdc constraints/func_body.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_TCL   := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff picture picture-final \
-        check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow FORCE
+        check-floorplan check-floorplan-fails ci-flow equivalence equivalence-final early clean-flow FORCE
 
 all: place
 
@@ -120,33 +120,29 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run rebuilds release 1.0 and its ECO. On 1.0: the check
-# that the frozen scripts still give the released layout, the whole
-# sign-off, the trunk report, the project's own checks and the
-# equivalence of the final netlist. On the ECO: the same, and the 1.0
-# testbench on the patched RTL. The hand-off views and their model check
-# come from the ECO's database. Each sign-off takes about 25 minutes and
-# up to 36 GB, so they run one after the other. A release compares its
-# figures with runs/signoff.csv, so a layout that moves them is first
-# signed off with SIGNOFF_OPTIONS=--record, which writes that file, and
-# the file is committed before the release run.
+# The release run of release 2.0: the layout at the 1,200 MHz grade to
+# GDS, release 1.1 rebuilt from its commit with the checksums of both
+# its final DEFs (its ECO's DEF is the start of the [frozen] slot), the
+# hand-off views and their model check at both grades, the sign-off of
+# both grades with the release bars, the trunk report, the project's own
+# checks and the equivalence of the final netlist. Each sign-off takes
+# about 25 minutes and up to 36 GB, so they run one after the other. A
+# release compares its figures with runs/signoff.csv, so a layout that
+# moves them is first signed off with SIGNOFF_OPTIONS=--record, which
+# writes that file, and the file is committed before the release run.
 SIGNOFF_OPTIONS ?= --release
-signoff: $(FINAL_GDS) $(ECO_GDS)
-	@mkdir -p $(FLOW)/trunk $(ECO)/trunk
+signoff: $(FINAL_GDS)
+	@mkdir -p $(FLOW)/trunk
 	status=0; \
-	$(MAKE) release-def || status=1; \
+	$(MAKE) release-defs || status=1; \
 	$(MAKE) handoff model-check || status=1; \
+	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(TRUNK_RUN) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-link-gate || status=1; \
 	$(MAKE) equivalence-final || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) eco-trunk-report || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) eco-bench-base || status=1; \
-	cat $(TRUNK) $(ECO_TRUNK) $(ECO)/layout/reports/route_diff.txt; \
+	cat $(TRUNK); \
 	exit $$status
 
 picture: $(PLACED)
@@ -190,8 +186,13 @@ ci-flow: check-floorplan check-floorplan-fails
 equivalence: $(PLACED)
 	$(EQUIVALENCE) $(RTL_LIST) $(FLOW)/place/$(DESIGN).v $(FLOW)/equivalence $(LOG_BANKS)
 
+# Equivalence of the final netlist with the RTL, which also settles
+# every compare point of sign-off's RTL check that rests on simulation
+equivalence-final: $(FINAL_GDS)
+	$(EQUIVALENCE) $(RTL_LIST) $(FINAL)/$(DESIGN).v $(FLOW)/equivalence_final $(LOG_BANKS)
+
 early: $(PLACED)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(DESIGN)_1200.toml --early $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -174,13 +174,22 @@ proc write_file {file title source text} {
 }
 
 set process [dict get $corners $corner]
-foreach {mode title} {func "Functional mode" shift "Scan shift mode"} {
-    set text [standalone_sdc constraints/$mode.sdc [dict get $arrivals $mode]]
-    write_file $handoff/$design.$mode.$corner.sdc "$title at $process, for integration" constraints/$mode.sdc $text
-}
+# The functional mode of each speed grade: func at 1,200 MHz, the grade
+# of the layout, and func_1066 at 1,066 MHz. Both take the clock
+# arrivals of the functional mode.
+foreach {name mode title} {
+    func      func  "Functional mode, 1,200 MHz grade"
+    func_1066 func  "Functional mode, 1,066 MHz grade"
+    shift     shift "Scan shift mode"
+} {
+    set text [standalone_sdc constraints/$name.sdc [dict get $arrivals $mode]]
+    write_file $handoff/$design.$name.$corner.sdc "$title at $process, for integration" constraints/$name.sdc $text
 
-# The timing view is written without input drivers, whose delay would
-# otherwise count into every arc of the view.
-set text [standalone_sdc constraints/func.sdc [dict get $arrivals func]]
-regsub -all -line {^\s*set_driving_cell\s.*$\n?} $text {} text
-write_file $handoff/work/func.$corner.sdc "Functional mode at $process, without input drivers" constraints/func.sdc $text
+    # The timing view and its model check read the functional constraints
+    # without input drivers, whose delay would otherwise count into every
+    # arc of the view.
+    if {$mode eq "func"} {
+        regsub -all -line {^\s*set_driving_cell\s.*$\n?} $text {} text
+        write_file $handoff/work/$name.$corner.sdc "$title at $process, without input drivers" constraints/$name.sdc $text
+    }
+}

@@ -8,8 +8,8 @@
 HANDOFF_RUN  ?= 19
 HANDOFF      := build/handoff
 
-# The views of release 1.1 come from the ECO's database.
-HANDOFF_BUILD ?= $(ECO)
+# The views come from the final database of the layout.
+HANDOFF_BUILD ?= $(FLOW)
 HANDOFF_FINAL := $(HANDOFF_BUILD)/final
 HANDOFF_ENV   := FLOW_BUILD=$(HANDOFF_BUILD) HANDOFF_RUN=$(HANDOFF_RUN)
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -18,10 +18,11 @@ VIEW_CORNERS := slow fast
 HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v
 HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).trunk.txt $(HANDOFF)/README.rst \
                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef \
-                      $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
+                      $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).func_1066.$(corner).sdc \
+                      $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
 
 .PHONY: handoff model-check model-check-fails integration-tables
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc $(HANDOFF)/work/func_1066.$(corner).sdc)
 
 # --------------------------------------------------------------
 # Views
@@ -38,7 +39,8 @@ $(HANDOFF_LAYOUT) &: $(FLOW)/handoff.inputs
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 || \
 	    (tail -20 $(HANDOFF_LOGS)/layout.log; false)
 
-$(HANDOFF)/$(DESIGN).func.%.sdc $(HANDOFF)/$(DESIGN).shift.%.sdc $(HANDOFF)/work/func.%.sdc: $(FLOW)/handoff.inputs
+$(HANDOFF)/$(DESIGN).func.%.sdc $(HANDOFF)/$(DESIGN).func_1066.%.sdc $(HANDOFF)/$(DESIGN).shift.%.sdc \
+$(HANDOFF)/work/func.%.sdc $(HANDOFF)/work/func_1066.%.sdc: $(FLOW)/handoff.inputs
 	@mkdir -p $(HANDOFF_LOGS)
 	FLOW_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || \
 	    (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; false)
@@ -79,8 +81,10 @@ MODEL_CHECK := build/model_check
 
 MODEL_RUN = MODEL_LAYOUT="FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT)" tclsh scripts/model_check.tcl $(HANDOFF)
 
+# The views are checked at both speed grades.
 model-check: handoff
 	$(MODEL_RUN) $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)
+	MODEL_MODE=func_1066 $(MODEL_RUN) $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib $(MODEL_CHECK)_1066
 
 # The check must find one setup arc of the slow model moved by 25 ps.
 model-check-fails: handoff

@@ -4,7 +4,10 @@
 # Timing models and abstract against the routed block
 # ==============================================================
 
-# MODEL_LAYOUT="LAYOUT COMMAND" tclsh scripts/model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT
+# MODEL_LAYOUT="LAYOUT COMMAND" [MODEL_MODE=func_1066] tclsh scripts/model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT
+#
+# MODEL_MODE names the functional constraints of the speed grade: func
+# (1,200 MHz, the default) or func_1066.
 
 proc cannot_run {reason} {
     puts "FAIL model_check: $reason"
@@ -19,6 +22,10 @@ if {![info exists ::env(MODEL_LAYOUT)]} {
     cannot_run "MODEL_LAYOUT names no layout tool"
 }
 set design  anchovy_wlb
+set mode    func
+if {[info exists ::env(MODEL_MODE)]} {
+    set mode $::env(MODEL_MODE)
+}
 set libs    [dict create slow $slow_lib fast $fast_lib]
 set lef     $handoff/$design.lef
 set netlist $handoff/$design.v
@@ -76,7 +83,7 @@ close $handle
 proc session {side corner settings} {
     global output
     set log $output/${side}_$corner.log
-    set env [list FLOW_CORNER=$corner MODEL_SIDE=$side MODEL_SDC=$::handoff/work/func.$corner.sdc \
+    set env [list FLOW_CORNER=$corner MODEL_SIDE=$side MODEL_SDC=$::handoff/work/$::mode.$corner.sdc \
                  MODEL_OUT=$output/${side}_$corner.txt {*}$settings]
     if {[catch {exec sh -c "[join $env] $::env(MODEL_LAYOUT) scripts/model_timing.tcl" > $log 2>@1}]} {
         set tail [lrange [split [string trim [exec tail -5 $log]] \n] end-2 end]

@@ -1,0 +1,43 @@
+# ==============================================================
+# release.mk
+# Rebuild of release 1.1 and the checksums of its layouts
+# ==============================================================
+
+# Release 1.1 (run 19) is release 1.0's routed database with the APB
+# start ECO. Its RTL, bench, constraints and scripts are taken from the
+# repository's history into the build folder, and its own make targets
+# build release 1.0 to GDS and then the ECO, without their sign-off.
+# The final DEFs of both must keep the checksums of runs 16 and 19, and
+# the ECO's DEF is the start of the [frozen] slot of the 1,200 MHz grade.
+RELEASE_1_1_COMMIT := fabda3391a75a833284a2845fbdede3ba67bc06b
+RELEASE_1_1        := build/release/1.1
+RELEASE_1_1_DEF    := $(RELEASE_1_1)/build/eco/final/$(DESIGN).def
+RELEASE_SUMS       := release/1.1.md5
+
+.PHONY: release-1.1 release-1.1-source release-defs release-defs-fails
+
+release-1.1-source: $(RELEASE_1_1)/Makefile
+$(RELEASE_1_1)/Makefile: $(RELEASE_SUMS)
+	rm -rf $(RELEASE_1_1)
+	mkdir -p $(RELEASE_1_1)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1)
+	@test -f $@
+
+release-1.1: $(RELEASE_1_1_DEF)
+$(RELEASE_1_1_DEF): $(RELEASE_1_1)/Makefile
+	$(MAKE) -C $(RELEASE_1_1) final eco-layout > $(RELEASE_1_1)/rebuild.log 2>&1 || \
+	    (tail -20 $(RELEASE_1_1)/rebuild.log; false)
+
+# Both final DEFs of the rebuild against the checksums of release 1.1
+release-defs: $(RELEASE_1_1_DEF)
+	md5sum -c $(RELEASE_SUMS)
+
+# The check must refuse a changed layout.
+release-defs-fails:
+	@mkdir -p build/checks/cases
+	printf 'VERSION 5.8 ;\nDESIGN anchovy_wlb ;\nEND DESIGN\n' > build/checks/cases/changed.def
+	@if sed "s:  .*:  build/checks/cases/changed.def:" $(RELEASE_SUMS) | md5sum -c - --quiet 2>/dev/null; then \
+	    echo "the release check passed a changed layout"; false; \
+	else \
+	    echo "the release check rejects a changed layout"; \
+	fi
