@@ -16,7 +16,9 @@ create_clock -name CLK_CORE -period $core_period [get_ports clk_core]
 create_clock -name CLK_LRX  -period $core_period [get_ports clk_lrx]
 create_clock -name PCLK     -period $pclk_period [get_ports pclk]
 
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks {CLK_CORE CLK_LRX}]
+# Rounded up to a whole ps, so that it stays at least 3% of the period
+# (24.99 ps at 833 ps).
+set_clock_uncertainty -setup [expr {ceil(0.03 * $core_period)}] [get_clocks {CLK_CORE CLK_LRX}]
 set_clock_uncertainty -setup [expr {0.03 * $pclk_period}] [get_clocks PCLK]
 set_clock_uncertainty -hold  8                            [all_clocks]
 
