@@ -46,7 +46,7 @@ SETTINGS_synth := LOG_BANKS=$(LOG_BANKS)
 
 $(FLOW)/synth.inputs:     $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 $(FLOW)/floorplan.inputs: $(NETLIST) $(FLOW_TCL) flow/floorplan.tcl $(SDC_FILES)
-$(FLOW)/place.inputs:     $(FLOORPLAN) $(FLOW_TCL) flow/place.tcl flow/scan.tcl $(SDC_FILES)
+$(FLOW)/place.inputs:     $(FLOORPLAN) $(FLOW_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES)
 $(FLOW)/clock.inputs:     $(PLACED) $(FLOW_TCL) flow/clock.tcl scripts/balance_clock.tcl $(SDC_FILES)
 $(FLOW)/route.inputs:     $(CLOCKED) $(FLOW_TCL) flow/route.tcl $(SDC_FILES)
 $(FLOW)/eco.inputs:       $(ROUTED) $(FLOW_TCL) flow/eco.tcl $(SDC_FILES)

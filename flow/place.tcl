@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 load_stage floorplan
 read_timing
@@ -25,6 +26,21 @@ puts "swapped $swapped flops for scan flops"
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_connect
 
+# Sign-off wants a buffer between every port and its logic, and the
+# timing-driven placement took out the one of m_axi_wready, so port
+# buffers and port nets are held. The scan ports stay free for the
+# stitching.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_* [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # --------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------
@@ -37,6 +53,14 @@ global_placement -timing_driven -density $place_density
 
 set chains [stitch_scan_chains $dir/reports/scan_chains.txt]
 puts "stitched $chains scan chains"
+global_connect
+
+# --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+
+set spares [insert_spare_cells $dir/reports/spare_cells.txt]
+puts "inserted $spares spare cells"
 global_connect
 
 # --------------------------------------------------------------

@@ -62,6 +62,20 @@ set pin_depth              0.3
 set pin_corner_gap         2.0
 
 # --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+
+# Groups of spare cells for a metal-only change, by clock region, and the
+# cells of one group (implementation plan, section 12.6). Inputs are tied
+# low by the group's own tie cells, and the resettable flop's reset and
+# set high.
+set spare_vt     L
+set spare_group  {TIELOx1 3 TIEHIx1 1 NAND2xp5 3 NOR2xp33 3 NAND3xp33 1 AOI22xp5 2 OAI22xp5 2 AO22x1 1 INVx2 2
+                  BUFx2 2 XOR2xp5 1 XNOR2xp5 1 AND2x2 1 OR2x2 1 DFFHQNx1 1 DFFASRHQNx1 1}
+set spare_groups {capture 2 link 3 retire 4 bank_pair_0 1 bank_pair_1 1 bank_pair_2 1 bank_pair_3 1 ungated 1
+                  lrx 1 apb 1}
+
+# --------------------------------------------------------------
 # Taps and power grid
 # --------------------------------------------------------------
 
@@ -157,10 +171,12 @@ set lrx_insertion_limit    350.0
 set skew_limit             80.0
 set gating_share           90.0
 
-# Repair after the tree, at both corners and in both modes. The nets of
-# the static test ports are repaired on estimates, which came out 2% short
-# of the routed slew, so they aim 10% below the limit.
-set hold_margin            10
+# Repair after the tree, at both corners and in both modes. Hold on the
+# west data inputs lost about 10 ps from global to detailed routes (run
+# 22), so hold is repaired to 15 ps. The nets of the static test ports
+# are repaired on estimates, which came out 2% short of the routed slew,
+# so they aim 10% below the limit.
+set hold_margin            15
 set static_slew_margin     10
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 

@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 
-# The stages of another build, such as the ECO's, are read from
+# The stages of another build, such as an earlier run kept aside, are read from
 # FLOW_BUILD.
 if {[info exists ::env(FLOW_BUILD)]} {
     set build_dir $::env(FLOW_BUILD)
