@@ -15,18 +15,23 @@ CHECK_CHAINS  ?= $(FLOW)/place/reports/scan_chains.txt
 CHECKS_DIR    := build/checks
 CASES_DIR     := $(CHECKS_DIR)/cases
 
-.PHONY: checks check-gating check-slvt check-scan check-reset-x \
-        checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails \
+.PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
+        checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
         check-link-gate check-link-gate-fails
 
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------
 
-checks: check-gating check-slvt check-scan check-reset-x
+checks: check-gating check-slvt check-scan check-reset-x check-enable-depth
 
 check-gating:
 	GATING_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_gating.tcl
+
+# The capture gate's enable must stay within three logic gates of the
+# valids after every repair.
+check-enable-depth:
+	DEPTH_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_enable_depth.tcl
 
 check-slvt:
 	VT_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_vt_share.tcl
@@ -59,13 +64,17 @@ define expect_failure
 	fi
 endef
 
-checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails
+checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails
 
 check-gating-fails:
 	$(call expect_failure,gating_share,$(CASES_DIR)/ungated_flops.log,^note: no gate at u_capture,\
 	    GATING_DEF=tests/cases/ungated_flops.def $(CHECK_LAYOUT) scripts/check_gating.tcl)
 	$(call expect_failure,gating_share,$(CASES_DIR)/tied_enable.log,^note: u_link_gate.u_icg never closes,\
 	    GATING_DEF=tests/cases/tied_enable.def $(CHECK_LAYOUT) scripts/check_gating.tcl)
+
+check-enable-depth-fails:
+	$(call expect_failure,enable_depth,$(CASES_DIR)/deep_enable.log,^note: s_axi_wvalid passes 4 logic gates,\
+	    DEPTH_DEF=tests/cases/deep_enable.def $(CHECK_LAYOUT) scripts/check_enable_depth.tcl)
 
 check-slvt-fails:
 	$(call expect_failure,slvt_share,$(CASES_DIR)/slvt_heavy.log,^SLVT +3 ,\
