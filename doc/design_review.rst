@@ -217,3 +217,76 @@ A9     minor     After an APB reset alone, a write of one     Section 7.2 states
                  configuration register copies the other's    copies both registers as they read.       APB reset)
                  reset value into the core.
 =====  ========  ===========================================  ========================================  ================================
+
+
+1.6 Review of the 1,200 MHz grade
+---------------------------------
+
+The plan of the 1,200 MHz grade (Anchovy-WLB implementation plan,
+section 12) was reviewed after the trial of run 20 and before any
+change to the RTL or the flow for the grade, by a reader who had only
+the requirements, the interface specification of release 1.1 and that
+plan section, with the targets of the grade. The reader recomputed the
+plan's figures from those sources and ran nothing. The compare and
+retire order, resets in mid-traffic, the port and SRAM budgets, the
+scaled macro power, ``PRESCALE`` of 0x4AF, the epoch field outside the
+compared bits and the spares' count, gating share and area were found
+sound. The findings are listed in the table below, with the runs of
+release 2.0 that cover them (Anchovy-WLB layout runs).
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+B1     fault     The plan gave 5.0 ns as the latency at       4 or 5 cycles are 3.3 or 4.2 ns; the      ``latency`` run at 0.833 ns
+                 1,200 MHz, which is the six-cycle bound.     specification gives both grades.          (5 cycles), interface
+                                                                                                        specification, section 4.2
+B2     risk      The sustained rate rests on credits back     The specification states both loops in    ``workload`` run at 0.833 ns
+                 within 128 cycles and B responses within     cycles and in ns at both grades.          (2.0 cycles per beat); the
+                 64, which are tighter in ns at 1,200 MHz.                                              bench's partner and memory keep
+                                                                                                        cycle latencies (open item)
+B3     question  The PHY latency bound of 200 cycles is       The specification gives it in ns at both  Interface specification,
+                 166.7 ns at 1,200 MHz.                       grades.                                   section 4.3, integration notes
+B4     question  A 1,200 MHz SoC paired with a 1,066 MHz      Both SoCs of a pair run the same grade.   Interface specification,
+                 partner overflows the partner's FIFO.                                                  section 2.1
+B5     fault     The capture gate's enable budget was taken   About 290 ps from the port, derived in    ``regional gate enables`` class
+                 from a register (550 ps), not from the       the plan.                                 of the path report (runs 20
+                 west port budget.                                                                      and 23)
+B6     risk      Repair could add gates between the valids    A project check counts the logic gates    ``make checks``
+                 and the capture gate's enable.               on the final netlist (at most three).     (``enable_depth``), with its bad
+                                                                                                        input of four gates
+B7     risk      The register budget left out skew, OCV and   The plan gives same-region and            Path report by class (run 23)
+                 paths between regions.                       cross-region budgets.
+B8     risk      The decision for no new stage rested on a    The layout with spares, held pins and     Run 23 sign-off at both grades
+                 trial without spares, and the m_axi input    both grades' constraints was signed
+                 class had no fallback.                       off; the plan names a registered ready
+                                                              path as the fallback.
+B9     question  Reset recovery and removal at 0.833 ns and   Recovery and removal are timed by the     Run 23 sign-off (asynchronous
+                 the synchronizers' MTBF were not given.      sign-off in both modes and corners. No    group); MTBF open
+                                                              MTBF is computed, since the kit has no
+                                                              metastability data.
+B10    question  The trial reported only part of the          The run records give every figure for     Run 23 and the release run
+                 sign-off figures.                            both grades.
+B11    fault     The SRAM power of 106 mW did not match       The sign-off adds the views' own Liberty  Run 23 ``power`` and ``ir``
+                 8 x 10.2 + 4.6 = 86.2 mW.                    power (19.9 mW) to the stated macro
+                                                              power; the plan says so.
+B12    fault     After a core or APB reset the time base      The specification states that software    Interface specification,
+                 runs on 0x429, so a timeout fires at 0.89    writes ``PRESCALE`` after every core or   section 7.2; document only
+                 of its time at 1,200 MHz.                    APB reset, before traffic and any
+                                                              ``TIMEOUT`` write.
+B13    fault     The specification named 1,066 MHz only and   Sections 2.1, 6.1 and 7.1 give both       Interface specification
+                 no ``PRESCALE`` value per grade.             grades and both values.
+B14    question  One constraint body for two grades holds     Every period-dependent figure is a share  Sign-off ``sdc`` check at both
+                 only if every figure follows the period.     of ``core_period``; the uncertainty is    grades; hand-off writes both
+                                                              rounded up to a whole ps.                 grades' constraints
+B15    risk      The frozen pins are compared with a          The rebuilt DEF must equal the released   ``make release-defs``
+                 rebuilt DEF, not the delivered one.          one byte for byte (checksums of runs 16
+                                                              and 19), so it is the delivered layout.
+B16    risk      No spares in the CLK_LRX and PCLK domains.   One group on each, on its own clock.      ``placement``, ``structure`` and
+                                                                                                        ``clocks`` of run 23
+B17    risk      The spare mix had no tie-high, no            Each group gets a tie-high and a flop     Run 23 sign-off; scan flops and
+                 resettable flop, no scan flop and no gate.   with asynchronous set and reset tied      clock gates stay out (plan,
+                                                              off.                                      section 12.6)
+B18    risk      Spares could upset scan, equivalence and     The sign-off checks run on the database   Run 23 ``structure``, ``equiv``,
+                 fanout checks, and a used spare flop is a    with spares; a used spare flop must stay  ``rtl``, ``electrical``; open
+                 non-scan state bit.                          out of the chains' capture (listed).      item
+=====  ========  ===========================================  ========================================  ================================

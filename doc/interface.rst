@@ -32,15 +32,21 @@ The clock and reset ports are listed in the table below.
 ==============  =====  ========================================================
 Port            Dir    Description
 ==============  =====  ========================================================
-``clk_core``    in     CLK_CORE, 1,066 MHz (0.938 ns)
-``clk_lrx``     in     CLK_LRX, recovered PHY receive clock, 1,066 MHz nominal,
-                       asynchronous to CLK_CORE, may stop
+``clk_core``    in     CLK_CORE, 1,066 MHz (0.938 ns) or 1,200 MHz (0.833 ns)
+``clk_lrx``     in     CLK_LRX, recovered PHY receive clock, nominally at the
+                       frequency of CLK_CORE, asynchronous to it, may stop
 ``pclk``        in     PCLK, 100 MHz, asynchronous
 ``scan_clk``    in     SCAN_CLK, 100 MHz, used only when ``test_mode`` is high
 ``rst_core_n``  in     Core reset, active low, asynchronous assertion
 ``rst_lrx_n``   in     Link receive reset, active low, asynchronous assertion
 ``rst_apb_n``   in     APB reset, active low, asynchronous assertion
 ==============  =====  ========================================================
+
+The block has two speed grades, 1,066 MHz and 1,200 MHz, from one
+layout. Both SoCs of a pair must run the same grade, because each side
+sends a pair every second cycle of its own CLK_CORE and drains one at
+the same rate. Cycle counts in this document hold at both grades. Times
+in nanoseconds are given for both where they follow from a count.
 
 2.2 West AXI4 write slave
 -------------------------
@@ -276,7 +282,8 @@ On an idle block with credits held, the first flit A of a beat's record
 ``clk_core`` cycles after the first cycle in which the beat's
 ``s_axi_wvalid`` and its burst's ``s_axi_awvalid`` (or its queued
 address) are both presented. The fifth cycle occurs when the record
-misses the start of a pair. The bound is 6 cycles.
+misses the start of a pair. The bound is 6 cycles (5.6 ns at 1,066 MHz
+and 5.0 ns at 1,200 MHz, where 5 cycles take 4.2 ns).
 
 4.3 Link bring-up and credits
 -----------------------------
@@ -288,7 +295,8 @@ keeps a credit, confirmation or link-up bit that the partner sent
 before it saw this reset from being taken as new. It must exceed the
 link round trip, which is the PHY latency in both directions plus the
 partner's own receive-to-transmit path of at most 26 cycles, so the PHY
-latency of both directions together must stay below 200 cycles. After
+latency of both directions together must stay below 200 cycles (187.6 ns
+at 1,066 MHz and 166.7 ns at 1,200 MHz). After
 the quiet time the SoC sets link up in the pairs it sends once its
 receiver has taken a good pair. It grants the partner 64 credits, one in each pair
 it sends, once it has received link up from the partner, and afterwards
@@ -297,6 +305,14 @@ sent only with a credit, so the hold buffer never overflows.
 
 Records of one master are sent in tag order. The partner's records of
 one master must arrive in tag order starting at tag 0 after a reset.
+
+The sustained rate of one beat every two cycles needs each credit back
+within 128 cycles of the record that used it (64 credits), and each
+memory B response within 64 cycles of its release (32 outstanding
+releases), since log space returns only as releases are sent. Both
+loops hold delays that are fixed in time, so they are tighter in
+nanoseconds at 1,200 MHz (106.7 and 53.3 ns) than at 1,066 MHz (120.1
+and 60.0 ns).
 
 4.4 Compare and confirmation
 ----------------------------
@@ -429,6 +445,10 @@ written to memory (``m_axi_awvalid`` and ``m_axi_wvalid`` stay low).
 
 ``TIMEOUT`` holds the timeout T minus one, from 1 to 64 microseconds.
 The time base counts ``PRESCALE`` + 1 ``clk_core`` cycles a microsecond.
+The reset value 0x429 (1,066 cycles) is the microsecond of the 1,066 MHz
+grade. At 1,200 MHz software writes 0x4AF (1,200 cycles), or the tick
+comes every 888 ns and a timeout fires at 0.89 of its time (section
+7.2).
 The timeout applies to the oldest unreleased local record of each master
 and to the oldest partner record of each master in the hold buffer. A
 record captured or received at time t raises the fault between t + T
@@ -466,6 +486,7 @@ Offset   Name            Acc   Reset       Fields
                                            releases (32)
 0x010    ``TIMEOUT``     RW    0x3F        [5:0] timeout minus one, in us
 0x014    ``PRESCALE``    RW    0x429       [11:0] core cycles per us minus one
+                                           (0x4AF at 1,200 MHz)
 0x020    ``STATUS``      RO    --          [0] frozen, [1] link up sent,
                                            [2] partner link up seen, [3] core
                                            in reset, [14:8] credits held,
@@ -500,6 +521,15 @@ the registers to their reset values while the core runs on with its
 last configuration, until the next write of either register copies both
 reset values with the new one. A core reset returns the core's copy to
 the reset values above.
+
+At 1,200 MHz the reset value of ``PRESCALE`` is wrong for the grade, so
+software must write ``PRESCALE`` with 0x4AF after every core reset and
+every APB reset, before it sends traffic and before or together with
+any write of ``TIMEOUT``. A core reset alone leaves 0x4AF readable on
+APB while the core runs on 0x429, and an APB reset alone followed by a
+``TIMEOUT`` write would copy 0x429 into the core. The grade is not
+readable from ``ID`` or ``HWCFG``; software takes it from the SoC's
+clock setting.
 
 7.3 Log readout
 ---------------

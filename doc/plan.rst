@@ -517,3 +517,226 @@ clock tree and placement of release 1.0 (the removed cells excepted) and
 the goals above. The ECO database also gets the trunk report, the hold
 slack at FF (10.3 ps in release 1.0), the gating and SLVT checks, the
 scan shift, the reset simulation and the link gate checks.
+
+12 The 1,200 MHz speed grade of release 2.0
+===========================================
+
+12.1 Grade
+----------
+
+Release 2.0 adds a speed grade in which CLK_CORE and CLK_LRX run at
+1,200 MHz (0.833 ns), the command clock of an x16 LPDDR5X-9600
+channel. PCLK and SCAN_CLK stay at 100 MHz. Setup uncertainty is 3% of
+each period (25 ps at 0.833 ns, rounded up to a whole ps), hold
+uncertainty 8 ps and OCV 5%, and every port budget keeps its share of
+the launching clock's period (integration notes, section 4.1). Both
+SoCs of a pair run the same grade (interface specification, section
+2.1). The SRAMs' power is scaled with the clock: 10.2 mW for each
+active ``fakeram7_256x256`` and 4.6 mW for the ``fakeram7_64x256``.
+
+One routed database serves both grades. It is built and repaired with
+``constraints/func.sdc`` at 0.833 ns and signed off twice: against the
+1,200 MHz limits and against the 1,066 MHz limits of releases 1.0 and
+1.1, whose constraints ``constraints/func_1066.sdc`` set only another
+period. Both files source one body in which every period-dependent
+figure is a share of the period, so the grades cannot drift apart. The
+block keeps the slot of release 1.1: outline, pins, layers and pin
+order are those of its final DEF, which the release run rebuilds from
+its commit, checks against its checksum and holds as the frozen start
+of the 1,200 MHz sign-off. Macros and cells may move. The function is
+that of release 1.1, and no cycle count changes (section 12.4).
+
+12.2 Trial at 0.833 ns
+----------------------
+
+The RTL of release 1.1 was synthesized and laid out at 0.833 ns with
+the release flow, unchanged but for the period (run 20). Synthesis gave
+42,295 cells. Before the placement's setup repair, the worst path was
+the capture record's check bits, at -448.7 ps: the AW queue head selects
+the beat address for all 256 record bits, so its register drives a
+chain of five slew buffers, and the SEC-DED encoder's XOR tree follows
+the address mux. The repair cloned that select and sized and swapped
+threshold voltage, and every class of paths then met at placement,
+with ideal clocks, scan flops, clock gates, OCV and uncertainty in. The
+worst slack of each class at SS is given in the table below, at
+placement and on the routed database with its extraction (both from
+``scripts/path_classes.tcl``, run 20).
+
+===========================  ==========  ==========  ==========================================
+Class                        Placement   Routed      Worst path (routed)
+===========================  ==========  ==========  ==========================================
+``m_axi_`` inputs            +7.4 ps     +24.7 ps    ``m_axi_wready`` to ``u_retire.in_flight``
+Capture registers            +26.2 ps    +34.5 ps    AW queue head to record check bits
+Fault monitor registers      +45.6 ps    +37.0 ps    hold scan index to ``fault_tag``
+Compare registers            +18.8 ps    +40.7 ps    FIFO read index to hold syndrome
+Retire registers             +43.5 ps    +49.7 ps    B ID to the response table
+Receive dispatch, hold       +39.0 ps    +49.9 ps    dispatched pair to hold allocation
+Link transmit registers      +18.0 ps    +50.3 ps    low half to flit register
+``s_axi_`` inputs            +60.3 ps    +60.1 ps    ``s_axi_wvalid`` to the beat register
+``m_axi_`` outputs           +40.0 ps    +69.6 ps    core reset synchronizer to ``m_axi_bready``
+Regional gate enables        +285.0 ps   +71.9 ps    ``s_axi_wvalid`` to the capture gate
+Log store registers          +17.4 ps    +75.4 ps    confirmed counts to the release request
+Link receive (CLK_LRX)       +123.7 ps   +107.9 ps   flit register to ``last_up_q``
+``s_axi_`` outputs           +66.7 ps    +117.4 ps   core reset synchronizer to ``s_axi_wready``
+Log bank reads               +136.7 ps   +121.1 ps   bank output to the compare read register
+``phy_tx_`` outputs          +145.6 ps   +131.6 ps   flit register to ``phy_tx_data``
+``phy_rx_`` inputs           +252.6 ps   +152.7 ps   ``phy_rx_data`` to the flit register
+Into the hold buffer         +172.5 ps   +193.2 ps   expected tag to the hold buffer address
+Into the log banks           +139.8 ps   +195.0 ps   record to the bank's write data
+Hold buffer reads            +366.3 ps   +323.9 ps   hold buffer output to the hold FIFO
+===========================  ==========  ==========  ==========================================
+
+At placement the gate enables are timed against ideal clocks, so the
+capture gate's enable shows the budget of a register; the routed figure
+counts the gate's early clock on the trunk. The sign-off of the routed
+trial gave setup +21.0 ps on the same ``m_axi_wready`` path (the flow's
+own extraction read 3.7 ps more), hold +8.9 ps at FF, and passed its
+clock checks.
+
+Every class met at placement and on routed wires with the RTL as it
+stands, so release 2.0 adds no pipeline stage and keeps every cycle
+count. The tightest class, ``m_axi_`` inputs, ends the east handshake:
+WREADY and AWREADY update the retire's count of writes in flight and
+the released counts in the same cycle, as the AXI handshake requires.
+If that class were lost, the fix would be to register the ready
+handshake in a skid stage, which delays a release by one cycle, a
+count that the specification leaves open. The layout with the spare
+cells of section 12.6 and the held pins was signed off at both grades
+before the release (run 23).
+
+12.3 Budgets at 0.833 ns
+------------------------
+
+The time left for logic in each class follows from the period, the
+uncertainty, the port budgets and the clock tree, at SS with OCV. A
+register's setup time is 10 to 47 ps and an SDFH flop's clock-to-output
+about 60 ps. The budgets are given in the table below.
+
+==============================  ==========  ==============================================
+Class                           Logic       Derivation
+==============================  ==========  ==============================================
+Register to register, one       about       833 - 25 ps, less setup, clock-to-output and
+region                          675 ps      the region's skew (up to 25 ps); OCV takes 5%
+                                            of the logic and the unshared clock branch
+Register to register, across    about       as above, with the skew between regions (up to
+regions                         620 ps      80 ps) in place of the region's
+``s_axi_``, ``phy_rx_`` inputs  about       60% of the period (499.8 ps) less 25 ps and
+                                440 ps      setup, from the mean clock arrival
+``m_axi_`` inputs and outputs   about       50% (416.5 ps) less 25 ps and setup
+                                370 ps
+``phy_tx_`` outputs             about       65% (541 ps) from the clock edge; the flit
+                                480 ps      registers drive the ports
+SRAM reads                      about       808 ps less the bank's clock-to-output of
+                                540 ps      218 ps with its 10% derate (240 ps) and setup
+Capture gate enable             about       the west port budget (440 ps) less the 150 ps
+                                290 ps      by which the gate's clock on the trunk leads
+                                            the registers' clock
+Other regional gate enables     about       a register's path less the same 150 ps
+                                525 ps
+==============================  ==========  ==============================================
+
+Release 1.0 at 0.938 ns had about 105 ps more in every register class
+and 63 ps more from a 40% port. The capture gate's enable is three
+logic gates at most from ``s_axi_awvalid`` and ``s_axi_wvalid``
+(section 5.2), which the project's ``enable_depth`` check counts on the
+final netlist, and it kept +71.9 ps of its 290 ps in the trial. Hold
+has 8 ps of uncertainty at FF and the SRAMs' early derate of 10%. The
+flow repairs hold to 15 ps on global routes, because the west data
+inputs lost about 10 ps from global to detailed routes (run 22). The
+fix of each class is sizing and threshold voltage by the flow's
+repairs, with the path report by class as the record. SLVT stays at
+most 35% of cells.
+
+12.4 Cycle counts
+-----------------
+
+No stage is added, so every cycle count stays. A west beat reaches the
+first east flit in 4 or 5 core cycles (3.3 or 4.2 ns at 1,200 MHz,
+against the bound of 6 cycles, 5.0 ns). The framer sends a pair every
+second cycle, so the sustained rate stays 2.0 cycles per beat, provided
+credits and B responses return within the cycles that the interface
+specification, section 4.3, states; those loops hold PHY and memory
+delays that are fixed in nanoseconds, so they are tighter at
+1,200 MHz. The compare and retire order, the credit window, the
+receive quiet time of 256 cycles and the link's cycle counts are those
+of release 1.1. The microsecond tick counts ``PRESCALE`` + 1 core
+cycles, and ``PRESCALE`` resets to 0x429, which gives 1 us only at
+1,066 MHz. At 1,200 MHz software writes 0x4AF after every core or APB
+reset, before traffic and before any ``TIMEOUT`` write (interface
+specification, section 7.2). No reset value changes.
+
+12.5 Clock tree and power
+-------------------------
+
+The CLK_CORE tree keeps its trunk and regional gates. The insertion
+target of 330 ps of the project (350 ps in the requirements) and the
+skew of 80 ps do not depend on the period. The trial's insertion at the
+clock stage was 308.0 ps. The IR drop grows with power. The sign-off
+takes each SRAM's power as the macro power of the limits (8 x 10.2 +
+4.6 = 86.2 mW) plus the power that the SRAM's own Liberty view gives
+for its pins and leakage (19.9 mW), 106.1 mW in all of the trial's
+145.0 mW, and the trial dropped 2.27% on VDD and 1.97% on VSS against
+the limit of 2.5%. The grid of release 1.1 (M5 to M9 straps, section 7
+and the floorplan document) stays. A drop above 2.4% would be met by
+denser M5 straps over the bank pins first, where the drop peaks.
+
+12.6 Spare cells
+----------------
+
+Release 2.0 is a new base layer, so it carries spare cells, and the
+next functional fix can be metal-only. The spares are placed after the
+first global placement (``flow/spares.tcl``), in groups of 26 cells
+beside the registers of each clock region, with the mix of the table
+below in LVT. The groups per region follow the region's register count
+and spread: 4 in retire (3,680 flops), 3 in link (2,149), 2 in capture
+(1,176), one in each bank pair's control (22 each), one among the
+ungated CLK_CORE registers (320), one in the CLK_LRX domain and one in
+the PCLK register block. A region's registers are cut into as many runs
+along x as it has groups, and each group stands at the median place of
+its run. That gives 16 groups and 416 cells.
+
+================  ======  ===============================================
+Cell              Count   Use
+================  ======  ===============================================
+TIELOx1           3       Inputs of the group, tied low
+TIEHIx1           1       Reset and set of the resettable flop, tied high
+NAND2xp5          3       General logic
+NOR2xp33          3       General logic
+NAND3xp33         1       Three-term decode
+AOI22xp5          2       Mux and enable terms
+OAI22xp5          2       Mux and enable terms
+AO22x1            1       Two-way select
+INVx2             2       Inversion
+BUFx2             2       Rebuffering a moved load
+XOR2xp5           1       Parity, CRC and compare terms
+XNOR2xp5          1       Parity, CRC and compare terms
+AND2x2            1       Qualifier
+OR2x2             1       Qualifier
+DFFHQNx1          1       A pipeline bit
+DFFASRHQNx1       1       A state bit that a reset clears asynchronously
+================  ======  ===============================================
+
+Every logic input and every flop's D is tied low by the group's three
+tie cells, 16 or 17 pins each, and the resettable flop's reset and set
+are tied high. Every output is open. Each flop's clock pin is on its
+region's clock net, behind the region's gate, so the tree builder gives
+it a leaf and a later fix gets a clocked flop in the right domain. The
+logic spares and the tie cells and nets are dont_touch, so no repair
+removes, sizes or buffers them. The flops are left free, since the tree
+builder cannot clock a dont_touch flop, so repair may size them or
+change their threshold voltage. Scan flops and clock gates are left out
+of the mix: a chain is stitched by placement and cannot take a flop
+later without a base-layer change, and a spare clock gate would need its
+test enable and a subtree of its own.
+
+The cost is small. The 416 cells cover about 36 um2, 0.1% of the cell
+area, or 0.06 points of the core's utilization. The 32 spare flops are
+not scan flops and join no chain, so the 16 chains and their length
+stay, and the spares are untestable until a fix uses them. A fix that
+uses a spare flop adds a state bit that scan does not load, which the
+fix must keep out of the capture of the chains it feeds. 26 of the 28
+CLK_CORE spare flops stand behind gates that can close, so the gating
+share stays at 95.7%. The spares add no timing path, since every input
+is constant. A metal-only fix cuts a spare's inputs from its tie net,
+wires them to the logic and reroutes only the nets it touches, with the
+base layers and the placement unchanged.
