@@ -168,13 +168,13 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remo
 # Repair
 # --------------------------------------------------------------
 
-# Only a routed database with pads to remove or a miss of setup or hold is
-# changed. Fill leaves the rows first and returns after the repair, and
+# Only a routed database with pads to remove, a miss of setup, hold under
+# its floor or a slew or load miss is changed. Fill leaves the rows first and returns after the repair, and
 # the changed nets are routed again around the wires that stay.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
-if {[llength $removed] || $setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor || $electrical_before > 0} {
     remove_fillers
     global_route -start_incremental
     if {$electrical_before > 0} {
@@ -212,7 +212,12 @@ if {[llength $removed] || $setup_before < 0 || $hold_before < 0 || $electrical_b
             odb::dbWire_destroy [$input getWire]
         }
     }
-    estimate_parasitics -global_routing
+    # Without new wires the repair keeps the extracted parasitics, since
+    # hold into the SRAMs read 15 ps on global routes and 0.1 ps extracted
+    # (run 23).
+    if {[llength $removed] || $electrical_before > 0} {
+        estimate_parasitics -global_routing
+    }
 
     lassign [worst_slacks] setup_now hold_now
     if {$setup_now < 0} {

@@ -177,6 +177,11 @@ set gating_share           90.0
 # are repaired on estimates, which came out 2% short of the routed slew,
 # so they aim 10% below the limit.
 set hold_margin            15
+
+# The ECO on the routed database repairs hold again on extracted wires
+# when it is under this floor, so that the block keeps a few ps for the
+# top's flat timing.
+set eco_hold_floor         5
 set static_slew_margin     10
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
