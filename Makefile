@@ -125,7 +125,9 @@ trunk-report-fails: $(FINAL_GDS)
 # its final DEFs (its ECO's DEF is the start of the [frozen] slot), the
 # hand-off views and their model check at both grades, the sign-off of
 # both grades with the release bars, the trunk report, the project's own
-# checks and the equivalence of the final netlist. Each sign-off takes
+# checks and the equivalence of the final netlist. The 1,200 MHz
+# sign-off runs last, so that its power figures are the latest for the
+# integration tables. Each sign-off takes
 # about 25 minutes and up to 36 GB, so they run one after the other. A
 # release compares its figures with runs/signoff.csv, so a layout that
 # moves them is first signed off with SIGNOFF_OPTIONS=--record, which
@@ -136,8 +138,8 @@ signoff: $(FINAL_GDS)
 	status=0; \
 	$(MAKE) release-defs || status=1; \
 	$(MAKE) handoff model-check || status=1; \
-	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(TRUNK_RUN) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-link-gate || status=1; \

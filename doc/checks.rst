@@ -11,12 +11,13 @@ Anchovy-WLB project checks
 ========
 
 Anchovy-WLB is signed off by the installed sign-off command in the
-``func`` and ``shift`` modes. Five targets that the command does not
+``func`` and ``shift`` modes. Six targets that the command does not
 measure are checked by the project's own scripts: the
 share of CLK_CORE flops behind a regional clock gate that can close,
 the share of SLVT cells, a scan shift through every chain, a four-state
-simulation of the control outputs after reset, and the link region's
-gate against the events that enter the region. The checks are listed
+simulation of the control outputs after reset, the logic depth of the
+capture gate's enable, and the link region's gate against the events
+that enter the region. The checks are listed
 in the table below.
 
 ==============  ==========================================  ===================  =================
@@ -30,13 +31,16 @@ scan_shift      All 16 chains shift at 100 MHz with the     Stage netlist,      
                 length and content of the chain report      chain report
 reset_x         No control output unknown after the         Stage netlist        ``check-reset-x``
                 resets, starting from X
+enable_depth    At most three logic gates from              Stage DEF            ``check-enable-``
+                ``s_axi_awvalid`` and ``s_axi_wvalid`` to                        ``depth``
+                the capture gate's enable
 link_gate       No one-cycle event into the link region     RTL, every bench     ``check-link-gate``
                 meets a closed link gate                    run
 ==============  ==========================================  ===================  =================
 
-``make checks`` runs the first four on a layout stage and ``make
+``make checks`` runs the first five on a layout stage and ``make
 checks-fail`` runs each on its bad input. ``make check-link-gate`` and
-``make check-link-gate-fails`` do the same for the fifth. Every check prints one line that starts with ``PASS`` or
+``make check-link-gate-fails`` do the same for the last. Every check prints one line that starts with ``PASS`` or
 ``FAIL``, the check name and its figure, and exits non-zero on a
 failure. A check that cannot run (missing input, unparsed report line,
 crash or time-out) prints ``FAIL`` with a colon after the name and also
@@ -204,6 +208,18 @@ an APB request, are not checked, because the region takes them when
 the gate opens. The bench itself checks the ports in every run. On
 commit 2751b6c every run passed with no event at a closed gate.
 
+7.1 Enable depth
+----------------
+
+``scripts/check_enable_depth.tcl`` walks back from the ``ENA`` pin of
+``u_capture_gate.u_icg`` through combinational cells to the ports and
+counts, for each of ``s_axi_awvalid`` and ``s_axi_wvalid``, the longest
+chain of logic gates and of all cells. Buffers, inverters and delay
+cells keep the function and are counted only among the cells, since
+placement and repair add them on the port nets. Registers end a branch.
+On the final layout of run 23 the enable was one logic gate from
+either valid.
+
 8 Failure cases
 ===============
 
@@ -224,6 +240,8 @@ slvt_share        ``tests/cases/slvt_heavy.def``, 3 of 6 cells SLVT,    FAIL, 50
                   with a tap and a decap cell                           decap excluded
 scan_shift        Placed netlist with the SI pin of the last flop of    FAIL, chain 3 never known at
                   chain 3 on an open net (``cut_scan_link.tcl``)        ``scan_out``, other chains pass
+enable_depth      ``tests/cases/deep_enable.def``, ``s_axi_wvalid``     FAIL, 4 logic gates from
+                  through AND, OR, NAND and NOR to the enable           ``s_axi_wvalid``
 reset_x           Placed netlist with the port buffer of                FAIL, ``m_axi_awvalid`` unknown at
                   ``m_axi_awvalid`` moved to an open net                560 ns
                   (``undriven_output.tcl``)

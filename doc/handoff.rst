@@ -31,8 +31,12 @@ File                            Content
                                 taps, decaps and fill included
 ``anchovy_wlb.slow.spef``       Extracted parasitics for the SS corner
 ``anchovy_wlb.fast.spef``       Extracted parasitics for the FF corner
-``anchovy_wlb.func.slow.sdc``   Functional mode constraints at SS
-``anchovy_wlb.func.fast.sdc``   Functional mode constraints at FF
+``anchovy_wlb.func.slow.sdc``   Functional mode constraints, 1,200 MHz
+                                grade, at SS
+``anchovy_wlb.func.fast.sdc``   Functional mode constraints, 1,200 MHz
+                                grade, at FF
+``anchovy_wlb.func_1066.*.sdc`` Functional mode constraints, 1,066 MHz
+                                grade, at SS and FF
 ``anchovy_wlb.shift.slow.sdc``  Scan shift mode constraints at SS
 ``anchovy_wlb.shift.fast.sdc``  Scan shift mode constraints at FF
 ``anchovy_wlb.trunk.txt``       CLK_CORE trunk latency at each regional
@@ -80,6 +84,11 @@ budgets count from the clock arrival at the register nearest the mean
 arrival of each clock, late for maximum delays and early for minimum
 delays. This arrival differs between SS and FF, so each corner has its
 own file, written with the arrival of that corner as a number. Read
-the file of the corner being timed, one corner a session.
+the file of the corner being timed, one corner a session. The block has
+two speed grades from one layout: ``func`` at 1,200 MHz and
+``func_1066`` at 1,066 MHz, which differ only in the CLK_CORE and
+CLK_LRX period and the budgets that are shares of it. The timing
+models hold no period, so one model serves both grades, and they were
+checked against the block with the constraints of both.
 
 .. |run| replace:: the last routed run

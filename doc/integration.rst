@@ -15,17 +15,19 @@ automotive SoC that ships in pairs. It logs every write of eight
 tracked masters, sends it to the partner SoC over the chip-to-chip PHY
 and releases it to memory once both SoCs agree. It is one hard block in
 ASAP7 with nine SRAM macros, routed on M1 to M7 with its supply mesh on
-M8 and M9, and runs at 1,066 MHz. What is seen at its ports and
-registers is given in the Anchovy-WLB interface specification.
+M8 and M9, and comes in two speed grades from one layout: CLK_CORE and
+CLK_LRX at 1,200 MHz (release 2.0) or at 1,066 MHz (the grade of
+releases 1.0 and 1.1). What is seen at its ports and registers is given
+in the Anchovy-WLB interface specification.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
-of run 19, the release run of release 1.1, whose routed layout is the
-database of the APB start ECO and passed sign-off in both modes with the
-release bars, unless a figure names another run. Release 1.1 kept the
-outline, pins, supply straps, clock tree and scan chains of release 1.0
-(run 16); the insertion delays moved by up to 0.8 ps with the wires of
-the ECO. The tables that follow a generated-table mark are written by
+of the release run of release 2.0, whose routed layout passed sign-off
+in both modes against the limits of both grades with the release bars,
+unless a figure names another run. Release 2.0 keeps the outline and
+every pin's position, layer and order of release 1.1, so a top built on
+the 1.1 views changes nothing but the views. Its cells, macros, clock
+tree and scan chains are new. The tables that follow a generated-table mark are written by
 ``make integration-tables`` (``scripts/integration_tables.tcl``) from
 the views, the model check and the last sign-off report under
 ``build/``, and each names the run that gave it. They are updated by
@@ -199,26 +201,29 @@ not change an input before the clock edge, and an output does not
 change before it. Both count from the clock's arrival at the block's
 registers, as given in section 4.2.
 
-The budgets of the functional mode are given in the table below, with
-CLK_CORE and CLK_LRX at 938 ps and PCLK at 10,000 ps.
+The budgets of the functional mode are given in the table below for
+both grades, with CLK_CORE and CLK_LRX at 833 ps (1,200 MHz) and 938 ps
+(1,066 MHz) and PCLK at 10,000 ps. The constraints of each grade are
+``func`` and ``func_1066`` among the views.
 
-================================  ========  =====  ======  ===========  =======
-Ports                             Clock     Dir    Share   Maximum, ps  Load
-================================  ========  =====  ======  ===========  =======
-``s_axi_*``                       CLK_CORE  in     40%     375.2        --
-``s_axi_*``                       CLK_CORE  out    40%     375.2        4 fF
-``phy_tx_*``                      CLK_CORE  out    35%     328.3        4 fF
-``m_axi_*``                       CLK_CORE  in     50%     469.0        --
-``m_axi_*``                       CLK_CORE  out    50%     469.0        10 fF
-``phy_rx_*``                      CLK_LRX   in     40%     375.2        --
-``apb_*``                         PCLK      in     50%     5,000.0      --
-``apb_*``, ``fault``              PCLK      out    50%     5,000.0      4 fF
-================================  ========  =====  ======  ===========  =======
+================================  ========  =====  ======  ==========  ==========  =======
+Ports                             Clock     Dir    Share   1,200 MHz   1,066 MHz   Load
+================================  ========  =====  ======  ==========  ==========  =======
+``s_axi_*``                       CLK_CORE  in     40%     333.2 ps    375.2 ps    --
+``s_axi_*``                       CLK_CORE  out    40%     333.2 ps    375.2 ps    4 fF
+``phy_tx_*``                      CLK_CORE  out    35%     291.6 ps    328.3 ps    4 fF
+``m_axi_*``                       CLK_CORE  in     50%     416.5 ps    469.0 ps    --
+``m_axi_*``                       CLK_CORE  out    50%     416.5 ps    469.0 ps    10 fF
+``phy_rx_*``                      CLK_LRX   in     40%     333.2 ps    375.2 ps    --
+``apb_*``                         PCLK      in     50%     5,000 ps    5,000 ps    --
+``apb_*``, ``fault``              PCLK      out    50%     5,000 ps    5,000 ps    4 fF
+================================  ========  =====  ======  ==========  ==========  =======
 
 In the scan shift mode every input but ``scan_clk`` and every output
 has a budget of 40% of the 10,000 ps SCAN_CLK period (4,000 ps), with
 the same loads. Inputs are driven by ``BUFx2_ASAP7_75t_R`` in both
-modes. The setup uncertainty is 3% of each period and the hold
+modes. The setup uncertainty is 3% of each period, rounded up to a
+whole ps (25 ps at 1,200 MHz, 29 ps at 1,066 MHz), and the hold
 uncertainty 8 ps. Cell and net delays are derated by 5% early and
 late, and the SRAMs by 10%. In the functional mode the three resets
 are bounded to one period of their domain from the pin, without a hold
@@ -416,10 +421,18 @@ Condition                              Reason
 =====================================  ======================================
 PHY latency of both directions         The 256-cycle quiet time after a core
 together below 200 CLK_CORE cycles     reset must exceed the link round trip,
-                                       which adds the partner's own 24 cycles
-CLK_CORE period at least 938 ps, PCLK  The block is timed at these periods
-at least 10 ns, CLK_LRX at 938 ps      with 3% setup uncertainty, which
-nominal                                covers the partner's ppm offset
+(166.7 ns at 1,200 MHz, 187.6 ns at    which adds the partner's own 26 cycles
+1,066 MHz)
+CLK_CORE period at least 833 ps        The block is timed at these periods
+(1,200 MHz grade) or 938 ps (1,066     with 3% setup uncertainty, which
+MHz grade), CLK_LRX nominally the      covers the partner's ppm offset
+same, PCLK at least 10 ns
+Both SoCs of a pair at the same grade  Each side sends and drains one pair
+                                       every second cycle of its own clock
+``PRESCALE`` written with 0x4AF after  The reset value 0x429 gives a 1 us
+every core or APB reset at 1,200 MHz,  tick only at 1,066 MHz, and a timeout
+before traffic and any ``TIMEOUT``     would fire at 0.89 of its time
+write                                  (interface specification, section 7.2)
 ``phy_rx_valid`` high in both cycles   A gap inside a pair is a broken pair
 of a pair                              and a link fault
 Each reset held 500 ns with its clock  Section 5.1
@@ -436,9 +449,11 @@ B responses in order for each ID on    AXI4 order, which the release table
 The block has one supply domain. Its power at the sustained workload of
 the testbench (full rate from all eight masters), the share of the SRAMs and the static drop that it takes
 inside its own mesh are given below. The SRAM views carry little power
-of their own, so 9 mW for each log bank, taken as active, and 4 mW for
-the hold buffer are added to it, as the specification assumes, and the
-power and drop are estimates to that extent.
+of their own, so 10.2 mW for each log bank, taken as active, and 4.6 mW
+for the hold buffer are added to it at 1,200 MHz (9 and 4 mW at
+1,066 MHz), as the specification assumes, and the power and drop are
+estimates to that extent. The figures below are those of the 1,200 MHz
+grade.
 
 .. generated table: power
 
@@ -487,5 +502,9 @@ The items below are known limits of the views or are still open.
   constraints by hand in run 11 only, not on the release layout.
 * The model check covers a set of ports of every interface, not every
   port, and does not compare the clock tree paths of the models.
+* The block carries 416 spare cells in 16 groups for a metal-only
+  change (implementation plan, section 12.6). Their inputs are tied and
+  their outputs open; the views show them as cells of the block and
+  give them no arc.
 * The views have not yet been read into a top level. The abstract has
   no antenna figures, which the ASAP7 kit does not rule.

@@ -41,7 +41,8 @@ File                                Part
 -------------------------------
 
 CLK_CORE takes its period from ``+period_ns``, which sign-off sets to
-0.938 ns. CLK_LRX has the same nominal period with a phase offset and an
+0.833 ns in the 1,200 MHz configuration and to 0.938 ns in the 1,066 MHz
+one. CLK_LRX has the same nominal period with a phase offset and an
 offset in ppm (``+lrx_ppm``, positive when faster). Its edges are placed on
 an absolute time grid, because an offset of 100 ppm is below the 1 ps
 resolution of a single period and would otherwise be lost. CLK_LRX can be
@@ -184,13 +185,11 @@ format below (window, gate, open cycles, cycles, percent)::
 
 The twelve runs and what each one checks are listed in the table below.
 Each run line in ``tb/runs.txt`` is given ``+period_ns`` last by sign-off.
-The bench of release 1.0 is frozen with its RTL. The cases added for
-release 1.1, the APB transfers on the first four PCLK edges after an
-APB reset (apb and resets runs), the configuration copy after an APB
-reset (timeout run) and the readout at the freeze and over a core reset
-(faults run), are part of the ECO's patch (``eco/apb_start.patch``) and
-run in the ECO's configuration. The frozen bench also runs unchanged on
-the patched RTL (``make eco-bench-base``).
+The bench is that of release 1.1: the bench of release 1.0 with the
+cases of the APB start change, the APB transfers on the first four PCLK
+edges after an APB reset (apb and resets runs), the configuration copy
+after an APB reset (timeout run) and the readout at the freeze and over
+a core reset (faults run).
 
 =============================  ==================================================================
 Run                            Checks
