@@ -693,7 +693,11 @@ and spread: 4 in retire (3,680 flops), 3 in link (2,149), 2 in capture
 ungated CLK_CORE registers (320), one in the CLK_LRX domain and one in
 the PCLK register block. A region's registers are cut into as many runs
 along x as it has groups, and each group stands at the median place of
-its run. That gives 16 groups and 416 cells.
+its run. That gives 16 groups and 416 cells. The capture and register
+regions are exclusive fences, which the spares do not join, so the
+first capture group, the ungated group and the PCLK group were
+legalized up to 8.6, 8.0 and 19.2 um from their places at the fence
+edges; every other group stands within 2.3 um of its place (run 24).
 
 ================  ======  ===============================================
 Cell              Count   Use

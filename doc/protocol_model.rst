@@ -30,6 +30,12 @@ non-zero when a run reports an error, a deadlock, a failed invariant, a
 liveness failure or an unreached cover, or fails to build or finish. Runs that
 must find a counterexample pass only when they report the expected one.
 
+The models count cycles and hold no time in nanoseconds, so they serve
+both speed grades. Release 2.0 adds no stage to the compare or retire
+pipeline (Anchovy-WLB implementation plan, section 12.2), so the
+pipeline model still matches the RTL and ``make model`` was not run
+again for it. Its results below are those of release 1.0.
+
 2 Message model
 ===============
 
