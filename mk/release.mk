@@ -16,15 +16,20 @@ RELEASE_SUMS       := release/1.1.md5
 
 .PHONY: release-1.1 release-1.1-source release-defs release-defs-fails
 
-release-1.1-source: $(RELEASE_1_1)/Makefile
-$(RELEASE_1_1)/Makefile: $(RELEASE_SUMS)
-	rm -rf $(RELEASE_1_1)
-	mkdir -p $(RELEASE_1_1)
-	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1)
-	@test -f $@
+# The copy is taken again only when the commit differs from the one in
+# its stamp. git archive gives the files the commit's date, so dates
+# cannot tell a stale copy.
+release-1.1-source: $(RELEASE_1_1)/source.commit
+$(RELEASE_1_1)/source.commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_1_1_COMMIT)" ]; then \
+	    echo "taking release 1.1 from commit $(RELEASE_1_1_COMMIT)"; \
+	    rm -rf $(RELEASE_1_1) && mkdir -p $(RELEASE_1_1) && \
+	    git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1) && \
+	    echo $(RELEASE_1_1_COMMIT) > $@; \
+	fi
 
 release-1.1: $(RELEASE_1_1_DEF)
-$(RELEASE_1_1_DEF): $(RELEASE_1_1)/Makefile
+$(RELEASE_1_1_DEF): $(RELEASE_1_1)/source.commit
 	$(MAKE) -C $(RELEASE_1_1) final eco-layout > $(RELEASE_1_1)/rebuild.log 2>&1 || \
 	    (tail -20 $(RELEASE_1_1)/rebuild.log; false)
 
