@@ -698,6 +698,39 @@ Run             Before             After
 All twelve      10.6 s             11.3 s
 ==============  =================  =================
 
+3.7 Release 2.0 at both grades
+------------------------------
+
+The bench is that of release 1.1, locked, and takes the grade from
+``+period_ns``. The sign-off ran all twelve runs on the RTL and, in its
+gate-level check, on the routed netlist of release 2.0 from random
+starts, once at 0.833 ns (``signoff/anchovy_wlb_1200.toml``) and once at
+0.938 ns (``signoff/anchovy_wlb.toml``). Every run passed at both
+periods, with 2 cycles per beat and 5 cycles from a west beat to the
+first east flit, and the design's own bench reached 98.5% of the lines
+and 98.6% of the branches (run 24).
+
+The mutants check draws the same 50 mutants at both grades, since the
+draw depends on the RTL only, but the bench's timing follows the period.
+At 0.938 ns the design's own bench caught 30 of 30 over all modules and
+18 of 20 in control logic. At 0.833 ns it caught 29 of 30 and 18 of
+20. Mutant 27 survives at 0.833 ns only::
+
+    survivor 27 (all): rtl/retire.sv:565: u_retire.table_alloc stuck at 1 as the
+        condition of 'if (table_alloc) begin', in the logic of u_retire.table_done
+
+The mutant writes the done bit of the entry at the response table's
+tail in every cycle. That entry is free unless the table is full, when
+the tail is the head, so the mutant clears the done bit of the oldest
+write while it waits for the west B channel, and its B never leaves.
+The stress run catches it at 0.938 ns but not at 0.833 ns, at which
+its traffic, timed partly in ns, no longer meets a full table with the
+oldest write waiting for the west B channel. A run that fills the table while ``s_axi_bready`` is
+held low, with the oldest entry's memory B in, and then raises
+``s_axi_bready`` would catch it at either period. The bench is locked,
+so the mutant is listed in ``tb/pending`` with that run. Mutant 106
+survives at both periods (section 3.2).
+
 4 Limits of the bench
 =====================
 
@@ -748,6 +781,15 @@ The bench does not cover the following.
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
+* Mutant 27 at 0.833 ns (section 3.7), listed in ``tb/pending``.
+* Partner and memory latencies in cycles. The sustained rate at
+  1,200 MHz rests on credits back within 128 cycles and B responses
+  within 64 (interface specification, section 4.3), and a PHY or memory
+  whose latency is fixed in ns is not simulated.
+* Software that leaves ``PRESCALE`` at its reset value at 1,200 MHz.
+  The bench follows the value that it writes, so a timeout at 0.89 of
+  its time is not a failure of the bench (interface specification,
+  section 7.2).
 * Mutant 106 of commit e6ac621 (section 3.2), which only writes the
   idle pairs that the receive filter would drop. It changes no port
   beyond the latency that the specification leaves open, and shows

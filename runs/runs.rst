@@ -45,7 +45,33 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 14   Final, GDS        +55.2    0      +7.6    0         0    31,756  55,636
 15   Sign-off          +40.6    0      +10.3   0         0    31,561  55,543
 16   Release sign-off  +40.6    0      +10.3   0         0    31,561  55,543
+17   ECO sign-off      +40.4    0      +10.3   0         0    --      55,506
+18   ECO sign-off      +40.9    0      +10.3   0         0    31,561  55,541
+19   Release sign-off  +40.9    0      +10.3   0         0    31,561  55,541
 ===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Runs 17 to 19 are the APB start ECO of release 1.1 on the database of
+release 1.0; run 17 failed its electrical checks.
+
+The runs of release 2.0, at the 1,200 MHz grade (0.833 ns), are listed
+in the table below in the same way. Setup and hold are the sign-off's
+at 1,200 MHz where a sign-off was run, and the flow's own otherwise.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+20   Sign-off checks   +21.0    0      +8.9    0         0    31,849  --
+21   Sign-off          +16.2    0      +9.3    0         0    --      --
+22   Sign-off, part    +24.7    0      +0.6    0         0    --      --
+23   Sign-off          +19.6    0      +0.1    0         0    --      57,198
+24   Record sign-off   «S24»    0      «H24»   0         0    31,960  58,423
+25   Release sign-off  «S25»    0      «H25»   0         0    31,960  58,423
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Run 20 ran the sign-off's timing, electrical, clock, power and IR
+checks only, run 22 stopped after timing and electrical, and runs 21
+and 23 failed only the record item, which asks for the figures of a new
+configuration.
 
 Runs 1 and 2 timed the repair in the shift mode alone, so their slacks
 are not given. The global route of every routed run ended with 577 to
@@ -87,8 +113,24 @@ The runs that decided something are recorded as follows:
 - ``18_eco_signoff.rst``: the ECO with its repair round, its sign-off
   and what the router moved.
 - ``19_release_1_1.rst``: the release 1.1 run from a clean checkout.
+- ``20_trial_1200.rst``: the RTL of release 1.1 at 0.833 ns, and the
+  decision for no new stage.
+- ``21_spares.rst``: the first spare cells and the first full sign-off
+  at 1,200 MHz (uncertainty 24.99 ps refused).
+- ``22_spares_grades.rst``: spares in every clock domain, a port buffer
+  lost in placement and hold lost on detailed routes.
+- ``23_port_buffers.rst``: held port buffers and a hold margin of 15 ps;
+  hold into the SRAMs at 0.1 ps.
+- ``24_record.rst``: hold repaired on extracted wires, and the record
+  sign-off of both grades.
+- ``25_release_2_0.rst``: the release 2.0 run from a clean checkout.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
 .. image:: img/route.png
+   :width: 600
+
+The routed layout of runs 24 and 25 is shown below.
+
+.. image:: img/route_2_0.png
    :width: 600
