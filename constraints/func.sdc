@@ -5,7 +5,7 @@
 
 # The layout is built and repaired at this grade. CLK_CORE and CLK_LRX
 # run at 1,200 MHz (833 ps); every budget is a share of the period
-# (Anchovy-WLB interface specification, section 2.5).
+# (Anchovy-WLB integration notes, section 4.1).
 
 set core_period 833
 
