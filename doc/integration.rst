@@ -41,7 +41,7 @@ running that target after a new layout.
 
 .. generated table: outline
 
-The outline of run 19 is given in the table below.
+The outline of run 25 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -71,7 +71,7 @@ reset beside it.
 
 .. generated table: pins
 
-The pins of run 19 are listed by edge in the table below, south or west
+The pins of run 25 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -126,7 +126,7 @@ only through these straps.
 
 .. generated table: supply
 
-The supply pins of run 19 are the straps in the table below. Widths,
+The supply pins of run 25 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -157,17 +157,17 @@ input.
 
 .. generated table: clocks
 
-The clock entry points and insertion delays of run 19 are given in the
+The clock entry points and insertion delays of run 25 are given in the
 table below. The delays run from the clock pin to the clock pins of the
 registers and SRAMs, late, with the derates of the constraints, in ps.
 
 ========  ============  =============  =====  ==============  ==============  =====
 Clock     Pin           Entry, um      Layer  SS              FF              Sinks
 ========  ============  =============  =====  ==============  ==============  =====
-CLK_CORE  ``clk_core``  West, 96.16    M4     262.4 to 293.5  167.2 to 197.2  7413
-CLK_LRX   ``clk_lrx``   East, 162.83   M4     210.8 to 228.4  131.1 to 147.0  2789
-PCLK      ``pclk``      North, 265.02  M5     84.4 to 96.5    51.9 to 60.6    88
-SCAN_CLK  ``scan_clk``  South, 2.60    M5     413.0 to 452.1  256.5 to 286.6  10290
+CLK_CORE  ``clk_core``  West, 96.16    M4     281.1 to 322.8  167.8 to 217.9  7441
+CLK_LRX   ``clk_lrx``   East, 162.83   M4     178.4 to 188.0  114.9 to 126.1  2791
+PCLK      ``pclk``      North, 265.02  M5     81.5 to 87.9    50.9 to 55.0    90
+SCAN_CLK  ``scan_clk``  South, 2.60    M5     380.6 to 422.3  227.5 to 277.5  10322
 ========  ============  =============  =====  ==============  ==============  =====
 
 .. end of generated table
@@ -240,16 +240,16 @@ each corner, so each corner has its own constraint file.
 
 .. generated table: arrivals
 
-The reference arrivals of run 19 are given in the table below, in ps
+The reference arrivals of run 25 are given in the table below, in ps
 from the clock pin.
 
 =====  ========  ========  =======  ========  =======
 Mode   Clock     SS early  SS late  FF early  FF late
 =====  ========  ========  =======  ========  =======
-func   CLK_CORE  242.4     285.5    157.4     184.8
-func   CLK_LRX   192.1     224.0    122.7     142.1
-func   PCLK      75.3      89.2     47.7      56.1
-shift  SCAN_CLK  377.1     436.1    237.8     274.0
+func   CLK_CORE  259.9     305.3    172.3     201.8
+func   CLK_LRX   156.3     185.4    102.6     120.1
+func   PCLK      72.1      85.3     45.4      53.4
+shift  SCAN_CLK  349.6     403.4    224.4     260.2
 =====  ========  ========  =======  ========  =======
 
 .. end of generated table
@@ -278,17 +278,17 @@ it.
 
 .. generated table: model
 
-The model check of run 19 compared 120 figures and found 0 misses. The
+The model check of run 25 compared 124 figures and found 0 misses. The
 largest differences, model less block, are given in ps in the table
 below.
 
 ======================  =====  =====
 Figure                  SS     FF
 ======================  =====  =====
-Input setup             +0.19  +0.60
+Input setup             +0.57  +0.50
 Input hold              +0.00  +0.00
-Clock to output, late   +0.45  +0.37
-Clock to output, early  -0.43  -0.20
+Clock to output, late   -0.52  +0.27
+Clock to output, early  -0.66  -0.29
 ======================  =====  =====
 
 .. end of generated table
@@ -378,7 +378,7 @@ with ``scan_en``.
 
 .. generated table: chains
 
-The 16 chains of run 19, with 10,210 flops in all, are listed in the
+The 16 chains of run 25, with 10,210 flops in all, are listed in the
 table below.
 
 =====  ===============  ================  ========  =====
@@ -458,18 +458,19 @@ grade.
 .. generated table: power
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 19, for the run test=workload,seed=1 of the testbench, mode func,
-corner TT. The figures are given in the table below.
+of run 25, for the run test=workload,seed=1,period_ns=0.833 of the
+testbench, mode func, corner TT. The figures are given in the table
+below.
 
 ==================  ============================  ================
 Figure              Value                         Source
 ==================  ============================  ================
-Power, VDD and VSS  127.7 mW, 182.4 mA at 0.70 V  sign-off, run 19
-SRAM share          93.8 mW, 73%                  sign-off, run 19
-Static drop, VDD    1.75%, 12.3 mV                sign-off, run 19
-Static drop, VSS    1.97%, 13.8 mV                sign-off, run 19
-Leakage, SS         1.52 mW                       model, run 19
-Leakage, FF         1.19 mW                       model, run 19
+Power, VDD and VSS  144.7 mW, 206.7 mA at 0.70 V  sign-off, run 25
+SRAM share          106.1 mW, 73%                 sign-off, run 25
+Static drop, VDD    2.07%, 14.5 mV                sign-off, run 25
+Static drop, VSS    2.24%, 15.7 mV                sign-off, run 25
+Leakage, SS         1.68 mW                       model, run 25
+Leakage, FF         1.21 mW                       model, run 25
 ==================  ============================  ================
 
 .. end of generated table

@@ -64,8 +64,8 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 21   Sign-off          +16.2    0      +9.3    0         0    --      --
 22   Sign-off, part    +24.7    0      +0.6    0         0    --      --
 23   Sign-off          +19.6    0      +0.1    0         0    --      57,198
-24   Record sign-off   «S24»    0      «H24»   0         0    31,960  58,423
-25   Release sign-off  «S25»    0      «H25»   0         0    31,960  58,423
+24   Record sign-off   +14.3    0      +15.1   0         0    31,960  58,423
+25   Release sign-off  +14.3    0      +15.1   0         0    31,960  58,423
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
