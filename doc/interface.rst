@@ -446,9 +446,10 @@ written to memory (``m_axi_awvalid`` and ``m_axi_wvalid`` stay low).
 ``TIMEOUT`` holds the timeout T minus one, from 1 to 64 microseconds.
 The time base counts ``PRESCALE`` + 1 ``clk_core`` cycles a microsecond.
 The reset value 0x429 (1,066 cycles) is the microsecond of the 1,066 MHz
-grade. At 1,200 MHz software writes 0x4AF (1,200 cycles), or the tick
-comes every 888 ns and a timeout fires at 0.89 of its time (section
-7.2).
+grade. At 1,200 MHz software writes 0x4AF (1,200 cycles) after an APB
+reset and at power-up, or the tick comes every 888 ns and a timeout
+fires at 0.89 of its time (section 7.2). After a core reset alone the
+core takes the value again by itself (section 7.4).
 The timeout applies to the oldest unreleased local record of each master
 and to the oldest partner record of each master in the hold buffer. A
 record captured or received at time t raises the fault between t + T
@@ -480,7 +481,8 @@ an error.
 =======  ==============  ====  ==========  ==================================
 Offset   Name            Acc   Reset       Fields
 =======  ==============  ====  ==========  ==================================
-0x000    ``ID``          RO    0x574C4201  Block identifier and version
+0x000    ``ID``          RO    0x574C4202  Block identifier and version
+                                           (0x574C4201 up to release 2.0)
 0x004    ``HWCFG``       RO    see fields  [3:0] LOG_BANKS, [15:8] hold
                                            entries (64), [23:16] outstanding
                                            releases (32)
@@ -520,16 +522,23 @@ core keeps its copy over an APB reset, so an APB reset alone returns
 the registers to their reset values while the core runs on with its
 last configuration, until the next write of either register copies both
 reset values with the new one. A core reset returns the core's copy to
-the reset values above.
+the reset values above, and the core then takes both registers again
+as they read on APB, without a write (section 7.4).
 
 At 1,200 MHz the reset value of ``PRESCALE`` is wrong for the grade, so
-software must write ``PRESCALE`` with 0x4AF after every core reset and
-every APB reset, before it sends traffic and before or together with
-any write of ``TIMEOUT``. A core reset alone leaves 0x4AF readable on
-APB while the core runs on 0x429, and an APB reset alone followed by a
-``TIMEOUT`` write would copy 0x429 into the core. The grade is not
-readable from ``ID`` or ``HWCFG``; software takes it from the SoC's
-clock setting.
+software must write ``PRESCALE`` with 0x4AF at power-up and after every
+APB reset, before it sends traffic and before or together with any
+write of ``TIMEOUT``. An APB reset alone followed by a ``TIMEOUT``
+write would copy 0x429 into the core. After a core reset alone no write
+is needed: the reload of section 7.4 copies 0x4AF back into the core.
+The grade is not readable from ``ID`` or ``HWCFG``; software takes it
+from the SoC's clock setting.
+
+Up to release 2.0 (``ID`` 0x574C4201) there is no reload: a core reset
+alone leaves 0x4AF readable on APB while the core runs on 0x429, so
+software must also write ``PRESCALE`` after every core reset. Software
+that reads ``ID`` can keep one routine for both: the write after a core
+reset is harmless on release 2.1.
 
 7.3 Log readout
 ---------------
@@ -548,6 +557,81 @@ has completed stays valid over a core reset, until the next write to
 modulo ``LOG_BANKS`` x 32) is stored in bank ``(m + i) mod LOG_BANKS``
 at row ``m x 32 + i div LOG_BANKS``.
 
+7.4 Reload after a core reset
+-----------------------------
+
+From release 2.1 (``ID`` 0x574C4202), the end of a core reset starts a
+copy of ``TIMEOUT`` and ``PRESCALE`` into the core, as though software
+had written them. The edges below are counted from the first ``pclk``
+edge that samples ``rst_core_n`` high (edge 1); a rise within the setup
+time of the synchronizer may be taken one edge later.
+
+- The APB side sees the core leave reset on edge 2. The copy is
+  requested on edge 3, or on edge 4 when a write of ``TIMEOUT`` or
+  ``PRESCALE`` completes on edge 3.
+- The copy lands in the core at most 4 ``clk_core`` cycles after the
+  ``pclk`` edge that requests it. The whole window, from the rise of
+  ``rst_core_n`` to the copy, is at most 4 ``pclk`` cycles and 4
+  ``clk_core`` cycles: 44 ns
+  at 1,066 MHz and 43 ns at 1,200 MHz with ``pclk`` at 100 MHz, which is
+  at most 53 ``clk_core`` cycles.
+- Until the copy lands the core runs on the reset values. The AXI and
+  PHY ports may already be in use (section 8.3). The time base starts
+  at the end of the core reset and ticks when its count reaches the
+  ``PRESCALE`` that the core holds; the copy lands before that count
+  reaches 53, so whenever ``PRESCALE`` is 53 or more the first tick
+  already uses the copied value. A record captured inside the window
+  therefore carries the same epoch as one captured just after it, and
+  is aged against the copied ``TIMEOUT``, since ageing is judged only
+  at ticks.
+
+Where the reload meets other events, the outcome is as follows.
+
+==================================  ==========================================
+Event                               Outcome
+==================================  ==========================================
+``TIMEOUT`` or ``PRESCALE`` write   A write that completes before the copy is
+completing during the core reset    requested is carried by the copy. A write
+or in the window                    that completes after it waits until the
+                                    copy is acknowledged in the APB domain, as
+                                    any write waits for the copy before it,
+                                    and then copies both registers again. The
+                                    order of a write and the reload in the
+                                    same ``pclk`` cycle is free: the core ends
+                                    with the written value either way.
+A copy in flight when a core reset  Lost with the reset. The reload after the
+is asserted                         reset carries both registers as they read
+                                    then, the write that started the lost copy
+                                    included.
+A second core reset in the window   The window starts again at the end of the
+or during the reload                last core reset; one copy follows it.
+                                    Copies are never doubled into a wrong
+                                    value: each carries both registers as
+                                    they read when it is requested.
+APB reset and core reset together,  If the APB reset ends first, the reload
+or in either order                  copies the reset values. If the APB reset
+                                    is still asserted when the APB side sees
+                                    the core leave reset, there is no reload
+                                    and the core keeps the reset values. In
+                                    both cases the core ends with the values
+                                    that the registers read. Software writes
+                                    ``PRESCALE`` after the APB reset, as after
+                                    any APB reset (section 7.2).
+APB reset asserted during the       The copy may land with the values before
+reload                              the APB reset or not at all; the registers
+                                    read their reset values. The write that
+                                    software makes after the APB reset copies
+                                    both registers.
+APB reset alone                     No reload: the registers return to their
+                                    reset values and the core runs on its last
+                                    copy, as in release 2.0.
+Register read in the same cycles    Reads of ``TIMEOUT`` and ``PRESCALE``
+                                    return the APB-side registers, never the
+                                    core's copy. The reload changes no read
+                                    value, no ``apb_pready`` timing and no
+                                    ``apb_pslverr``.
+==================================  ==========================================
+
 8 Resets
 ========
 
@@ -563,7 +647,9 @@ Reset             Effect
                   buffer lists, credits, faults and the core's copy of the
                   configuration. Also asserts the link receive reset and
                   resets ``fault``. Log and hold-buffer contents are not
-                  cleared and are never read before being written.
+                  cleared and are never read before being written. From
+                  release 2.1 the core then takes ``TIMEOUT`` and
+                  ``PRESCALE`` again from APB (section 7.4).
 ``rst_lrx_n``     Empties the receive FIFO and the receive pair assembly.
                   While the core runs, this raises a link fault.
 ``rst_apb_n``     Returns the registers to their reset values and ends any

@@ -744,3 +744,153 @@ share stays at 95.7%. The spares add no timing path, since every input
 is constant. A metal-only fix cuts a spare's inputs from its tie net,
 wires them to the logic and reroutes only the nets it touches, with the
 base layers and the placement unchanged.
+
+13 Configuration reload of release 2.1
+======================================
+
+Release 2.1 makes the core take ``TIMEOUT`` and ``PRESCALE`` again after
+a core reset, without a write, and reads ``ID`` as 0x574C4202
+(interface specification, section 7.4). It is a metal-only change on
+the spare cells of release 2.0: every base-layer cell keeps its type
+and place, and only M1 to M4 and the vias V1 to V3 change.
+
+13.1 Change
+-----------
+
+The copy into the core already has a pending flag on the PCLK side
+(``cfg_pending_q``), which a write sets and which raises the request
+once the core is up and the previous handshake has ended. The reload
+holds that flag set while the APB side sees the core in reset, so the
+request rises two or three ``pclk`` edges after the core leaves reset
+and copies both registers as they read. An APB reset clears the flag
+as before, so an APB reset alone starts no copy. The change adds no
+state bit, no crossing and no path into the CLK_CORE domain, and the
+copy uses the handshake and the core-side registers of release 2.0
+unchanged.
+
+In gates, with R the synchronized APB reset released (``rst_n`` of the
+APB reset synchronizer, test mode included) and ``core_up`` the output
+of the core-up synchronizer:
+
+- ``cfg_pending_q`` next = old next | (R & ~``core_up``)
+- ``prdata_q[0]`` next = old next & ~``id_read``
+- ``prdata_q[1]`` next = old next | ``id_read``
+
+``id_read`` is the term that loads ``ID`` into the read data register,
+R & (address 0x000) & (an idle read start, or a snapshot state whose
+core went into reset). The netlist of release 2.0 already holds it
+inverted, on the net ``_21724_`` (a NAND2 that feeds the OR trees of
+the ``ID`` bits), and holds ~R on ``net16152`` and ~``core_up`` on
+``net1483``. These three nets were found by random simulation of the
+read-data and pending cones of the final netlist and then confirmed by
+enumerating every value of their 19 inputs; the equivalence proof of
+the ECO's netlist against the patched RTL settles the whole change.
+``ID`` differs from 0x574C4201 in bits 0 and 1 only, and neither bit of
+the old value is set by any other register at address 0x000, so the
+two terms are exact.
+
+13.2 Spare cells and connections
+--------------------------------
+
+Five cells of the PCLK group (``spare_apb_0``) carry the change. The
+group stands at x = 297.9 um, y = 179.6 um, 19.2 um east of its place
+at the edge of the register block's fence (section 12.6). It is still
+the nearest group to the APB registers; the next ones (``link_1``,
+``ungated_0``) stand 75 and 98 um away. The table gives each cell, its
+inputs, the tie nets that its inputs leave and its output.
+
+=========================  ==================================  ==========================  ====================
+Spare cell                 Inputs                              Cut from                    Output drives
+=========================  ==================================  ==========================  ====================
+``and2x2_0``               A ``_21507_``, B ``_21724_``        tie1, tie2                  ``prdata_q[0]`` D
+``invx2_0``                A ``_21724_``                       tie2                        ``or2x2_0`` B
+``or2x2_0``                A ``_21524_``, B ``invx2_0`` Y      tie0, tie1                  ``prdata_q[1]`` D
+``invx2_1``                A ``net16152``                      tie0                        ``ao22x1_0`` B1
+``ao22x1_0``               A1 ``net19947``, A2 tie-high,       tie1, tie2, tie0, tie1      ``cfg_pending_q`` D
+                           B1 ``invx2_1`` Y, B2 ``net1483``
+=========================  ==================================  ==========================  ====================
+
+The three D pins leave their old nets, which now drive the spare cells.
+The planned connections and their Manhattan lengths from the placed
+pins of release 2.0 follow. All of them are routed on M1 to M4.
+
+==================  ==========================================  ===========
+Net                 Connection                                  Length, um
+==================  ==========================================  ===========
+``_21507_``         OAI21 at (256.1, 179.6) to ``and2x2_0``     43
+``eco_prdata0_d``   ``and2x2_0`` to ``prdata_q[0]`` (274.1,     27
+                    181.4)
+``_21724_``         NAND2 at (248.5, 176.8) to ``and2x2_0`` and 53
+                    ``invx2_0``
+``eco_id_read``     ``invx2_0`` to ``or2x2_0``                  3
+``_21524_``         OAI21 at (250.2, 180.4) to ``or2x2_0``      50
+``eco_prdata1_d``   ``or2x2_0`` to ``prdata_q[1]`` (249.9,      52
+                    182.0)
+``net16152``        buffer at (301.2, 178.7) to ``invx2_1``     3
+``eco_apb_run``     ``invx2_1`` to ``ao22x1_0``                 2
+``net1483``         inverter at (253.2, 181.2) to ``ao22x1_0``  46
+``net19947``        inverter at (297.2, 180.4) to ``ao22x1_0``  1
+``eco_pending_d``   ``ao22x1_0`` to ``cfg_pending_q`` (282.4,   21
+                    185.8)
+==================  ==========================================  ===========
+
+The tie nets ``spare_apb_0_tie0_net``, ``tie1_net`` and ``tie2_net`` lose
+those inputs and ``spare_apb_0_tiehi_net`` gains one, so 15 nets are
+routed again: the six signal nets above, five new nets and four tie
+nets. Every other spare of the group stays tied.
+
+13.3 Timing
+-----------
+
+Every new path lies in the PCLK domain (10 ns), apart from the read data
+paths that start at the CLK_CORE snapshot and readout registers and end
+at ``prdata_q``, whose bound is one core period (``set_max_delay``). The
+slacks below are those of release 2.0 (run 25's database, the project's
+own timing with its extracted parasitics), and the added delay is the
+estimate of one spare cell and the longer wire, about 70 ps at SS. Hold
+gains the same delay, so none of the endpoints loses hold.
+
+=======================  ============  ============  ============  ==========
+Endpoint                 Setup SS      Setup SS      Hold FF       Estimate
+                         1,200 MHz     1,066 MHz                   added
+=======================  ============  ============  ============  ==========
+``prdata_q[0]`` D        475.9 ps      580.9 ps      95.0 ps       +70 ps
+``prdata_q[1]`` D        540.7 ps      645.7 ps      78.8 ps       +70 ps
+``cfg_pending_q`` D      9,035 ps      9,035 ps      115.5 ps      +60 ps
+=======================  ============  ============  ============  ==========
+
+The ``ID`` term starts at the APB input ports, whose budget leaves 3.7 ns
+at SS before the change, and the pending term at PCLK registers.
+
+13.4 Scan, reset and masks
+--------------------------
+
+No spare flop is used, so no state bit is added that scan does not
+load. The three changed registers are scan flops of their chains; their
+scan input and enable stay as they are, so every chain keeps its order
+and length, and in capture the registers take the new function. After
+an APB reset ``cfg_pending_q`` is cleared as before and then follows the
+core-up synchronizer, which the core reset clears asynchronously, so no
+register can hold X after reset. Each spare used here was a dont_touch
+cell with all inputs tied, so its output was open and no logic changes
+beyond the three D pins.
+
+The change is routed on release 2.0's final database. The script cuts
+the spare inputs from their tie nets, connects them, and removes the
+wires of the 15 nets. In a scratch copy every other net becomes a
+special net with its shapes as special wires, so the router cannot
+move it, and the 15 nets are routed with M4 as their top layer. Their
+wires are then put back into the database. The keep list of the
+sign-off's ``[frozen]`` table holds the base layers, the clock tree,
+the ports, the pins, their order and the outline, and its layers list
+holds V4 to V8 and M5 to M9, since each changed mask is a cost of the
+fix. The six signal nets that gain a load were chosen among nets that
+carry the same function for having no wire above M4 in release 2.0
+(``_01507_``, ``_21485_``, ``net15984`` and ``_12601_`` reach M5 to M7).
+
+13.5 Goals
+----------
+
+The goals of both sign-off configurations follow from the tables
+above: no cell added, removed, resized or moved, and at most 15 nets
+rerouted.
