@@ -290,3 +290,68 @@ B18    risk      Spares could upset scan, equivalence and     The sign-off check
                  fanout checks, and a used spare flop is a    with spares; a used spare flop must stay  ``rtl``, ``electrical``; open
                  non-scan state bit.                          out of the chains' capture (listed).      item
 =====  ========  ===========================================  ========================================  ================================
+
+1.7 Review of the reload change
+-------------------------------
+
+The plan of release 2.1 (Anchovy-WLB implementation plan, section 13)
+was reviewed before the patch was written, by a reader who had only the
+requirements, the interface specification with the new section 7.4 and
+that plan section, and who ran nothing. Most findings asked what the
+plan took from release 2.0 without saying it; the answers went into
+section 13.1 of the plan and section 7.4 of the specification. The
+findings are listed in the table below with the runs that cover them
+(Anchovy-WLB layout runs 26 onwards).
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+C1     question  A copy in flight at a core reset could       The request falls on the first pclk edge  ``reload`` run, core reset with
+                 survive the reset and land after it, moving  of the reset and the core side's          a copy in flight, at both
+                 the reload later than the bound.             synchronizer and acknowledge are          periods
+                                                              cleared; the plan (13.1) and section 7.4
+                                                              say so.
+C2     gap       Section 7.4 put a write on edge 3 on edge 4  A write on edge 3 moves the request to    ``reload`` run, write swept over
+                 and also called the order free.              edge 4 and is carried by the copy; the    the edges around the release, at
+                                                              table says so and no longer calls the     both periods
+                                                              order free.
+C3     question  An APB reset that also cleared the core-up   Only ``rst_core_n`` clears that           ``reload`` run, APB reset alone
+                 synchronizer would start a reload of reset   synchronizer (plan 13.1); section 7.4     with a written ``TIMEOUT``
+                 values.                                      names it.
+C4     fault     The tie nets are routed again, and a tie     The three tie nets had no wire above M3   Sign-off ``frozen`` (layers V4
+                 wire above M4 would change a held mask.      in release 2.0; every other spare input   to V8, M5 to M9) and ``lvs``,
+                                                              stays tied.                               runs 26 onwards
+C5     question  Held clock nets lose their non-default       The kit has no antenna rules; the trunk   ``make eco21-trunk-report``;
+                 spacing in the scratch copy, and rerouted    report must show the tree unchanged.      sign-off ``routing``,
+                 nets cannot take diodes.                                                               ``antenna``, ``drc`` and
+                                                                                                        ``clocks``
+C6     question  The asynchronous fall of ``core_up`` now     It already reached the request and the    Sign-off ``crossings``;
+                 reaches the D pin of ``cfg_pending_q``.      read states in release 2.0; a metastable  ``reload`` run
+                                                              value at that edge is overwritten inside
+                                                              the reset (plan 13.1).
+C7     question  ``cfg_pending_q`` now depends on             Every reset order at power-up includes a  Reset-X check on the change's
+                 ``core_up`` and could hold X after an APB    core reset, which clears ``core_up``.     netlist (``make eco21-checks``);
+                 reset released before any core reset.                                                  ``powerup`` runs
+C8     question  A rewired D pin of a flop behind a scan mux  The three registers are scan flops        Scan shift through all 16 chains
+                 would break its chain.                       (SDFH) whose D is the functional input;   on the change's netlist (``make
+                                                              their SI and SE stay.                     eco21-checks``)
+C9     question  The equivalence proof holds test mode and    The proof's mode and assumptions are      ``make eco21-equivalence``;
+                 scan enable, and treats RTL X as free.       those of release 2.0; the scan paths are  sign-off ``equiv`` and ``rtl``
+                                                              checked by the shift check.
+C10    question  The timing estimate of +70 ps was not        Run 26 measured the routed change (plan   Sign-off ``slack`` and
+                 derived per endpoint, and the other sinks    13.3); the sign-off times every sink      ``electrical`` at both grades
+                 of the rerouted nets were not listed.        with its slew and load limits.
+C11    gap       No record can be captured inside the         Section 7.4 says so and states what       ``reload`` run, timeout after a
+                 window, since capture needs credits that     beats accepted inside the window become.  core reset with ``PRESCALE`` at
+                 come after the 256-cycle quiet time.                                                   0x4AF
+C12    gap       The window bound of 43 ns was rounded down   The bound is 44 ns at both grades,        Section 7.4; ``reload`` run
+                 and left out the offset of edge 1.           counted from the rise of ``rst_core_n``
+                                                              with the setup time named.
+C13    gap       After an APB reset that ends first, the      The rows say so; the copy takes the       ``reload`` run, APB and core
+                 reload copies what software wrote since; a   registers within 4 ``clk_core`` cycles,   resets in both orders and
+                 copy could mix old and reset bits.           before the next pclk edge.                together
+C14    gap       It was not said whether a write during the   The write completes once the copy is      ``reload`` run, writes in each
+                 reload waits with ``apb_pready`` low.        acknowledged, at most 8 pclk cycles       pclk cycle around the release
+                                                              after the request, within the 64-cycle
+                                                              bound.
+=====  ========  ===========================================  ========================================  ================================

@@ -563,74 +563,91 @@ at row ``m x 32 + i div LOG_BANKS``.
 From release 2.1 (``ID`` 0x574C4202), the end of a core reset starts a
 copy of ``TIMEOUT`` and ``PRESCALE`` into the core, as though software
 had written them. The edges below are counted from the first ``pclk``
-edge that samples ``rst_core_n`` high (edge 1); a rise within the setup
+edge that samples ``rst_core_n`` high (edge 1), which follows the rise
+of ``rst_core_n`` by at most one ``pclk`` cycle; a rise within the setup
 time of the synchronizer may be taken one edge later.
 
-- The APB side sees the core leave reset on edge 2. The copy is
-  requested on edge 3, or on edge 4 when a write of ``TIMEOUT`` or
-  ``PRESCALE`` completes on edge 3.
+- The APB side sees the core leave reset on edge 2. Only
+  ``rst_core_n`` clears that synchronizer, so an APB reset never
+  starts a reload. The copy is requested on edge 3, or on edge 4 when a
+  write of ``TIMEOUT`` or ``PRESCALE`` completes on edge 3, and then
+  carries the written value.
 - The copy lands in the core at most 4 ``clk_core`` cycles after the
-  ``pclk`` edge that requests it. The whole window, from the rise of
-  ``rst_core_n`` to the copy, is at most 4 ``pclk`` cycles and 4
-  ``clk_core`` cycles: 44 ns
-  at 1,066 MHz and 43 ns at 1,200 MHz with ``pclk`` at 100 MHz, which is
-  at most 53 ``clk_core`` cycles.
-- Until the copy lands the core runs on the reset values. The AXI and
-  PHY ports may already be in use (section 8.3). The time base starts
-  at the end of the core reset and ticks when its count reaches the
-  ``PRESCALE`` that the core holds; the copy lands before that count
-  reaches 53, so whenever ``PRESCALE`` is 53 or more the first tick
-  already uses the copied value. A record captured inside the window
-  therefore carries the same epoch as one captured just after it, and
-  is aged against the copied ``TIMEOUT``, since ageing is judged only
-  at ticks.
+  ``pclk`` edge that requests it. From the rise of ``rst_core_n`` to
+  the copy the window is therefore at most 4 ``pclk`` cycles and 4
+  ``clk_core`` cycles, plus the synchronizer's setup time. With
+  ``pclk`` at 100 MHz that is at most 44 ns at both grades, or 47
+  ``clk_core`` cycles at 1,066 MHz and 53 at 1,200 MHz.
+- Until the copy lands the core runs on the reset values. No record
+  is captured inside the window, since capture needs a credit (section
+  4.1) and the partner's first credits come only after the quiet time
+  of 256 cycles (section 4.3). Beats may already be accepted into the
+  address queue and the holding register, and become records after the
+  copy. The time base starts at the end of the synchronized core reset
+  and ticks when its count reaches the ``PRESCALE`` that the core holds.
+  The count is below 53 when the copy lands, so with ``PRESCALE`` at 53
+  or more the first tick already uses the copied value, and every
+  record is aged against the copied ``TIMEOUT``. With a smaller
+  ``PRESCALE`` the first tick may come at once after the copy.
 
-Where the reload meets other events, the outcome is as follows.
+The copy takes both registers directly, within 4 ``clk_core`` cycles of
+the ``pclk`` edge that requests it and so before the next edge at which
+a write or an APB reset could change them. A copy therefore never mixes
+two values of a register. Where the reload meets other events, the
+outcome is as follows.
 
 ==================================  ==========================================
 Event                               Outcome
 ==================================  ==========================================
 ``TIMEOUT`` or ``PRESCALE`` write   A write that completes before the copy is
-completing during the core reset    requested is carried by the copy. A write
-or in the window                    that completes after it waits until the
-                                    copy is acknowledged in the APB domain, as
-                                    any write waits for the copy before it,
-                                    and then copies both registers again. The
-                                    order of a write and the reload in the
-                                    same ``pclk`` cycle is free: the core ends
-                                    with the written value either way.
-A copy in flight when a core reset  Lost with the reset. The reload after the
-is asserted                         reset carries both registers as they read
-                                    then, the write that started the lost copy
-                                    included.
+completing during the core reset    requested, on edge 3 included, is carried
+or in the window                    by the copy. A write whose transfer
+                                    starts while the copy is in flight is
+                                    completed, with ``apb_pready``, once the
+                                    copy is acknowledged in the APB domain,
+                                    as for any write that follows a copy,
+                                    which takes at most 8 ``pclk`` cycles
+                                    from the request. It then copies both
+                                    registers again. The core never ends with
+                                    a value older than the last completed
+                                    write. Writes during the core reset
+                                    complete at once.
+A copy in flight when a core reset  Dropped: the request falls on the first
+is asserted                         ``pclk`` edge of the reset, and the core
+                                    side's synchronizer and acknowledge are
+                                    held cleared, so the core never takes it
+                                    after the reset. The reload after the
+                                    reset carries both registers as they read
+                                    then, the write that started the dropped
+                                    copy included.
 A second core reset in the window   The window starts again at the end of the
-or during the reload                last core reset; one copy follows it.
-                                    Copies are never doubled into a wrong
-                                    value: each carries both registers as
-                                    they read when it is requested.
+or during the reload                last core reset, and one copy follows it.
 APB reset and core reset together,  If the APB reset ends first, the reload
-or in either order                  copies the reset values. If the APB reset
-                                    is still asserted when the APB side sees
-                                    the core leave reset, there is no reload
-                                    and the core keeps the reset values. In
-                                    both cases the core ends with the values
-                                    that the registers read. Software writes
-                                    ``PRESCALE`` after the APB reset, as after
-                                    any APB reset (section 7.2).
-APB reset asserted during the       The copy may land with the values before
-reload                              the APB reset or not at all; the registers
-                                    read their reset values. The write that
-                                    software makes after the APB reset copies
-                                    both registers.
+or in either order                  copies the registers as they read, which
+                                    are the reset values unless software has
+                                    written them since. If the APB reset is
+                                    still asserted when the APB side sees the
+                                    core leave reset, there is no reload and
+                                    the core keeps the reset values, which
+                                    the registers then read too.
+APB reset asserted during the       The copy lands with the values before the
+reload                              APB reset or not at all, and the
+                                    registers read their reset values.
 APB reset alone                     No reload: the registers return to their
                                     reset values and the core runs on its last
-                                    copy, as in release 2.0.
+                                    copy, as in release 2.0, until a write of
+                                    either register copies both.
 Register read in the same cycles    Reads of ``TIMEOUT`` and ``PRESCALE``
                                     return the APB-side registers, never the
                                     core's copy. The reload changes no read
-                                    value, no ``apb_pready`` timing and no
-                                    ``apb_pslverr``.
+                                    value, and no timing of ``apb_pready`` or
+                                    ``apb_pslverr`` of a read.
 ==================================  ==========================================
+
+After an APB reset the core's copy can differ from what the registers
+read, at both grades, until software writes a register. At 1,200 MHz
+software must write ``PRESCALE`` then (section 7.2); at 1,066 MHz it
+writes either register if it had changed them from their reset values.
 
 8 Resets
 ========

@@ -768,6 +768,24 @@ state bit, no crossing and no path into the CLK_CORE domain, and the
 copy uses the handshake and the core-side registers of release 2.0
 unchanged.
 
+The parts of release 2.0 that the reload rests on are these. The
+core-up synchronizer is two PCLK flops whose clear is ``rst_core_n``
+alone, so an APB reset leaves it up. While it reads the core in reset,
+the request is held low, and the core side's request synchronizer and
+acknowledge are cleared by the core reset, so a copy in flight is
+dropped and never taken after the reset. The acknowledge synchronizer
+on the PCLK side follows the cleared acknowledge within two edges, long
+before the 500 ns reset ends, so the handshake is idle when the core is
+seen up. The pending flag is set by a write in the cycle its registers
+change, and the request may not rise in a cycle whose state is the
+write's, so a write on edge 3 moves the request to edge 4 and is
+carried. The core samples the registers themselves, not a copy, while
+the request is high, and a write waits for the handshake to end. The
+fall of ``core_up`` at a core reset is asynchronous to PCLK, as in
+release 2.0, where it already feeds the request and the read states. A
+metastable value at that edge sets or keeps the flag, and the next edge,
+still inside the reset, sets it.
+
 In gates, with R the synchronized APB reset released (``rst_n`` of the
 APB reset synchronizer, test mode included) and ``core_up`` the output
 of the core-up synchronizer:
@@ -806,8 +824,8 @@ Spare cell                 Inputs                              Cut from         
 ``invx2_0``                A ``_21724_``                       tie2                        ``or2x2_0`` B
 ``or2x2_0``                A ``_21524_``, B ``invx2_0`` Y      tie0, tie1                  ``prdata_q[1]`` D
 ``invx2_1``                A ``net16152``                      tie0                        ``ao22x1_0`` B1
-``ao22x1_0``               A1 ``net19947``, A2 tie-high,       tie1, tie2, tie0, tie1      ``cfg_pending_q`` D
-                           B1 ``invx2_1`` Y, B2 ``net1483``
+``ao22x1_0``               A1 ``invx2_1`` Y, A2 ``net1483``,   tie1, tie2, tie0, tie1      ``cfg_pending_q`` D
+                           B1 and B2 ``net19947``
 =========================  ==================================  ==========================  ====================
 
 The three D pins leave their old nets, which now drive the spare cells.
@@ -835,9 +853,12 @@ Net                 Connection                                  Length, um
 ==================  ==========================================  ===========
 
 The tie nets ``spare_apb_0_tie0_net``, ``tie1_net`` and ``tie2_net`` lose
-those inputs and ``spare_apb_0_tiehi_net`` gains one, so 15 nets are
-routed again: the six signal nets above, five new nets and four tie
-nets. Every other spare of the group stays tied.
+those inputs, so 14 nets are routed again: the six signal nets above,
+five new nets and three tie nets. Every other spare of the group stays
+tied. The old next state of ``cfg_pending_q`` takes both B inputs of the
+AO22 rather than A1 with A2 tied high, because the router found no
+clean access to the AO22's pins among the packed spares with the tie
+and with the first order of inputs.
 
 13.3 Timing
 -----------
@@ -860,7 +881,13 @@ Endpoint                 Setup SS      Setup SS      Hold FF       Estimate
 =======================  ============  ============  ============  ==========
 
 The ``ID`` term starts at the APB input ports, whose budget leaves 3.7 ns
-at SS before the change, and the pending term at PCLK registers.
+at SS before the change, and the pending term at PCLK registers. The
+estimate is coarse for ``prdata_q[1]``, whose data now runs about 100 um
+from an OAI21xp5 through the OR2 and back. Run 26 measured the routed
+change with its extracted wires: setup at SS at 1,200 MHz 374.3 ps at
+``prdata_q[0]`` and 280.5 ps at ``prdata_q[1]``, which lost 260 ps on the
+weak OAI21 driving 54 um, and hold at FF from 98.8 ps up. The sign-off
+runs time every sink of the 14 nets with their slew and load limits.
 
 13.4 Scan, reset and masks
 --------------------------
@@ -877,9 +904,9 @@ beyond the three D pins.
 
 The change is routed on release 2.0's final database. The script cuts
 the spare inputs from their tie nets, connects them, and removes the
-wires of the 15 nets. In a scratch copy every other net becomes a
+wires of the 14 nets. In a scratch copy every other net becomes a
 special net with its shapes as special wires, so the router cannot
-move it, and the 15 nets are routed with M4 as their top layer. Their
+move it, and the 14 nets are routed with M4 as their top layer. Their
 wires are then put back into the database. The keep list of the
 sign-off's ``[frozen]`` table holds the base layers, the clock tree,
 the ports, the pins, their order and the outline, and its layers list
@@ -892,5 +919,5 @@ carry the same function for having no wire above M4 in release 2.0
 ----------
 
 The goals of both sign-off configurations follow from the tables
-above: no cell added, removed, resized or moved, and at most 15 nets
+above: no cell added, removed, resized or moved, and at most 14 nets
 rerouted.
