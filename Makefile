@@ -120,31 +120,32 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run of release 2.0: the layout at the 1,200 MHz grade to
-# GDS, release 1.1 rebuilt from its commit with the checksums of both
-# its final DEFs (its ECO's DEF is the start of the [frozen] slot), the
-# hand-off views and their model check at both grades, the sign-off of
-# both grades with the release bars, the trunk report, the project's own
-# checks and the equivalence of the final netlist. The 1,200 MHz
-# sign-off runs last, so that its power figures are the latest for the
-# integration tables. Each sign-off takes
-# about 25 minutes and up to 36 GB, so they run one after the other. A
-# release compares its figures with runs/signoff.csv, so a layout that
-# moves them is first signed off with SIGNOFF_OPTIONS=--record, which
-# writes that file, and the file is committed before the release run.
+# The release run of release 2.1: release 2.0's layout rebuilt at HEAD
+# and checked against its checksum, release 1.1 rebuilt from its commit
+# with both checksums, the metal-only change on release 2.0's database,
+# the hand-off views of the change and their model check at both grades,
+# the sign-off of both grades with the release bars, the trunk report,
+# the project's own checks and the equivalence of the change's netlist.
+# The 1,200 MHz sign-off runs last, so that its power figures are the
+# latest for the integration tables. Each sign-off takes about 25 minutes
+# and up to 36 GB, so they run one after the other, and so do the make
+# calls, which share the content stamps. A release compares its figures
+# with runs/signoff.csv, so a layout that moves them is first signed off
+# with SIGNOFF_OPTIONS=--record, which writes that file, and the file is
+# committed before the release run. Release 2.0's own sign-off is make
+# signoff-2.0.
 SIGNOFF_OPTIONS ?= --release
 signoff: $(FINAL_GDS)
-	@mkdir -p $(FLOW)/trunk
 	status=0; \
+	$(MAKE) release-2.0 || status=1; \
 	$(MAKE) release-defs || status=1; \
-	$(MAKE) handoff model-check || status=1; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(TRUNK_RUN) || status=1; \
-	$(MAKE) checks CHECK_STAGE=final || status=1; \
-	$(MAKE) check-link-gate || status=1; \
-	$(MAKE) equivalence-final || status=1; \
-	cat $(TRUNK); \
+	$(MAKE) eco21-layout eco21-synth eco21-synth-change || status=1; \
+	$(MAKE) handoff model-check HANDOFF_BUILD=$(ECO21) || status=1; \
+	signoff run signoff/$(DESIGN)_2_1.toml --out $(SIGNOFF)_2_1 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)_2_1_1200.toml --out $(SIGNOFF)_2_1_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) eco21-trunk-report || status=1; \
+	$(MAKE) eco21-checks || status=1; \
+	$(MAKE) eco21-equivalence eco21-equivalence-synth || status=1; \
 	exit $$status
 
 picture: $(PLACED)

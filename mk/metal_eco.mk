@@ -20,7 +20,7 @@ RELEASE_2_0    := release/2.0.md5
 
 ECO21_ENV := FLOW_BUILD=$(ECO21) ECO_SETTINGS=$(ECO21_SETTINGS)
 
-.PHONY: eco21-source eco21-synth eco21-layout eco21-trunk-report eco21-checks eco21-equivalence eco21-function \
+.PHONY: eco21-source eco21-synth eco21-synth-change eco21-equivalence-synth eco21-layout eco21-trunk-report eco21-checks eco21-equivalence eco21-function \
         release-2.0 release-2.0-fails picture-eco21 signoff-2.0
 
 $(ECO21)/%.inputs: FORCE
@@ -57,6 +57,22 @@ eco21-synth: $(ECO21_NETLIST)
 $(ECO21_NETLIST): $(ECO21)/synth.inputs $(ECO21_DESIGN)
 	@mkdir -p $(@D)
 	$(SYNTHESIS) $(ECO21_SOURCE)/files.f $(@D) $(LOG_BANKS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+
+# The sign-off's register-by-register proof compares the layout with a
+# synthesized netlist. A new synthesis of the patched RTL shapes the
+# SEC-DED trees differently from release 2.0's, and one syndrome register
+# stays undecided against the layout, so the change is applied to
+# release 2.0's synthesized netlist as well. That netlist is proved
+# against the patched RTL in full (eco21-equivalence-synth).
+ECO21_CHANGED := $(ECO21)/synth_change/$(DESIGN).v
+
+eco21-synth-change: $(ECO21_CHANGED)
+$(ECO21_CHANGED): $(NETLIST) eco/reload_id.synth scripts/patch_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/patch_netlist.py $(NETLIST) eco/reload_id.synth $@
+
+eco21-equivalence-synth: $(ECO21_CHANGED) $(ECO21_DESIGN)
+	$(EQUIVALENCE) $(ECO21_SOURCE)/files.f $(ECO21_CHANGED) $(ECO21)/equivalence_synth $(LOG_BANKS) $(FLOW)/synth/stages
 
 # --------------------------------------------------------------
 # Layout

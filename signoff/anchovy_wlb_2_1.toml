@@ -10,7 +10,7 @@ include = ["signoff/anchovy_wlb.limits.toml", "signoff/anchovy_wlb.checks.toml"]
 design  = "build/eco21/src/design.json"
 
 [files]
-synth = "build/eco21/synth/anchovy_wlb.v"
+synth = "build/eco21/synth_change/anchovy_wlb.v"
 def   = "build/eco21/final/anchovy_wlb.def"
 gds   = "build/eco21/final/anchovy_wlb.gds"
 
