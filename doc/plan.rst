@@ -761,12 +761,11 @@ The copy into the core already has a pending flag on the PCLK side
 (``cfg_pending_q``), which a write sets and which raises the request
 once the core is up and the previous handshake has ended. The reload
 holds that flag set while the APB side sees the core in reset, so the
-request rises two or three ``pclk`` edges after the core leaves reset
-and copies both registers as they read. An APB reset clears the flag
-as before, so an APB reset alone starts no copy. The change adds no
-state bit, no crossing and no path into the CLK_CORE domain, and the
-copy uses the handshake and the core-side registers of release 2.0
-unchanged.
+request rises on edge 3 or 4 of section 7.4 and copies both registers
+as they read. An APB reset clears the flag as before, so an APB reset
+alone starts no copy. The change adds no state bit, no crossing and no
+path into the CLK_CORE domain, and the copy uses the handshake and the
+core-side registers of release 2.0 unchanged.
 
 The parts of release 2.0 that the reload rests on are these. The
 core-up synchronizer is two PCLK flops whose clear is ``rst_core_n``
@@ -786,79 +785,71 @@ release 2.0, where it already feeds the request and the read states. A
 metastable value at that edge sets or keeps the flag, and the next edge,
 still inside the reset, sets it.
 
-In gates, with R the synchronized APB reset released (``rst_n`` of the
-APB reset synchronizer, test mode included) and ``core_up`` the output
-of the core-up synchronizer:
+In gates, with R the synchronized APB reset released (test mode
+included), ``core_up`` the output of the core-up synchronizer and
+``id_read`` the term that loads ``ID`` into the read data register
+(R, address 0x000 and a read that takes a local register):
 
 - ``cfg_pending_q`` next = old next | (R & ~``core_up``)
 - ``prdata_q[0]`` next = old next & ~``id_read``
 - ``prdata_q[1]`` next = old next | ``id_read``
 
-``id_read`` is the term that loads ``ID`` into the read data register,
-R & (address 0x000) & (an idle read start, or a snapshot state whose
-core went into reset). The netlist of release 2.0 already holds it
-inverted, on the net ``_21724_`` (a NAND2 that feeds the OR trees of
-the ``ID`` bits), and holds ~R on ``net16152`` and ~``core_up`` on
-``net1483``. These three nets were found by random simulation of the
-read-data and pending cones of the final netlist and then confirmed by
-enumerating every value of their 19 inputs; the equivalence proof of
-the ECO's netlist against the patched RTL settles the whole change.
-``ID`` differs from 0x574C4201 in bits 0 and 1 only, and neither bit of
-the old value is set by any other register at address 0x000, so the
-two terms are exact.
+``ID`` differs from 0x574C4201 in bits 0 and 1 only. The netlist of
+release 2.0 holds the address-zero decode on ``net15424``, ~(R & local
+read) on ``net9070``, ~R on ``net16152`` and ``core_up`` on
+``_21485_``, so ``id_read`` is built from the first two. These nets
+were found by random simulation of the read-data and pending cones of
+the final netlist and confirmed by enumerating every value of their 19
+inputs.
+
+Bit 1 does not take ``id_read`` at its D pin. Its old next state comes
+from an OAI21xp5 about 50 um from the spare group, and the first layout
+(run 26) broke the 320 ps slew limit on that wire. Instead the term
+enters the bit's read multiplexer further up, at the group's own end of
+the die: the select term ``_21511_`` of a ``LOG_DATA`` word, which runs
+through two inverters to an OAI211 of bit 1, is ANDed with
+~``id_read``. At an ``ID`` read the OAI211 then gives 1, the NOR4 after
+it 0, and the bit's OAI21 1; at every other read, and whenever the read
+data register is not loaded from a local register, the bit is as
+before. This place was found by a search that tried an AND or OR with
+``id_read`` at every pin of the bit's cone in random simulation; the
+equivalence proof of the ECO's netlist against the patched RTL settles
+the whole change.
 
 13.2 Spare cells and connections
 --------------------------------
 
-Five cells of the PCLK group (``spare_apb_0``) carry the change. The
+Seven cells of the PCLK group (``spare_apb_0``) carry the change. The
 group stands at x = 297.9 um, y = 179.6 um, 19.2 um east of its place
 at the edge of the register block's fence (section 12.6). It is still
 the nearest group to the APB registers; the next ones (``link_1``,
 ``ungated_0``) stand 75 and 98 um away. The table gives each cell, its
-inputs, the tie nets that its inputs leave and its output.
+inputs and its output.
 
-=========================  ==================================  ==========================  ====================
-Spare cell                 Inputs                              Cut from                    Output drives
-=========================  ==================================  ==========================  ====================
-``and2x2_0``               A ``_21507_``, B ``_21724_``        tie1, tie2                  ``prdata_q[0]`` D
-``invx2_0``                A ``_21724_``                       tie2                        ``or2x2_0`` B
-``or2x2_0``                A ``_21524_``, B ``invx2_0`` Y      tie0, tie1                  ``prdata_q[1]`` D
-``invx2_1``                A ``net16152``                      tie0                        ``ao22x1_0`` B1
-``ao22x1_0``               A1 ``invx2_1`` Y, A2 ``net1483``,   tie1, tie2, tie0, tie1      ``cfg_pending_q`` D
-                           B1 and B2 ``net19947``
-=========================  ==================================  ==========================  ====================
+=========================  ==================================  ==============================
+Spare cell                 Inputs                              Output drives
+=========================  ==================================  ==============================
+``invx2_1``                ``net9070``                         ``nand2xp5_1`` B
+``nand2xp5_1``             ``net15424``, ``invx2_1``           ``and2x2_0``, ``nand2xp5_0``
+``and2x2_0``               ``_21507_``, ``nand2xp5_1``         ``prdata_q[0]`` D
+``nand2xp5_0``             ``_21511_``, ``nand2xp5_1``         ``invx2_0``
+``invx2_0``                ``nand2xp5_0``                      ``rebuffer15996`` A
+``nor2xp33_0``             ``net16152``, ``_21485_``           ``or2x2_0`` B
+``or2x2_0``                ``net19947``, ``nor2xp33_0``        ``cfg_pending_q`` D
+=========================  ==================================  ==============================
 
-The three D pins leave their old nets, which now drive the spare cells.
-The planned connections and their Manhattan lengths from the placed
-pins of release 2.0 follow. All of them are routed on M1 to M4.
-
-==================  ==========================================  ===========
-Net                 Connection                                  Length, um
-==================  ==========================================  ===========
-``_21507_``         OAI21 at (256.1, 179.6) to ``and2x2_0``     43
-``eco_prdata0_d``   ``and2x2_0`` to ``prdata_q[0]`` (274.1,     27
-                    181.4)
-``_21724_``         NAND2 at (248.5, 176.8) to ``and2x2_0`` and 53
-                    ``invx2_0``
-``eco_id_read``     ``invx2_0`` to ``or2x2_0``                  3
-``_21524_``         OAI21 at (250.2, 180.4) to ``or2x2_0``      50
-``eco_prdata1_d``   ``or2x2_0`` to ``prdata_q[1]`` (249.9,      52
-                    182.0)
-``net16152``        buffer at (301.2, 178.7) to ``invx2_1``     3
-``eco_apb_run``     ``invx2_1`` to ``ao22x1_0``                 2
-``net1483``         inverter at (253.2, 181.2) to ``ao22x1_0``  46
-``net19947``        inverter at (297.2, 180.4) to ``ao22x1_0``  1
-``eco_pending_d``   ``ao22x1_0`` to ``cfg_pending_q`` (282.4,   21
-                    185.8)
-==================  ==========================================  ===========
-
-The tie nets ``spare_apb_0_tie0_net``, ``tie1_net`` and ``tie2_net`` lose
-those inputs, so 14 nets are routed again: the six signal nets above,
-five new nets and three tie nets. Every other spare of the group stays
-tied. The old next state of ``cfg_pending_q`` takes both B inputs of the
-AO22 rather than A1 with A2 tied high, because the router found no
-clean access to the AO22's pins among the packed spares with the tie
-and with the first order of inputs.
+The inputs leave the group's three tie nets, which are routed again
+without them; every other spare of the group stays tied. Two D pins and
+the inverter ``rebuffer15996`` leave their old nets (``_21507_``,
+``net19947`` and ``_21511_``), which now drive the spares. Of the nets
+that only gain a load, ``_21485_`` and ``net15424`` run on M5 and M6,
+so they keep their wires and get a branch on M2 to M4 from a pin near
+the group (``_76088_`` B and ``_53788_`` B). ``net9070`` and
+``net16152`` stay below M5 and are routed again whole. So 17 nets
+change: 15 routed again (five old signal nets, three tie nets and seven
+new nets) and two with a branch. The lengths of run 27's route are in
+its record; the longest new wires are ``_21507_`` (46 um) and
+``net9070`` (62 um, a BUFx3 with 12 loads).
 
 13.3 Timing
 -----------
@@ -866,58 +857,60 @@ and with the first order of inputs.
 Every new path lies in the PCLK domain (10 ns), apart from the read data
 paths that start at the CLK_CORE snapshot and readout registers and end
 at ``prdata_q``, whose bound is one core period (``set_max_delay``). The
-slacks below are those of release 2.0 (run 25's database, the project's
-own timing with its extracted parasitics), and the added delay is the
-estimate of one spare cell and the longer wire, about 70 ps at SS. Hold
-gains the same delay, so none of the endpoints loses hold.
+slacks of release 2.0 (run 25's database, the project's own timing with
+its extracted parasitics) and of the change's routed database (run 27,
+same method) are below, at 1,200 MHz; at 1,066 MHz the setup slacks of
+the read data paths are 105 ps larger.
 
-=======================  ============  ============  ============  ==========
-Endpoint                 Setup SS      Setup SS      Hold FF       Estimate
-                         1,200 MHz     1,066 MHz                   added
-=======================  ============  ============  ============  ==========
-``prdata_q[0]`` D        475.9 ps      580.9 ps      95.0 ps       +70 ps
-``prdata_q[1]`` D        540.7 ps      645.7 ps      78.8 ps       +70 ps
-``cfg_pending_q`` D      9,035 ps      9,035 ps      115.5 ps      +60 ps
-=======================  ============  ============  ============  ==========
+=======================  ============  ============  ============  ============
+Endpoint                 Setup SS      Setup SS      Hold FF       Hold FF
+                         release 2.0   release 2.1   release 2.0   release 2.1
+=======================  ============  ============  ============  ============
+``prdata_q[0]`` D        475.9 ps      365.1 ps      95.0 ps       107.2 ps
+``prdata_q[1]`` D        540.7 ps      538.8 ps      78.8 ps       78.1 ps
+``cfg_pending_q`` D      9,035 ps      9,019 ps      115.5 ps      122.2 ps
+=======================  ============  ============  ============  ============
 
-The ``ID`` term starts at the APB input ports, whose budget leaves 3.7 ns
-at SS before the change, and the pending term at PCLK registers. The
-estimate is coarse for ``prdata_q[1]``, whose data now runs about 100 um
-from an OAI21xp5 through the OR2 and back. Run 26 measured the routed
-change with its extracted wires: setup at SS at 1,200 MHz 374.3 ps at
-``prdata_q[0]`` and 280.5 ps at ``prdata_q[1]``, which lost 260 ps on the
-weak OAI21 driving 54 um, and hold at FF from 98.8 ps up. The sign-off
-runs time every sink of the 14 nets with their slew and load limits.
+The ``ID`` terms start at the APB input ports, whose budget leaves about
+3.7 ns at SS, and the pending term at PCLK registers. The sign-off runs
+time every sink of the 17 nets with their slew and load limits.
 
 13.4 Scan, reset and masks
 --------------------------
 
 No spare flop is used, so no state bit is added that scan does not
-load. The three changed registers are scan flops of their chains; their
-scan input and enable stay as they are, so every chain keeps its order
-and length, and in capture the registers take the new function. After
-an APB reset ``cfg_pending_q`` is cleared as before and then follows the
-core-up synchronizer, which the core reset clears asynchronously, so no
-register can hold X after reset. Each spare used here was a dont_touch
-cell with all inputs tied, so its output was open and no logic changes
-beyond the three D pins.
+load. The three registers whose next state changes are scan flops of
+their chains; their scan input and enable stay as they are, so every
+chain keeps its order and length, and in capture the registers take
+the new function. After an APB reset ``cfg_pending_q`` is cleared as
+before and then follows the core-up synchronizer, which the core reset
+clears asynchronously, so no register can hold X after reset. Each
+spare used here was a dont_touch cell with all inputs tied, so its
+output was open and no logic changes beyond the three next states.
 
 The change is routed on release 2.0's final database. The script cuts
 the spare inputs from their tie nets, connects them, and removes the
-wires of the 14 nets. In a scratch copy every other net becomes a
-special net with its shapes as special wires, so the router cannot
-move it, and the 14 nets are routed with M4 as their top layer. Their
-wires are then put back into the database. The keep list of the
-sign-off's ``[frozen]`` table holds the base layers, the clock tree,
-the ports, the pins, their order and the outline, and its layers list
-holds V4 to V8 and M5 to M9, since each changed mask is a cost of the
-fix. The six signal nets that gain a load were chosen among nets that
-carry the same function for having no wire above M4 in release 2.0
-(``_01507_``, ``_21485_``, ``net15984`` and ``_12601_`` reach M5 to M7).
+wires of the 15 nets that are routed again. In a scratch copy every
+other net becomes a special net with its shapes as special wires, so
+the router cannot move it; the two branched nets are held too, and each
+branch is an ordinary net from the chosen pin to the new loads. The
+router works on M2 to M4 only. The wires are then put back into the
+database, each branch into its net. The keep list of the sign-off's
+``[frozen]`` table holds the base layers, the clock tree, the ports,
+the pins, their order and the outline, and its layers list holds V4 to
+V8 and M5 to M9, since each changed mask is a cost of the fix.
+
+The sign-off's register-by-register proof compares the layout with a
+synthesized netlist. A new synthesis of the patched RTL shapes the
+SEC-DED trees differently from release 2.0's, and one syndrome register
+(``u_compare.s_hold_syndrome[7]``) stayed undecided against the layout
+in run 26. The change is therefore also applied to release 2.0's
+synthesized netlist (``eco/reload_id.synth``), which is proved against
+the patched RTL in full and is the sign-off's synthesized netlist.
 
 13.5 Goals
 ----------
 
 The goals of both sign-off configurations follow from the tables
-above: no cell added, removed, resized or moved, and at most 14 nets
+above: no cell added, removed, resized or moved, and at most 17 nets
 rerouted.

@@ -55,9 +55,27 @@ foreach object [lsort -unique $marked] {
 # Wires of the changed nets
 # --------------------------------------------------------------
 
-# Every changed net is routed again from its pins. A net that is left
-# with a single pin would be an open end of wire, which the change must
-# not leave.
+# Every changed net is routed again from its pins, apart from the tapped
+# nets, which keep their wires and get a branch. A net that is left with
+# a single pin would be an open end of wire, which the change must not
+# leave.
+set tapped [dict create]
+foreach {net_name target_inst target_pin} $eco_taps {
+    set pins {}
+    foreach {name pin connected} $eco_connections {
+        if {$connected eq $net_name} {
+            lappend pins "$name $pin"
+        }
+    }
+    dict set tapped $net_name [list "$target_inst $target_pin" {*}$pins]
+    set changed [dict remove $changed $net_name]
+}
+set handle [open $dir/taps.txt w]
+dict for {net_name pins} $tapped {
+    puts $handle "$net_name [join $pins { }]"
+}
+close $handle
+
 set names [lsort [dict keys $changed]]
 foreach name $names {
     set net [dict get $changed $name]
@@ -73,6 +91,6 @@ foreach name $names {
 set handle [open $dir/changed_nets.txt w]
 puts $handle [join $names \n]
 close $handle
-puts "ECO changed nets [llength $names]"
+puts "ECO changed nets [llength $names], tapped nets [dict size $tapped]"
 
 write_def $dir/$design.def

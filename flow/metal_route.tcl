@@ -20,18 +20,29 @@ detailed_route -output_drc $dir/reports/route_drc.rpt \
 # meet another held wire at an end of line. Those markers lie between
 # held nets, which the splice does not take from here, so only markers
 # with a changed net among their sources count.
+# A branch starts on a pin that the held part of its net also reaches,
+# so the marker between the two parts of one net does not count either.
 set changed [split [string trim [exec cat $dir/changed_nets.txt]] \n]
+set joined {}
+foreach line [split [string trim [exec cat $dir/taps.txt]] \n] {
+    set net [lindex $line 0]
+    lappend changed eco_tap_$net
+    lappend joined [lsort [list $net eco_tap_$net]]
+}
 set violations 0
 set held 0
+set same 0
 foreach {type sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $dir/reports/route_drc.rpt]] {
-    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
-    if {[llength [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]]} {
+    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+    if {$nets in $joined} {
+        incr same
+    } elseif {[llength [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]]} {
         incr violations
     } else {
         incr held
     }
 }
-puts "router violations: $violations on changed nets, $held between held nets"
+puts "router violations: $violations on changed nets, $held between held nets, $same between the parts of a tapped net"
 if {$violations > 0} {
     error "detailed routing of the change left $violations violations"
 }

@@ -12,6 +12,7 @@ CHECK_STAGE   ?= place
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_CHAINS  ?= $(FLOW)/place/reports/scan_chains.txt
+BENCH_ROOT    ?= .
 CHECKS_DIR    := build/checks
 CASES_DIR     := $(CHECKS_DIR)/cases
 
@@ -44,7 +45,7 @@ check-reset-x:
 
 # Events into the link region against its gate, on the RTL
 check-link-gate:
-	GATE_SIM=$(GATE_SIM) scripts/check_link_gate.sh $(RTL_LIST) $(CHECKS_DIR)/link_gate
+	GATE_SIM=$(GATE_SIM) BENCH_ROOT=$(BENCH_ROOT) scripts/check_link_gate.sh $(RTL_LIST) $(CHECKS_DIR)/link_gate
 
 # --------------------------------------------------------------
 # Bad inputs

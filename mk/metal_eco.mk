@@ -87,13 +87,15 @@ $(ECO21_GDS): $(ECO21)/layout.inputs
 	$(ECO21_ENV) ECO_START=$(FINAL)/$(DESIGN).odb $(LAYOUT) flow/metal_eco.tcl > $(ECO21_EDIT)/edit.log 2>&1 || \
 	    (tail -20 $(ECO21_EDIT)/edit.log; false)
 	@grep -E '^ECO ' $(ECO21_EDIT)/edit.log
-	python3 scripts/hold_nets.py $(ECO21_EDIT)/$(DESIGN).def $(ECO21_EDIT)/changed_nets.txt $(ECO21_EDIT)/scratch.def
+	python3 scripts/hold_nets.py $(ECO21_EDIT)/$(DESIGN).def $(ECO21_EDIT)/changed_nets.txt $(ECO21_EDIT)/taps.txt \
+	    $(ECO21_EDIT)/scratch.def
 	$(ECO21_ENV) $(LAYOUT) flow/metal_route.tcl > $(ECO21_EDIT)/route.log 2>&1 || (tail -20 $(ECO21_EDIT)/route.log; false)
 	@grep -E '^router violations' $(ECO21_EDIT)/route.log
 	python3 scripts/splice_routes.py $(ECO21_EDIT)/$(DESIGN).def $(ECO21_EDIT)/routed.def $(ECO21_EDIT)/changed_nets.txt \
-	    $(ECO21_EDIT)/spliced.def
+	    $(ECO21_EDIT)/taps.txt $(ECO21_EDIT)/spliced.def
 	$(ECO21_ENV) $(LAYOUT) flow/metal_final.tcl > $(ECO21_FINAL)/final.log 2>&1 || (tail -20 $(ECO21_FINAL)/final.log; false)
-	python3 scripts/net_wires.py $(ECO21_FINAL)/$(DESIGN).def $(ECO21_EDIT)/changed_nets.txt $(ECO21_FINAL)/reports/change_nets.txt
+	{ cat $(ECO21_EDIT)/changed_nets.txt; cut -d' ' -f1 $(ECO21_EDIT)/taps.txt; } > $(ECO21_EDIT)/all_nets.txt
+	python3 scripts/net_wires.py $(ECO21_FINAL)/$(DESIGN).def $(ECO21_EDIT)/all_nets.txt $(ECO21_FINAL)/reports/change_nets.txt
 	@cat $(ECO21_FINAL)/reports/wns.txt $(ECO21_FINAL)/reports/hold.txt $(ECO21_FINAL)/reports/change_nets.txt
 	klayout -zz -r flow/stream.py -rd def=$(ECO21_FINAL)/$(DESIGN).def -rd gds=$(ECO21_FINAL)/stream.gds \
 	    > $(ECO21_FINAL)/stream.log 2>&1 || (tail -20 $(ECO21_FINAL)/stream.log; false)
@@ -114,8 +116,8 @@ eco21-trunk-report: $(ECO21_GDS) scripts/trunk_report.tcl
 # The scan chains are those of release 2.0's placement, which the change
 # keeps.
 eco21-checks: $(ECO21_GDS) $(ECO21_DESIGN)
-	$(MAKE) checks CHECK_DEF=$(ECO21_FINAL)/$(DESIGN).def CHECK_NETLIST=$(ECO21_FINAL)/$(DESIGN).v
-	$(MAKE) check-link-gate RTL_LIST=$(ECO21_SOURCE)/files.f
+	$(MAKE) checks CHECK_DEF=$(ECO21_FINAL)/$(DESIGN).def CHECK_NETLIST=$(ECO21_FINAL)/$(DESIGN).v CHECKS_DIR=$(ECO21)/checks
+	$(MAKE) check-link-gate RTL_LIST=$(ECO21_SOURCE)/files.f BENCH_ROOT=$(ECO21_SOURCE) CHECKS_DIR=$(ECO21)/checks
 
 eco21-equivalence: $(ECO21_GDS) $(ECO21_NETLIST)
 	$(EQUIVALENCE) $(ECO21_SOURCE)/files.f $(ECO21_FINAL)/$(DESIGN).v $(ECO21)/equivalence $(LOG_BANKS) $(ECO21)/synth/stages

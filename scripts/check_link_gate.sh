@@ -9,6 +9,7 @@
 # Runs every bench run of tb/runs.txt on the RTL with
 # tests/link_gate_checks.sv bound into the top. GATE_SIM names the
 # simulator script, which takes a file list, a top and plusargs.
+# BENCH_ROOT names a patched copy that holds its own tb/ and model/.
 set -uo pipefail
 
 if [ $# -ne 2 ] || [ -z "${GATE_SIM:-}" ]; then
@@ -18,21 +19,23 @@ fi
 rtl_list=$1
 out=$2
 mkdir -p "$out"
+bench=${BENCH_ROOT:-.}
 
 filelist=$out/files.f
 {
     sed -e 's://.*::' -e '/^ *$/d' "$rtl_list"
-    sed -e 's://.*::' -e '/^ *$/d' sim/models.f tb/bench.f
+    sed -e 's://.*::' -e '/^ *$/d' sim/models.f
+    sed -e 's://.*::' -e '/^ *$/d' -e "s:^tb/:$bench/tb/:" -e "s:^model/:$bench/model/:" "$bench/tb/bench.f"
     echo tests/link_gate_checks.sv
 } > "$filelist"
 
-runs=$(grep -c '^+test=' tb/runs.txt)
+runs=$(grep -c '^+test=' "$bench/tb/runs.txt")
 if [ "$runs" -eq 0 ]; then
-    echo "FAIL link_gate: no runs in tb/runs.txt"
+    echo "FAIL link_gate: no runs in $bench/tb/runs.txt"
     exit 2
 fi
 
-grep '^+test=' tb/runs.txt | while read -r args; do
+grep '^+test=' "$bench/tb/runs.txt" | while read -r args; do
     name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
     echo "SIM_THREADS=1 \"$GATE_SIM\" $filelist anchovy_wlb_tb $args > $out/$name.log 2>&1"
 done | xargs -P "${CHECK_JOBS:-5}" -I{} sh -c "{}"
@@ -52,7 +55,7 @@ while read -r args; do
     else
         echo "PASS link_gate $name"
     fi
-done < <(grep '^+test=' tb/runs.txt)
+done < <(grep '^+test=' "$bench/tb/runs.txt")
 
 if [ $failures -gt 0 ]; then
     echo "FAIL link_gate $failures of $runs runs"

@@ -4,12 +4,15 @@
 # Held nets of a metal-only change as special nets
 # ==============================================================
 
-"""Usage: hold_nets.py EDITED_DEF CHANGED_NETS SCRATCH_DEF
+"""Usage: hold_nets.py EDITED_DEF CHANGED_NETS TAPS SCRATCH_DEF
 
 Every net of EDITED_DEF that CHANGED_NETS does not name moves into the
 special nets, with each of its wires, vias and patches as a special
 wire, so that the router treats it as fixed metal. The changed nets
-stay ordinary nets, without wires."""
+stay ordinary nets, without wires. Each line of TAPS names a net that
+keeps its wires, a pin of it where a branch starts and the pins that the
+branch reaches; those pins form an ordinary net eco_tap_NET in the
+scratch copy, and the rest of the net is held."""
 
 import re
 import sys
@@ -67,8 +70,13 @@ def special_wiring(routing, name):
 
 
 def main():
-    edited, changed_file, scratch = sys.argv[1:4]
+    edited, changed_file, taps_file, scratch = sys.argv[1:5]
     changed = set(open(changed_file).read().split())
+    taps = {}
+    for line in open(taps_file):
+        words = line.split()
+        if words:
+            taps[words[0]] = [(words[i], words[i + 1]) for i in range(1, len(words), 2)]
     text = open(edited).read()
 
     start = text.index('\nNETS ')
@@ -88,13 +96,27 @@ def main():
         split = re.search(r'\+ (?:ROUTED|FIXED) ', entry)
         head = entry[:split.start()] if split else entry.rstrip().rstrip(';')
         connections = re.sub(r'\+ NONDEFAULTRULE \S+', '', head).rstrip()
+        if name in taps:
+            found.add(name)
+            branch = taps[name]
+            pins = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', connections)
+            plain = [(inst.replace('\\', ''), pin) for inst, pin in pins]
+            for pin in branch:
+                if pin not in plain:
+                    raise SystemExit('hold_nets: net %s has no pin %s %s' % (name, *pin))
+            text_pins = ' '.join('( %s %s )' % (inst, pin) for (inst, pin), (bare, bare_pin) in zip(pins, plain)
+                                 if (bare, bare_pin) not in branch)
+            branch_pins = ' '.join('( %s %s )' % (inst, pin) for (inst, pin), (bare, bare_pin) in zip(pins, plain)
+                                   if (bare, bare_pin) in branch)
+            kept.append('    - eco_tap_%s %s + USE SIGNAL ;' % (name, branch_pins))
+            connections = '    - %s %s + USE SIGNAL' % (header.group(1), text_pins)
         wiring = special_wiring(entry[split.start():].rstrip().rstrip(';'), name) if split else []
         if wiring:
             wiring[0] = '+ ROUTED' + wiring[0][3:]
             held.append(connections + '\n      ' + '\n      '.join(wiring) + ' ;')
         else:
             held.append(connections + ' ;')
-    missing = changed - found
+    missing = (changed | set(taps)) - found
     if missing:
         raise SystemExit('hold_nets: changed nets not in the DEF: %s' % ' '.join(sorted(missing)))
 

@@ -62,4 +62,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 14
+max    = 17
