@@ -126,23 +126,25 @@ trunk-report-fails: $(FINAL_GDS)
 # the hand-off views of the change and their model check at both grades,
 # the sign-off of both grades with the release bars, the trunk report,
 # the project's own checks and the equivalence of the change's netlist.
-# The 1,200 MHz sign-off runs last, so that its power figures are the
-# latest for the integration tables. Each sign-off takes about 25 minutes
-# and up to 36 GB, so they run one after the other, and so do the make
-# calls, which share the content stamps. A release compares its figures
-# with runs/signoff.csv, so a layout that moves them is first signed off
-# with SIGNOFF_OPTIONS=--record, which writes that file, and the file is
-# committed before the release run. Release 2.0's own sign-off is make
-# signoff-2.0.
+# Each sign-off takes about 30 minutes, so the two run side by side on
+# 7 threads each. The make calls run one after the other, since they
+# share the content stamps. The integration tables take the newest
+# sign-off report, so the 1,200 MHz one is touched before them. A
+# release compares its figures with runs/signoff.csv, so a layout that
+# moves them is first signed off with SIGNOFF_OPTIONS=--record, which
+# writes that file, and the file is committed before the release run.
+# Release 2.0's own sign-off is make signoff-2.0.
 SIGNOFF_OPTIONS ?= --release
+SIGNOFF_THREADS ?= 7
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(MAKE) release-2.0 || status=1; \
 	$(MAKE) release-defs || status=1; \
 	$(MAKE) eco21-layout eco21-synth eco21-synth-change || status=1; \
 	$(MAKE) handoff model-check HANDOFF_BUILD=$(ECO21) || status=1; \
-	signoff run signoff/$(DESIGN)_2_1.toml --out $(SIGNOFF)_2_1 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/$(DESIGN)_2_1_1200.toml --out $(SIGNOFF)_2_1_1200 -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(DESIGN)_2_1.toml --out $(SIGNOFF)_2_1 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
+	signoff run signoff/$(DESIGN)_2_1_1200.toml --out $(SIGNOFF)_2_1_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	wait $$first || status=1; \
 	$(MAKE) eco21-trunk-report || status=1; \
 	$(MAKE) eco21-checks || status=1; \
 	$(MAKE) eco21-equivalence eco21-equivalence-synth || status=1; \

@@ -245,6 +245,10 @@ enable_depth      ``tests/cases/deep_enable.def``, ``s_axi_wvalid``     FAIL, 4 
 reset_x           Placed netlist with the port buffer of                FAIL, ``m_axi_awvalid`` unknown at
                   ``m_axi_awvalid`` moved to an open net                560 ns
                   (``undriven_output.tcl``)
+release 2.0       A three-line DEF in place of release 2.0's final DEF  The checksum is refused
+                  (``make release-2.0-fails``)
+change's proof    Release 2.0's final netlist against the patched RTL   NOT-EQUIVALENT, first difference at
+                  of release 2.1 (``make eco21-equivalence-fails``)     ``apb_prdata[0]``
 ================  ====================================================  ====================================
 
 The two netlist copies are written under ``build/checks/cases`` from the
@@ -261,3 +265,7 @@ The outline and utilization are given by the sign-off placement figures
 (die and core area, width, height and utilization) and have no own
 check. Clock insertion delay, skew and trunk latency are given by the
 trunk report.
+
+The link gate check takes ``BENCH_ROOT``, a patched copy with its own
+``tb/`` and ``model/``, so that it runs the bench of release 2.1 on the
+patched RTL (``make eco21-checks``).

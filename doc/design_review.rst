@@ -338,9 +338,12 @@ C8     question  A rewired D pin of a flop behind a scan mux  The three register
 C9     question  The equivalence proof holds test mode and    The proof's mode and assumptions are      ``make eco21-equivalence``;
                  scan enable, and treats RTL X as free.       those of release 2.0; the scan paths are  sign-off ``equiv`` and ``rtl``
                                                               checked by the shift check.
-C10    question  The timing estimate of +70 ps was not        Run 26 measured the routed change (plan   Sign-off ``slack`` and
-                 derived per endpoint, and the other sinks    13.3); the sign-off times every sink      ``electrical`` at both grades
-                 of the rerouted nets were not listed.        with its slew and load limits.
+C10    question  The timing estimate of +70 ps was not        Run 26 broke the slew limit on three      Sign-off ``slack`` and
+                 derived per endpoint, and the other sinks    long wires from weak drivers; run 27      ``electrical`` at both grades
+                 of the rerouted nets were not listed.        routes from strong drivers and measured
+                                                              the change (plan 13.3); the sign-off
+                                                              times every sink with its slew and load
+                                                              limits.
 C11    gap       No record can be captured inside the         Section 7.4 says so and states what       ``reload`` run, timeout after a
                  window, since capture needs credits that     beats accepted inside the window become.  core reset with ``PRESCALE`` at
                  come after the 256-cycle quiet time.                                                   0x4AF

@@ -18,7 +18,11 @@ ASAP7 with nine SRAM macros, routed on M1 to M7 with its supply mesh on
 M8 and M9, and comes in two speed grades from one layout: CLK_CORE and
 CLK_LRX at 1,200 MHz (release 2.0) or at 1,066 MHz (the grade of
 releases 1.0 and 1.1). What is seen at its ports and registers is given
-in the Anchovy-WLB interface specification.
+in the Anchovy-WLB interface specification. Release 2.1 is release
+2.0 with a metal-only change on its spare cells (the configuration
+reload after a core reset and ``ID`` 0x574C4202): its cells, places,
+clock tree, pins and the masks from V4 up are those of release 2.0, and
+only M1 to M4 and V1 to V3 differ.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
@@ -364,6 +368,34 @@ asserted is completed by its flit B, so ``phy_tx_valid`` can stay high
 for one cycle after the reset edge. During a link receive reset the
 received flits are ignored. During an APB reset ``apb_pready`` is low.
 
+5.4 Software after each reset
+-----------------------------
+
+Release 2.1 (``ID`` 0x574C4202) takes ``TIMEOUT`` and ``PRESCALE`` into
+the core again after a core reset, within 44 ns of ``rst_core_n``
+rising, and no record is captured before that. Releases up to 2.0
+(``ID`` 0x574C4201) do not. The writes that software makes after each
+reset are listed in the table below. A routine that reads ``ID`` first
+can serve every release; the write after a core reset is harmless on
+release 2.1.
+
+==================  ===========================  ===========================
+Reset               Release 2.1                  Releases up to 2.0
+==================  ===========================  ===========================
+Power-up (both)     ``PRESCALE`` 0x4AF at        ``PRESCALE`` 0x4AF at
+                    1,200 MHz; ``TIMEOUT`` and   1,200 MHz; ``TIMEOUT`` and
+                    ``PRESCALE`` if other than   ``PRESCALE`` if other than
+                    the reset values             the reset values
+Core reset alone    None                         ``PRESCALE`` 0x4AF at
+                                                 1,200 MHz, and any value
+                                                 other than the reset value
+APB reset alone     As at power-up: the core     As at power-up
+                    runs on its last copy while
+                    the registers read their
+                    reset values
+Both, any order     As at power-up               As at power-up
+==================  ===========================  ===========================
+
 6 Test
 ======
 
@@ -429,10 +461,11 @@ MHz grade), CLK_LRX nominally the      covers the partner's ppm offset
 same, PCLK at least 10 ns
 Both SoCs of a pair at the same grade  Each side sends and drains one pair
                                        every second cycle of its own clock
-``PRESCALE`` written with 0x4AF after  The reset value 0x429 gives a 1 us
-every core or APB reset at 1,200 MHz,  tick only at 1,066 MHz, and a timeout
-before traffic and any ``TIMEOUT``     would fire at 0.89 of its time
-write                                  (interface specification, section 7.2)
+``PRESCALE`` written with 0x4AF at     The reset value 0x429 gives a 1 us
+power-up and after every APB reset at  tick only at 1,066 MHz, and a timeout
+1,200 MHz, before traffic and any      would fire at 0.89 of its time
+``TIMEOUT`` write; after a core reset  (interface specification, sections
+alone only up to release 2.0           7.2 and 7.4)
 ``phy_rx_valid`` high in both cycles   A gap inside a pair is a broken pair
 of a pair                              and a link fault
 Each reset held 500 ns with its clock  Section 5.1

@@ -731,6 +731,57 @@ held low, with the oldest entry's memory B in, and then raises
 so the mutant is listed in ``tb/pending`` with that run. Mutant 106
 survives at both periods (section 3.2).
 
+3.8 Release 2.1: reload and ID
+------------------------------
+
+Release 2.1 patches the bench with its RTL and model (``eco/reload_id.patch``),
+so the locked bench of release 2.0 stays as it is. The sign-off allows
+twelve runs, so the new cases run inside two of the twelve: the ``apb``
+run goes on with the reload cases after its own, and the ``stress`` run
+with the held response table. The model holds ``ID``, the APB registers
+and every value that the core's copy may hold through writes, APB resets
+(no reload) and core resets (reload), and the scoreboard checks every
+read of ``ID``, ``TIMEOUT`` and ``PRESCALE`` and the epoch of every record
+against it. The cases are listed in the table below, each at 0.833 ns
+and at 0.938 ns.
+
+=====================================  ==================================================
+Case                                   Check
+=====================================  ==================================================
+Core reset alone in mid-traffic at     Record epochs after the reset and a timeout in the
+500 ns, ``PRESCALE`` 0x4AF and         model's window, with no write after the reset
+``TIMEOUT`` written before
+``TIMEOUT`` or ``PRESCALE`` write on   The value that the core runs on afterwards, from the
+each ``pclk`` edge from 3 before to 8  timeout that follows
+after ``rst_core_n`` rises
+Core reset during a copy in flight     A timeout after the reset at the written value
+Second core reset on each edge 1 to 8  One copy after the last reset
+after the first ends
+APB and core resets together and in    The core's copy is one of the outcomes of the
+either order, APB reset on edges -1    interface specification, section 7.4
+to 8 after the core reset
+Timeout after a core reset with        The fault between 16 and 17 us of 1,200-cycle
+``PRESCALE`` 0x4AF                     microseconds (section 6.1)
+``ID``                                 0x574C4202 before, during and after a core reset
+Response table filled with             Every burst gets its west B in order per ID after
+``s_axi_bready`` low and the oldest    ``s_axi_bready`` rises
+entry's memory B in
+=====================================  ==================================================
+
+On the RTL of release 2.0 the new cases fail, with 67 errors at 0.833 ns
+and 66 at 0.938 ns before they were folded into the twelve runs: the
+``ID`` reads, the epochs and timeouts after a core reset, and the
+timeouts after a copy in flight or a second reset. The write sweeps and
+the reset orders pass on release 2.0 too, since it already carries a
+write's pending copy over a core reset. On a copy of the RTL with
+mutant 27 of release 2.0 planted by hand, the response case fails at
+both periods (20 errors, 44 bursts with one answered), where the stress
+run alone misses it. The reload window itself is not visible at the
+ports: the APB reset sweep shows the copy taken between 2.5 and 3.5
+``pclk`` cycles after ``rst_core_n`` rises, inside the bound of section
+7.4. No record can be captured inside the window, since capture waits
+for credits, so that case of the specification is not simulated.
+
 4 Limits of the bench
 =====================
 

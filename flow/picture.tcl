@@ -28,7 +28,14 @@ set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_R
 
 # Optional highlight of instances by name, and a window in um
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    foreach name $::env(PICTURE_HIGHLIGHT) {
+        select -type Inst -name $name -highlight 0
+    }
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name [split [string trim [read [open $::env(PICTURE_NETS)]]]] {
+        select -type Net -name $name -highlight 1
+    }
 }
 if {[info exists ::env(PICTURE_AREA)]} {
     lappend options -area $::env(PICTURE_AREA)

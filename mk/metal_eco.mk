@@ -20,7 +20,7 @@ RELEASE_2_0    := release/2.0.md5
 
 ECO21_ENV := FLOW_BUILD=$(ECO21) ECO_SETTINGS=$(ECO21_SETTINGS)
 
-.PHONY: eco21-source eco21-synth eco21-synth-change eco21-equivalence-synth eco21-layout eco21-trunk-report eco21-checks eco21-equivalence eco21-function \
+.PHONY: eco21-source eco21-synth eco21-synth-change eco21-equivalence-synth eco21-equivalence-fails eco21-layout eco21-trunk-report eco21-checks eco21-equivalence eco21-function \
         release-2.0 release-2.0-fails picture-eco21 signoff-2.0
 
 $(ECO21)/%.inputs: FORCE
@@ -29,7 +29,7 @@ $(ECO21)/%.inputs: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 ECO21_COPIED := $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv) tb/bench.f tb/runs.txt tb/pending \
-                model/anchovy_wlb_model_pkg.sv design.json design_1200.json
+                model/anchovy_wlb_model_pkg.sv design.json design_1200.json tests/test_mode_tb.sv
 $(ECO21)/source.inputs: $(ECO21_PATCH) $(ECO21_COPIED)
 $(ECO21)/synth.inputs:  $(ECO21)/source.inputs tools/synth.tcl $(SDC_FILES)
 $(ECO21)/layout.inputs: $(FINAL_GDS) $(ECO21_SETTINGS) $(FLOW_TCL) flow/metal_eco.tcl flow/metal_route.tcl \
@@ -39,13 +39,14 @@ $(ECO21)/layout.inputs: $(FINAL_GDS) $(ECO21_SETTINGS) $(FLOW_TCL) flow/metal_ec
 # Patched copy
 # --------------------------------------------------------------
 
-# The copy holds the patched RTL, model and bench, with a file list and
-# design descriptions of both grades that name the copy.
+# The copy holds the patched RTL, model, bench and test-mode bench, with
+# a file list and design descriptions of both grades that name the copy.
 eco21-source: $(ECO21_DESIGN)
 $(ECO21_DESIGN): $(ECO21)/source.inputs
 	rm -rf $(ECO21_SOURCE)
 	mkdir -p $(ECO21_SOURCE)
 	cp -r rtl tb model design.json design_1200.json $(ECO21_SOURCE)/
+	mkdir -p $(ECO21_SOURCE)/tests && cp tests/test_mode_tb.sv $(ECO21_SOURCE)/tests/
 	patch -d $(ECO21_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO21_PATCH)
 	sed 's:^rtl/:$(ECO21_SOURCE)/rtl/:' $(RTL_LIST) > $(ECO21_SOURCE)/files.f
 	for file in design.json design_1200.json; do \
@@ -122,6 +123,18 @@ eco21-checks: $(ECO21_GDS) $(ECO21_DESIGN)
 eco21-equivalence: $(ECO21_GDS) $(ECO21_NETLIST)
 	$(EQUIVALENCE) $(ECO21_SOURCE)/files.f $(ECO21_FINAL)/$(DESIGN).v $(ECO21)/equivalence $(LOG_BANKS) $(ECO21)/synth/stages
 
+# The proof must refuse release 2.0's final netlist against the patched
+# RTL, which differs from it in ID and in the reload.
+eco21-equivalence-fails: $(FINAL_GDS) $(ECO21_DESIGN)
+	@if $(EQUIVALENCE) $(ECO21_SOURCE)/files.f $(FINAL)/$(DESIGN).v $(ECO21)/equivalence_fails $(LOG_BANKS) \
+	        $(FLOW)/synth/stages > $(ECO21)/equivalence_fails.log 2>&1; then \
+	    tail -3 $(ECO21)/equivalence_fails.log; echo "the proof passed release 2.0 against the patched RTL"; false; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(ECO21)/equivalence_fails/run.log; then \
+	    grep -m1 'Verdict' $(ECO21)/equivalence_fails/run.log; echo "the proof refuses release 2.0 against the patched RTL"; \
+	else \
+	    tail -5 $(ECO21)/equivalence_fails.log; echo "the proof failed without a verdict"; false; \
+	fi
+
 # --------------------------------------------------------------
 # Function of the patched copy
 # --------------------------------------------------------------
@@ -159,10 +172,11 @@ signoff-2.0: $(FINAL_GDS)
 # Pictures
 # --------------------------------------------------------------
 
-# The north-east corner with the reused spares highlighted. Highlights
+# The north-east corner with the reused spares and the changed nets
+# highlighted. Highlights
 # need the viewer's window mode, which runs offscreen here.
 picture-eco21: $(ECO21_GDS)
 	PICTURE_DEF=$(ECO21_FINAL)/$(DESIGN).def PICTURE_PNG=$(ECO21_FINAL)/$(DESIGN)_change.png \
-	    PICTURE_HIGHLIGHT='spare_apb_0_and2x2_0 spare_apb_0_invx2_0 spare_apb_0_or2x2_0 spare_apb_0_invx2_1 spare_apb_0_ao22x1_0' \
-	    PICTURE_ROUTES=1 PICTURE_AREA="240 165 301.806 192" PICTURE_RESOLUTION=0.05 \
+	    PICTURE_HIGHLIGHT='spare_apb_0_and2x2_0 spare_apb_0_invx2_0 spare_apb_0_invx2_1 spare_apb_0_nand2xp5_0 spare_apb_0_nand2xp5_1 spare_apb_0_nor2xp33_0 spare_apb_0_or2x2_0' \
+	    PICTURE_NETS=$(ECO21_EDIT)/all_nets.txt PICTURE_AREA="240 160 306 192" PICTURE_RESOLUTION=0.04 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO21_FINAL)/picture.log 2>&1

@@ -99,13 +99,3 @@ from   = ["u_apb_regs.readout_data_q", "u_apb_regs.snap_captured_q", "u_apb_regs
           "u_apb_regs.snap_partner_up_q", "u_apb_regs.snap_released_q"]
 to     = ["u_apb_regs.prdata_q"]
 reason = "core status and readout data, held while the acknowledge is high and read on APB after the synchronized acknowledge"
-
-# --------------------------------------------------------------
-# Test mode bench
-# --------------------------------------------------------------
-
-[[extra_bench]]
-top      = "test_mode_tb"
-files    = ["sim/cells/ICGx2_ASAP7_75t_L.sv", "sim/cells/INVx2_ASAP7_75t_L.sv", "sim/cells/AO22x2_ASAP7_75t_L.sv",
-            "sim/macros/fakeram7_256x256.sv", "sim/macros/fakeram7_64x256.sv", "tests/test_mode_tb.sv"]
-plusargs = ["+seed=1"]

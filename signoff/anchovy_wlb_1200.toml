@@ -12,6 +12,16 @@ def   = "build/flow/final/anchovy_wlb.def"
 gds   = "build/flow/final/anchovy_wlb.gds"
 
 # --------------------------------------------------------------
+# Test-mode bench
+# --------------------------------------------------------------
+
+[[extra_bench]]
+top      = "test_mode_tb"
+files    = ["sim/cells/ICGx2_ASAP7_75t_L.sv", "sim/cells/INVx2_ASAP7_75t_L.sv", "sim/cells/AO22x2_ASAP7_75t_L.sv",
+            "sim/macros/fakeram7_256x256.sv", "sim/macros/fakeram7_64x256.sv", "tests/test_mode_tb.sv"]
+plusargs = ["+seed=1"]
+
+# --------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------
 

@@ -15,6 +15,16 @@ def   = "build/eco21/final/anchovy_wlb.def"
 gds   = "build/eco21/final/anchovy_wlb.gds"
 
 # --------------------------------------------------------------
+# Test-mode bench
+# --------------------------------------------------------------
+
+[[extra_bench]]
+top      = "test_mode_tb"
+files    = ["sim/cells/ICGx2_ASAP7_75t_L.sv", "sim/cells/INVx2_ASAP7_75t_L.sv", "sim/cells/AO22x2_ASAP7_75t_L.sv",
+            "sim/macros/fakeram7_256x256.sv", "sim/macros/fakeram7_64x256.sv", "build/eco21/src/tests/test_mode_tb.sv"]
+plusargs = ["+seed=1"]
+
+# --------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------
 
