@@ -29,3 +29,33 @@ anchovy_wlb_1200,setup_slack_ns,0.01428
 anchovy_wlb_1200,synth_cells,42249
 anchovy_wlb_1200,timed_endpoints,46671
 anchovy_wlb_1200,wire_length_um,961616
+anchovy_wlb_2_1,bench_beat_to_flit_cycles,5
+anchovy_wlb_2_1,bench_cycles_per_beat,2
+anchovy_wlb_2_1,cell_area_um2,7841.61
+anchovy_wlb_2_1,core_area_um2,56959.8
+anchovy_wlb_2_1,die_area_um2,59097.6
+anchovy_wlb_2_1,excepted_endpoints,746
+anchovy_wlb_2_1,exceptions,18
+anchovy_wlb_2_1,hold_slack_ns,0.015052
+anchovy_wlb_2_1,max_delays_ns,10.938
+anchovy_wlb_2_1,period_ns,0.938
+anchovy_wlb_2_1,power_mw,128.094
+anchovy_wlb_2_1,setup_slack_ns,0.068097
+anchovy_wlb_2_1,synth_cells,42256
+anchovy_wlb_2_1,timed_endpoints,46671
+anchovy_wlb_2_1,wire_length_um,961757
+anchovy_wlb_2_1_1200,bench_beat_to_flit_cycles,5
+anchovy_wlb_2_1_1200,bench_cycles_per_beat,2
+anchovy_wlb_2_1_1200,cell_area_um2,7841.61
+anchovy_wlb_2_1_1200,core_area_um2,56959.8
+anchovy_wlb_2_1_1200,die_area_um2,59097.6
+anchovy_wlb_2_1_1200,excepted_endpoints,746
+anchovy_wlb_2_1_1200,exceptions,18
+anchovy_wlb_2_1_1200,hold_slack_ns,0.015052
+anchovy_wlb_2_1_1200,max_delays_ns,10.833
+anchovy_wlb_2_1_1200,period_ns,0.833
+anchovy_wlb_2_1_1200,power_mw,144.704
+anchovy_wlb_2_1_1200,setup_slack_ns,0.01428
+anchovy_wlb_2_1_1200,synth_cells,42256
+anchovy_wlb_2_1_1200,timed_endpoints,46671
+anchovy_wlb_2_1_1200,wire_length_um,961757
