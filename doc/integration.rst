@@ -26,7 +26,7 @@ only M1 to M4 and V1 to V3 differ.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
-of the release run of release 2.0, whose routed layout passed sign-off
+of the release run of release 2.1, whose routed layout passed sign-off
 in both modes against the limits of both grades with the release bars,
 unless a figure names another run. Release 2.0 keeps the outline and
 every pin's position, layer and order of release 1.1, so a top built on
@@ -45,7 +45,7 @@ running that target after a new layout.
 
 .. generated table: outline
 
-The outline of run 25 is given in the table below.
+The outline of run 28 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -75,7 +75,7 @@ reset beside it.
 
 .. generated table: pins
 
-The pins of run 25 are listed by edge in the table below, south or west
+The pins of run 28 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -130,7 +130,7 @@ only through these straps.
 
 .. generated table: supply
 
-The supply pins of run 25 are the straps in the table below. Widths,
+The supply pins of run 28 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -161,7 +161,7 @@ input.
 
 .. generated table: clocks
 
-The clock entry points and insertion delays of run 25 are given in the
+The clock entry points and insertion delays of run 28 are given in the
 table below. The delays run from the clock pin to the clock pins of the
 registers and SRAMs, late, with the derates of the constraints, in ps.
 
@@ -244,7 +244,7 @@ each corner, so each corner has its own constraint file.
 
 .. generated table: arrivals
 
-The reference arrivals of run 25 are given in the table below, in ps
+The reference arrivals of run 28 are given in the table below, in ps
 from the clock pin.
 
 =====  ========  ========  =======  ========  =======
@@ -253,7 +253,7 @@ Mode   Clock     SS early  SS late  FF early  FF late
 func   CLK_CORE  259.9     305.3    172.3     201.8
 func   CLK_LRX   156.3     185.4    102.6     120.1
 func   PCLK      72.1      85.3     45.4      53.4
-shift  SCAN_CLK  349.6     403.4    224.4     260.2
+shift  SCAN_CLK  349.9     403.2    224.4     260.2
 =====  ========  ========  =======  ========  =======
 
 .. end of generated table
@@ -282,14 +282,14 @@ it.
 
 .. generated table: model
 
-The model check of run 25 compared 124 figures and found 0 misses. The
+The model check of run 28 compared 124 figures and found 0 misses. The
 largest differences, model less block, are given in ps in the table
 below.
 
 ======================  =====  =====
 Figure                  SS     FF
 ======================  =====  =====
-Input setup             +0.57  +0.50
+Input setup             +0.57  +0.49
 Input hold              +0.00  +0.00
 Clock to output, late   -0.52  +0.27
 Clock to output, early  -0.66  -0.29
@@ -410,7 +410,7 @@ with ``scan_en``.
 
 .. generated table: chains
 
-The 16 chains of run 25, with 10,210 flops in all, are listed in the
+The 16 chains of run 28, with 10,210 flops in all, are listed in the
 table below.
 
 =====  ===============  ================  ========  =====
@@ -491,19 +491,19 @@ grade.
 .. generated table: power
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 25, for the run test=workload,seed=1,period_ns=0.833 of the
+of run 28, for the run test=workload,seed=1,period_ns=0.833 of the
 testbench, mode func, corner TT. The figures are given in the table
 below.
 
 ==================  ============================  ================
 Figure              Value                         Source
 ==================  ============================  ================
-Power, VDD and VSS  144.7 mW, 206.7 mA at 0.70 V  sign-off, run 25
-SRAM share          106.1 mW, 73%                 sign-off, run 25
-Static drop, VDD    2.07%, 14.5 mV                sign-off, run 25
-Static drop, VSS    2.24%, 15.7 mV                sign-off, run 25
-Leakage, SS         1.68 mW                       model, run 25
-Leakage, FF         1.21 mW                       model, run 25
+Power, VDD and VSS  144.7 mW, 206.7 mA at 0.70 V  sign-off, run 28
+SRAM share          106.1 mW, 73%                 sign-off, run 28
+Static drop, VDD    2.07%, 14.5 mV                sign-off, run 28
+Static drop, VSS    2.24%, 15.7 mV                sign-off, run 28
+Leakage, SS         1.68 mW                       model, run 28
+Leakage, FF         1.21 mW                       model, run 28
 ==================  ============================  ================
 
 .. end of generated table

@@ -782,6 +782,17 @@ ports: the APB reset sweep shows the copy taken between 2.5 and 3.5
 7.4. No record can be captured inside the window, since capture waits
 for credits, so that case of the specification is not simulated.
 
+The mutants check of the patched copy at 0.833 ns (the CI run on commit
+683083f) caught 30 of 30 over all modules and 18 of 20 in control logic
+with the design's own bench. Mutant 27 of release 2.0's draw is now
+caught by the stress run, in its held response table case. Mutant 106
+survives as before, and mutant 99 is caught only by the test-mode bench.
+The locked bench of release 2.0 is unchanged, so ``tb/pending`` keeps
+its row for mutant 27. The bench's checks of the reload window take the
+copy as landed by the reload's own probes with a loose margin; a bench
+that checks the window of section 7.4 edge by edge was not part of the
+release run.
+
 4 Limits of the bench
 =====================
 

@@ -68,6 +68,23 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 25   Release sign-off  +14.3    0      +15.1   0         0    31,960  58,423
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
+The runs of release 2.1, the metal-only change on release 2.0's final
+database, are listed in the table below in the same way. Area and cells
+are those of release 2.0, which the change keeps.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+26   Sign-off, part    +14.3    0      +15.1   0         0    31,960  58,423
+27   Record sign-off   +14.3    0      +15.1   0         0    31,960  58,423
+28   Release sign-off  +14.3    0      +15.1   0         0    31,960  58,423
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Run 26 failed the sign-off's ``electrical`` and ``equiv`` checks on its
+last route (the figures are those of run 27's timing; the failed layout
+had the same worst paths), and run 27 failed ``coverage`` and
+``mutants`` on the unpatched test-mode bench only.
+
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
 and 23 failed only the record item, which asks for the figures of a new
@@ -124,6 +141,13 @@ The runs that decided something are recorded as follows:
 - ``24_record.rst``: hold repaired on extracted wires, and the record
   sign-off of both grades.
 - ``25_release_2_0.rst``: the release 2.0 run from a clean checkout.
+- ``26_reload_routes.rst``: first routes of the reload change of release
+  2.1: pin access among the packed spares, slew misses of weak drivers
+  and the undecided syndrome register.
+- ``27_reload_record.rst``: the reload change with branches from kept
+  wires, its record sign-off and the cause of release 2.0's hold
+  buffers.
+- ``28_release_2_1.rst``: the release 2.1 run from a clean checkout.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
@@ -133,4 +157,11 @@ The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 The routed layout of runs 24 and 25 is shown below.
 
 .. image:: img/route_2_0.png
+   :width: 600
+
+The change of release 2.1 (run 27) is shown below: the north-east
+corner with the changed nets highlighted and the PCLK spare group at
+the right.
+
+.. image:: img/change_2_1.png
    :width: 600
