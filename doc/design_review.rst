@@ -37,7 +37,7 @@ R3     serious   Power-up with CLK_LRX stopped left the FIFO  Gray pointers, rec
                  write pointer at a random value.             synchronizers use asynchronous-reset      through a core reset), gate-level
                                                               flops outside the chains. The core        runs from random starts
                                                               reset also resets the link receive side.
-R4     serious   Regional enables reset to 0, so gated flops  Every enable register is set in reset.   Gate-level runs from random
+R4     serious   Regional enables reset to 0, so gated flops  Every enable register is set in reset.    Gate-level runs from random
                  never saw the edge their synchronous reset   The minimum reset length counts the       starts and all ones, reset runs
                  needs.                                       edges of the gated regions.               at 500 ns
 R5     serious   The outline did not fit two bank rows with   Outline from 52% at the chosen            Floorplan check, placement and
@@ -141,10 +141,10 @@ the enable's own clock-gating check at least 530 ps of slack.
 =====  ========  ===========================================  ========================================  ================================
 ID     Severity  Failing case                                 Fix                                       Covered by
 =====  ========  ===========================================  ========================================  ================================
-G1     moderate  The 309 ungated flops on the trunk net would  The ungated flops have their own branch   Trunk report of the final run
-                 be balanced with the gates' clock pins and   from the trunk, balanced with the         (region ``ungated``)
-                 clocked about 130 ps before the gated        regions and listed as a region in the
-                 leaves.                                      trunk report.
+G1     moderate  The 309 ungated flops on the trunk net       The ungated flops have their own branch   Trunk report of the final run
+                 would be balanced with the gates' clock      from the trunk, balanced with the         (region ``ungated``)
+                 pins and clocked about 130 ps before the     regions and listed as a region in the
+                 gated leaves.                                trunk report.
 G2     moderate  A memory fault or a receive FIFO overflow    A memory fault comes from a retire        Link gate event checks
                  arriving while the gate is closed had no     register while releases are outstanding,  (``make check-link-gate``) in
                  wake term. The prescaler and epoch are a     so ``retire_enable_q`` covers it. The     every run, and their bad input

@@ -53,26 +53,26 @@ and of this run are compared in the table below. S marks the sign-off
 command's figures, T the trunk report's, C the project's checks and M
 the model check.
 
-=====================================  ===========  ===========  =========  ===
-Figure                                 Run 11       Run 15       Limit      By
-=====================================  ===========  ===========  =========  ===
-Setup, worst of both modes, SS and FF  +50.7 ps     +40.6 ps     >= 0       S
-Hold, worst of both modes, SS and FF   +9.2 ps      +10.3 ps     >= 0       S
-CLK_CORE insertion (SS)                349.8 ps     293.5 ps     <= 330     T
-CLK_CORE skew                          35.0 ps      31.2 ps      <= 80      T
-Trunk window at the gates              14.8 ps      11.1 ps      <= 30      T
-CLK_LRX insertion, skew                191.7, 13.6  228.4, 17.5  <= 350, 80 T
-Flops behind gates that can close      66.8%        95.7%        >= 90%     C
-SLVT share                             12.3%        6.0%         <= 35%     C
-Static IR drop, VDD and VSS            1.91, 1.89%  1.74, 1.97%  <= 2.5%    S
-Power of the workload (TT)             126.4 mW     127.7 mW     --         S
-Clock power (TT)                       5.9 mW       7.3 mW       --         S
-Synthesized cells                      41,295       42,255       --         S
-Placed cells                           55,956       55,543       --         S
-Scan chains shifting                   16           16           16         C
-Control outputs unknown after reset    0            0            0          C
-Model check, figures within 5 ps       --           120 of 120   all        M
-=====================================  ===========  ===========  =========  ===
+=====================================  ===========  ===========  ==========  ===
+Figure                                 Run 11       Run 15       Limit       By
+=====================================  ===========  ===========  ==========  ===
+Setup, worst of both modes, SS and FF  +50.7 ps     +40.6 ps     >= 0        S
+Hold, worst of both modes, SS and FF   +9.2 ps      +10.3 ps     >= 0        S
+CLK_CORE insertion (SS)                349.8 ps     293.5 ps     <= 330      T
+CLK_CORE skew                          35.0 ps      31.2 ps      <= 80       T
+Trunk window at the gates              14.8 ps      11.1 ps      <= 30       T
+CLK_LRX insertion, skew                191.7, 13.6  228.4, 17.5  <= 350, 80  T
+Flops behind gates that can close      66.8%        95.7%        >= 90%      C
+SLVT share                             12.3%        6.0%         <= 35%      C
+Static IR drop, VDD and VSS            1.91, 1.89%  1.74, 1.97%  <= 2.5%     S
+Power of the workload (TT)             126.4 mW     127.7 mW     --          S
+Clock power (TT)                       5.9 mW       7.3 mW       --          S
+Synthesized cells                      41,295       42,255       --          S
+Placed cells                           55,956       55,543       --          S
+Scan chains shifting                   16           16           16          C
+Control outputs unknown after reset    0            0            0           C
+Model check, figures within 5 ps       --           120 of 120   all         M
+=====================================  ===========  ===========  ==========  ===
 
 The power of the sign-off's workload rose by 1.3 mW. That workload
 keeps every gate but the bank gates open in nearly every cycle (the
