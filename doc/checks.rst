@@ -36,6 +36,8 @@ enable_depth    At most three logic gates from              Stage DEF           
                 the capture gate's enable
 link_gate       No one-cycle event into the link region     RTL, every bench     ``check-link-gate``
                 meets a closed link gate                    run
+rst             No docutils error or warning in a tracked   Tracked ``*.rst``    ``check-rst``
+                RST file, bad input ``broken_table.rst``
 ==============  ==========================================  ===================  =================
 
 ``make checks`` runs the first five on a layout stage and ``make

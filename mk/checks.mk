@@ -18,7 +18,7 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
-        check-link-gate check-link-gate-fails
+        check-link-gate check-link-gate-fails check-rst check-rst-fails
 
 # --------------------------------------------------------------
 # Checks
@@ -46,6 +46,15 @@ check-reset-x:
 # Events into the link region against its gate, on the RTL
 check-link-gate:
 	GATE_SIM=$(GATE_SIM) BENCH_ROOT=$(BENCH_ROOT) scripts/check_link_gate.sh $(RTL_LIST) $(CHECKS_DIR)/link_gate
+
+# Every tracked RST file through docutils. The bad inputs under
+# tests/cases are left out, since they are meant to fail.
+RST_PYTHON ?= python3
+
+check-rst:
+	@files=$$(git ls-files -- '*.rst' ':!:tests/cases/'); \
+	if [ -z "$$files" ]; then echo "FAIL rst: git lists no RST files"; exit 2; fi; \
+	$(RST_PYTHON) scripts/check_rst.py $$files
 
 # --------------------------------------------------------------
 # Bad inputs
@@ -101,3 +110,7 @@ check-link-gate-fails:
 	sed -e 's:^rtl/anchovy_wlb.sv:$(CASES_DIR)/lost_wake/rtl/anchovy_wlb.sv:' $(RTL_LIST) > $(CASES_DIR)/lost_wake/rtl.f
 	$(call expect_failure,link_gate,$(CASES_DIR)/lost_wake.log,events met a closed gate,\
 	    GATE_SIM=$(GATE_SIM) scripts/check_link_gate.sh $(CASES_DIR)/lost_wake/rtl.f $(CASES_DIR)/lost_wake)
+
+check-rst-fails:
+	$(call expect_failure,rst,$(CASES_DIR)/broken_table.log,^tests/cases/broken_table.rst:[0-9]+: ERROR Malformed table,\
+	    $(RST_PYTHON) scripts/check_rst.py tests/cases/broken_table.rst)
