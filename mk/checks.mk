@@ -18,7 +18,7 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
-        check-link-gate check-link-gate-fails check-rst check-rst-fails
+        check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails
 
 # --------------------------------------------------------------
 # Checks
@@ -114,3 +114,24 @@ check-link-gate-fails:
 check-rst-fails:
 	$(call expect_failure,rst,$(CASES_DIR)/broken_table.log,^tests/cases/broken_table.rst:[0-9]+: ERROR Malformed table,\
 	    $(RST_PYTHON) scripts/check_rst.py tests/cases/broken_table.rst)
+
+# The reload window assertion must fire on a capture that needs no
+# credit, in the bench run with core resets under traffic.
+RELOAD_RUN := +test=resets +seed=8
+
+check-reload-window-fails:
+	@mkdir -p $(CASES_DIR)/early_capture/rtl
+	sed -f tests/cases/early_capture.sed rtl/capture.sv > $(CASES_DIR)/early_capture/rtl/capture.sv
+	cmp -s rtl/capture.sv $(CASES_DIR)/early_capture/rtl/capture.sv && { echo "early_capture.sed changed nothing"; false; } || true
+	{ sed -e 's://.*::' -e '/^ *$$/d' -e 's:^rtl/capture.sv:$(CASES_DIR)/early_capture/rtl/capture.sv:' $(RTL_LIST); \
+	  sed -e 's://.*::' -e '/^ *$$/d' sim/models.f tb/bench.f; } > $(CASES_DIR)/early_capture/files.f
+	@if GATE_SIM=$(GATE_SIM) $(GATE_SIM) $(CASES_DIR)/early_capture/files.f anchovy_wlb_tb $(RELOAD_RUN) \
+	        > $(CASES_DIR)/early_capture.log 2>&1; then \
+	    echo "the reload window assertion passed a capture without credits"; false; \
+	elif grep -q "record captured while the reload after a core reset is pending" $(CASES_DIR)/early_capture.log; then \
+	    grep -m1 "record captured while the reload" $(CASES_DIR)/early_capture.log; \
+	    echo "the reload window assertion rejects the bad input"; \
+	else \
+	    tail -20 $(CASES_DIR)/early_capture.log; echo "the run failed without the assertion"; false; \
+	fi
+

@@ -685,4 +685,463 @@ package anchovy_wlb_model_pkg;
 
   endclass
 
+  // ------------------------------------------------------------
+  // Registers and the core's copy of the configuration
+  // ------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE       = 32'h574C_4202;
+  localparam int          TIMEOUT_RESET  = 32'h3F;
+  localparam int          PRESCALE_RESET = 32'h429;
+
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_TIMEOUT   = 12'h010;
+  localparam logic [11:0] ADDR_PRESCALE  = 12'h014;
+
+  // Reload timing in PCLK edges from the first edge that samples
+  // rst_core_n high, and in CLK_CORE cycles from the requesting edge
+  localparam int RELOAD_SEEN_EDGE    = 2;
+  localparam int RELOAD_REQUEST_EDGE = 3;
+  localparam int COPY_LAND_CYCLES    = 4;
+  localparam int COPY_ACK_EDGES      = 8;
+  localparam int RELOAD_COUNT_LIMIT  = 53;
+
+  // A rise of rst_core_n this close before a PCLK edge may be taken one
+  // edge later. The specification gives no figure, so the bench takes a
+  // margin well above any flop's setup time.
+  localparam real SYNC_SETUP_NS = 0.5;
+
+  typedef struct packed {
+    logic [5:0]  timeout;
+    logic [11:0] prescale;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = {6'(TIMEOUT_RESET), 12'(PRESCALE_RESET)};
+
+  function automatic string config_text(config_t value);
+    return $sformatf("TIMEOUT 0x%02h PRESCALE 0x%03h", value.timeout, value.prescale);
+  endfunction
+
+  // The core's copy of TIMEOUT and PRESCALE. The model keeps every value
+  // that the core may hold, once copies have landed (outcomes) and while
+  // one is on its way (transient), and observations at the ports remove
+  // the values that they rule out.
+  class config_model;
+    config_t registers;
+    config_t outcomes[$];
+    config_t transient[$];
+    realtime pending_until;
+    bit      core_in_reset;
+    real     period_ns;
+    real     pclk_ns;
+    string   message;
+
+    // Reload after a core reset
+    realtime core_rise;
+    realtime last_edge;
+    bit      reload_due;
+    bit      reload_late;
+    int      reload_edges;
+    bit      write_on_edge;
+    realtime reload_landed;
+
+    // The bench's bound for the copy of a write, which the specification
+    // does not give: COPY_ACK_EDGES from the write, the bound of a copy's
+    // acknowledge from its request
+    real     write_copy_ns;
+
+    // Time base from the end of the last core reset
+    realtime base_start;
+    bit      base_running;
+    bit      base_lost;
+    int      epoch_checked;
+    int      epoch_failed;
+    realtime epoch_last;
+
+    // Timeout of one record, one window for each value it may see
+    config_t probe_values[$];
+    realtime probe_early[$];
+    realtime probe_late[$];
+
+    function new();
+      registers     = CONFIG_RESET;
+      outcomes.delete();
+      outcomes.push_back(CONFIG_RESET);
+      transient     = outcomes;
+      pending_until = 0.0;
+      core_in_reset = 1;
+      period_ns     = 0.938;
+      pclk_ns       = 10.0;
+      write_copy_ns = COPY_ACK_EDGES * 10.0;
+      last_edge     = -1.0;
+      reload_due    = 0;
+      reload_landed = 0.0;
+      base_running  = 0;
+      base_lost     = 0;
+    endfunction
+
+    function void set_clocks(real core_ns, real apb_ns);
+      period_ns     = core_ns;
+      pclk_ns       = apb_ns;
+      write_copy_ns = COPY_ACK_EDGES * apb_ns;
+    endfunction
+
+    function void add(ref config_t list[$], input config_t value);
+      foreach (list[i])
+        if (list[i] == value)
+          return;
+      list.push_back(value);
+    endfunction
+
+    function void settle(realtime now);
+      if (now >= pending_until)
+        transient = outcomes;
+    endfunction
+
+    function bit settled(realtime now);
+      settle(now);
+      return now >= pending_until && outcomes.size() == 1;
+    endfunction
+
+    function string outcome_text();
+      string text;
+      text = "";
+      foreach (outcomes[i])
+        text = {text, i > 0 ? " or " : "", config_text(outcomes[i])};
+      return text;
+    endfunction
+
+    // Both registers as they read, landing by the given time. A reload
+    // lands before the time base can reach its first tick, so the phase
+    // stays known. Any other change of PRESCALE leaves it unknown until
+    // the next core reset.
+    function void start_copy(realtime now, realtime lands, bit reload);
+      settle(now);
+      add(transient, registers);
+      outcomes.delete();
+      outcomes.push_back(registers);
+      if (lands > pending_until)
+        pending_until = lands;
+      if (reload) begin
+        reload_landed = lands;
+      end else if (base_running) begin
+        foreach (transient[i])
+          if (transient[i].prescale != registers.prescale)
+            base_lost = 1;
+      end
+    endfunction
+
+    // ----------------------------------------------------------
+    // Events at the ports
+    // ----------------------------------------------------------
+
+    // A write completing while the core is in reset, or before the
+    // reload is requested, is carried by the reload
+    function void register_write(logic [11:0] address, logic [31:0] data, realtime now);
+      settle(now);
+      if (address == ADDR_TIMEOUT)
+        registers.timeout = data[5:0];
+      else if (address == ADDR_PRESCALE)
+        registers.prescale = data[11:0];
+      else
+        return;
+      write_on_edge = 1;
+      if (!core_in_reset && !reload_due)
+        start_copy(now, now + write_copy_ns, 0);
+    endfunction
+
+    // Called on every rising PCLK edge after the transfer that completes
+    // on it
+    function void pclk_edge(realtime now, logic core_high, logic apb_high);
+      bit write_here;
+      write_here    = write_on_edge;
+      write_on_edge = 0;
+      last_edge     = now;
+      if (!reload_due || core_high !== 1'b1)
+        return;
+      reload_edges++;
+      if (reload_edges == 1 && now - core_rise < SYNC_SETUP_NS)
+        reload_late = 1;
+      if (reload_edges == RELOAD_SEEN_EDGE && apb_high !== 1'b1) begin
+        reload_due = 0;
+        return;
+      end
+      if (reload_edges < RELOAD_REQUEST_EDGE || (reload_edges == RELOAD_REQUEST_EDGE && write_here))
+        return;
+      reload_due = 0;
+      start_copy(now, now + (reload_late ? 2.0 * pclk_ns : 0.0) + COPY_LAND_CYCLES * period_ns, 1);
+    endfunction
+
+    // After the APB side has seen the core leave reset, the reload lands
+    // with the registers before the APB reset or not at all. A copy of a
+    // write on its way is taken the same way.
+    function void apb_reset_fall(realtime now);
+      settle(now);
+      if (reload_due && reload_edges >= RELOAD_SEEN_EDGE) begin
+        add(transient, registers);
+        outcomes   = transient;
+        reload_due = 0;
+        if (now + COPY_LAND_CYCLES * period_ns > pending_until)
+          pending_until = now + COPY_LAND_CYCLES * period_ns;
+      end else if (!core_in_reset && now < pending_until) begin
+        outcomes = transient;
+      end
+      registers = CONFIG_RESET;
+    endfunction
+
+    // A copy in flight is dropped
+    function void core_reset_fall(realtime now);
+      core_in_reset = 1;
+      reload_due    = 0;
+      reload_landed = 0.0;
+      base_running  = 0;
+      outcomes.delete();
+      outcomes.push_back(CONFIG_RESET);
+      transient     = outcomes;
+      pending_until = now;
+    endfunction
+
+    // A PCLK edge in the same step as the rise may have sampled it
+    function void core_reset_rise(realtime now);
+      settle(now);
+      core_in_reset = 0;
+      core_rise     = now;
+      reload_due    = 1;
+      reload_late   = 0;
+      reload_edges  = 0;
+      if (last_edge == now) begin
+        reload_edges = 1;
+        reload_late  = 1;
+      end
+    endfunction
+
+    function void time_base_start(realtime now);
+      base_start    = now;
+      base_running  = 1;
+      base_lost     = 0;
+      epoch_checked = 0;
+      epoch_failed  = 0;
+      epoch_last    = now;
+    endfunction
+
+    // ----------------------------------------------------------
+    // Checks of what the ports show
+    // ----------------------------------------------------------
+
+    function bit check_read(logic [11:0] address, logic [31:0] data, bit error);
+      logic [31:0] expected;
+      case (address)
+        ADDR_ID:       expected = ID_VALUE;
+        ADDR_TIMEOUT:  expected = 32'(registers.timeout);
+        ADDR_PRESCALE: expected = 32'(registers.prescale);
+        default:       return 1;
+      endcase
+      if (data === expected && error === 1'b0)
+        return 1;
+      message = $sformatf("APB read 0x%03h gave 0x%08h error %b, the registers hold 0x%08h",
+                          address, data, error, expected);
+      return 0;
+    endfunction
+
+    // First tick of the time base with a value. From PRESCALE 53 up it
+    // comes PRESCALE + 1 cycles after the start, since the reload lands
+    // before the count gets there. Below that it may come as soon as the
+    // reload lands.
+    function bit first_tick(config_t value, output real early, output real late);
+      real step;
+      step  = real'(int'(value.prescale) + 1) * period_ns;
+      early = base_start + step;
+      late  = early;
+      if (int'(value.prescale) >= RELOAD_COUNT_LIMIT)
+        return 1;
+      if (reload_landed == 0.0)
+        return 0;
+      early = base_start + real'(value.prescale) * period_ns;
+      if (reload_landed + period_ns > late)
+        late = reload_landed + period_ns;
+      return 1;
+    endfunction
+
+    // Microseconds counted by the time base at a flit time, from the
+    // latest tick that surely passed 16 cycles before it to the latest
+    // that may have passed at it
+    function bit epoch_bounds(config_t value, realtime now, output int low, output int high);
+      real first_early;
+      real first_late;
+      real step;
+      real early;
+      if (!base_running || base_lost || !first_tick(value, first_early, first_late))
+        return 0;
+      step  = real'(int'(value.prescale) + 1) * period_ns;
+      early = now - 16.0 * period_ns;
+      high  = now < first_early ? 0 : 1 + int'($floor((now - first_early) / step));
+      low   = early < first_late ? 0 : 1 + int'($floor((early - first_late) / step));
+      return 1;
+    endfunction
+
+    // Capture needs a credit, which the partner grants only after the
+    // quiet time, so no record leaves before the reload has landed
+    function bit check_record_time(realtime now);
+      if (!reload_due && (reload_landed == 0.0 || now >= reload_landed))
+        return 1;
+      message = $sformatf("record sent %0.1f ns after the core reset rose, inside the reload window",
+                          now - core_rise);
+      return 0;
+    endfunction
+
+    function bit check_epoch(int epoch, realtime now);
+      config_t kept[$];
+      string   ranges;
+      int      low;
+      int      high;
+      bit      known;
+      settle(now);
+      ranges = "";
+      known  = 1;
+      foreach (outcomes[i]) begin
+        if (!epoch_bounds(outcomes[i], now, low, high)) begin
+          known = 0;
+          break;
+        end
+        for (int e = low; e <= high; e++)
+          if (e % 128 == epoch) begin
+            kept.push_back(outcomes[i]);
+            break;
+          end
+        ranges = {ranges, $sformatf(" %0d to %0d with %s,", low % 128, high % 128, config_text(outcomes[i]))};
+      end
+      if (!known)
+        return 1;
+      epoch_checked++;
+      epoch_last = now;
+      // A time base at the wrong rate fails every later record, so it is
+      // reported once for each core reset
+      if (kept.size() == 0) begin
+        message   = $sformatf("epoch %0d, expected%s", epoch, ranges.substr(0, ranges.len() - 2));
+        base_lost = 1;
+        epoch_failed++;
+        return 0;
+      end
+      outcomes = kept;
+      settle(now);
+      return 1;
+    endfunction
+
+    function void window_of(config_t value, realtime sent, output realtime early, output realtime late);
+      real us_ns;
+      us_ns = real'(int'(value.prescale) + 1) * period_ns;
+      early = sent - 10.0 * period_ns + real'(int'(value.timeout) + 1) * us_ns;
+      late  = sent + real'(int'(value.timeout) + 2) * us_ns + 20.0 * period_ns + 5.0 * pclk_ns;
+    endfunction
+
+    // A record that will not be released, sent at the given time
+    function void expect_timeout(realtime sent);
+      realtime early;
+      realtime late;
+      realtime other_early;
+      realtime other_late;
+      settle(sent);
+      probe_values.delete();
+      probe_early.delete();
+      probe_late.delete();
+      foreach (outcomes[i]) begin
+        window_of(outcomes[i], sent, early, late);
+        // A value still on its way when the record was captured may act
+        // for part of its age
+        if (sent < pending_until) begin
+          foreach (transient[k]) begin
+            window_of(transient[k], sent, other_early, other_late);
+            if (other_early < early)
+              early = other_early;
+            if (other_late > late)
+              late = other_late;
+          end
+        end
+        probe_values.push_back(outcomes[i]);
+        probe_early.push_back(early);
+        probe_late.push_back(late);
+      end
+    endfunction
+
+    function string probe_text();
+      string text;
+      text = "";
+      foreach (probe_values[i])
+        text = {text, i > 0 ? " or " : "",
+                $sformatf("%0.1f to %0.1f ns with %s", probe_early[i], probe_late[i], config_text(probe_values[i]))};
+      return text;
+    endfunction
+
+    function void keep_probes(bit keep[$]);
+      config_t values[$];
+      realtime early[$];
+      realtime late[$];
+      foreach (probe_values[i])
+        if (keep[i]) begin
+          values.push_back(probe_values[i]);
+          early.push_back(probe_early[i]);
+          late.push_back(probe_late[i]);
+        end
+      probe_values = values;
+      probe_early  = early;
+      probe_late   = late;
+      outcomes     = values;
+      transient    = values;
+    endfunction
+
+    function void probe_span(output realtime early, output realtime late);
+      early = probe_early[0];
+      late  = probe_late[0];
+      foreach (probe_values[i]) begin
+        if (probe_early[i] < early)
+          early = probe_early[i];
+        if (probe_late[i] > late)
+          late = probe_late[i];
+      end
+    endfunction
+
+    // Latest time at which a fault of the probe is still due, counting
+    // only the values whose window opens before the limit
+    function realtime probe_deadline(realtime limit);
+      realtime deadline;
+      deadline = 0.0;
+      foreach (probe_values[i])
+        if (probe_early[i] < limit && probe_late[i] > deadline)
+          deadline = probe_late[i];
+      return deadline;
+    endfunction
+
+    function bit observe_fault(realtime when);
+      bit keep[$];
+      bit any;
+      any = 0;
+      foreach (probe_values[i]) begin
+        keep.push_back(when >= probe_early[i] && when <= probe_late[i]);
+        any |= keep[i];
+      end
+      if (!any) begin
+        message = $sformatf("timeout fault at %0.1f ns, expected %s", when, probe_text());
+        return 0;
+      end
+      keep_probes(keep);
+      return 1;
+    endfunction
+
+    function bit observe_no_fault(realtime reached);
+      bit keep[$];
+      bit any;
+      any = 0;
+      foreach (probe_values[i]) begin
+        keep.push_back(probe_late[i] >= reached);
+        any |= keep[i];
+      end
+      if (!any) begin
+        message = $sformatf("no timeout fault by %0.1f ns, expected %s", reached, probe_text());
+        return 0;
+      end
+      keep_probes(keep);
+      return 1;
+    endfunction
+
+  endclass
+
 endpackage

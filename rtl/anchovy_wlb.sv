@@ -815,4 +815,26 @@ module anchovy_wlb #(
 
     assign unused_inputs = ^{s_axi_wlast, scan_in, receive_overflow_lrx};
 
+    // ==========================================================
+    // Reload window
+    // ==========================================================
+
+`ifndef SYNTHESIS
+    // Once the core leaves reset, no record may be captured until the core
+    // has taken the reload copy, or until the APB side holds no copy to
+    // send (an APB reset over the end of the core reset).
+    logic reload_wait;
+
+    always_ff @(posedge core_clock) begin
+        if (!core_rst_n)
+            reload_wait <= 1'b1;
+        else if ((u_apb_regs.cfg_req_at_core & ~u_apb_regs.cfg_ack_q) |
+                 ~(u_apb_regs.cfg_pending_q | u_apb_regs.cfg_req_q))
+            reload_wait <= 1'b0;
+    end
+
+    reload_window: assert property (@(posedge core_clock) disable iff (!core_rst_n) !(build & reload_wait))
+        else $error("record captured while the reload after a core reset is pending");
+`endif
+
 endmodule

@@ -30,12 +30,9 @@ module anchovy_wlb_tb #(
   localparam logic [11:0] REG_LOG_STATUS = 12'h044;
   localparam logic [11:0] REG_LOG_DATA0  = 12'h060;
 
-  localparam logic [31:0] ID_VALUE       = 32'h574C_4201;
   localparam logic [31:0] HWCFG_VALUE    = 32'h0020_4008;
   localparam logic [31:0] STATUS_IDLE    = 32'h0000_4006;
   localparam logic [31:0] STATUS_RESET   = 32'h0000_0008;
-  localparam int          PRESCALE_RESET = 32'h429;
-  localparam int          TIMEOUT_RESET  = 32'h3F;
 
   localparam int CAUSE_MISMATCH = 0;
   localparam int CAUSE_LINK     = 1;
@@ -2097,6 +2094,610 @@ module anchovy_wlb_tb #(
   endtask
 
   // ------------------------------------------------------------
+  // Run 7, second part: configuration reload after a core reset
+  // ------------------------------------------------------------
+
+  localparam int RESET_EDGES = 50;
+
+  longint pclk_count   = 0;
+  longint release_edge = 0;
+
+  always @(posedge pclk)
+    pclk_count++;
+
+  // The old tests keep their own view of PRESCALE in reg_write. The
+  // register model follows every write at the port, so these go direct,
+  // and only to a register that reads another value.
+  task automatic set_config(int timeout, int prescale);
+    if (int'(configuration.registers.timeout) != timeout)
+      u_apb.expect_write(REG_TIMEOUT, timeout, 0);
+    if (int'(configuration.registers.prescale) != prescale)
+      u_apb.expect_write(REG_PRESCALE, prescale, 0);
+  endtask
+
+  function automatic config_t config_of(int timeout, int prescale);
+    config_t value;
+    value.timeout  = 6'(timeout);
+    value.prescale = 12'(prescale);
+    return value;
+  endfunction
+
+  // The model must hold the value that the case expects, once every copy
+  // has landed
+  task automatic expect_outcome(config_t value, string where);
+    wait_until(configuration.pending_until + period_ns);
+    void'(configuration.settled($realtime));
+    if (configuration.outcomes.size() != 1 || configuration.outcomes[0] != value)
+      fail($sformatf("%s: the model gives the core %s, the case expects %s",
+                     where, configuration.outcome_text(), config_text(value)));
+  endtask
+
+  // Core reset of this SoC and the partner for 50 PCLK cycles, the
+  // minimum length. Both edges of the input come at the given fraction of
+  // a PCLK period after a rising edge, and release_edge is the rising
+  // edge before the input rises, so that edge 1 of the reload is
+  // release_edge + 1.
+  task automatic timed_core_reset(real phase);
+    u_scoreboard.fault_allowed     = 1;
+    u_scoreboard.link_drop_allowed = 1;
+    @(posedge pclk);
+    #(phase * PCLK_NS);
+    release_edge  = pclk_count + RESET_EDGES;
+    rst_core_n    = 1'b0;
+    partner_rst_n = 1'b0;
+    partner_stream.delete();
+    wait (pclk_count == release_edge);
+    #(phase * PCLK_NS);
+    rst_core_n    = 1'b1;
+    partner_rst_n = 1'b1;
+  endtask
+
+  // Waits for the given edge from release_edge plus an offset, which may
+  // be negative
+  task automatic wait_edge(int from_release, real offset_ns);
+    if (offset_ns < 0.0) begin
+      wait (pclk_count >= release_edge + from_release - 1);
+      #(PCLK_NS + offset_ns);
+    end else begin
+      wait (pclk_count >= release_edge + from_release);
+      #(offset_ns);
+    end
+  endtask
+
+  // A credit each way is enough for the next record, and the scoreboard
+  // checks the rest of the grant
+  task automatic after_core_reset(real limit_ns = 4000.0);
+    realtime start;
+    core_cycles(8);
+    u_scoreboard.fault_allowed = 0;
+    u_partner.conf_hold        = 0;
+    start = $realtime;
+    while (u_scoreboard.partner_credits_given == 0 || u_partner.credits == 0) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("no credit within %0.0f ns of a core reset", limit_ns));
+        break;
+      end
+      core_cycles(4);
+    end
+    reg_expect(REG_FAULT, 0);
+    u_scoreboard.link_drop_allowed = 0;
+  endtask
+
+  task automatic start_traffic();
+    feed_traffic = 1;
+    fork
+      while (feed_traffic) begin
+        if (u_master.w_queue.size() < 6)
+          random_traffic(4, 6, 1);
+        core_cycles(16);
+      end
+    join_none
+  endtask
+
+  // Records flow past the first tick of the time base after the core
+  // reset, and for at least 600 ns
+  task automatic traffic_through_time_base();
+    real first_early;
+    real first_late;
+    real stop_at;
+    if (!configuration.first_tick(configuration.outcomes[0], first_early, first_late)) begin
+      fail("the model has no first tick for the time base");
+      return;
+    end
+    start_traffic();
+    stop_at = $realtime + 600.0;
+    if (first_late + 200.0 > stop_at)
+      stop_at = first_late + 200.0;
+    wait_until(stop_at);
+    feed_traffic = 0;
+    wait_idle();
+    if (configuration.epoch_failed > 0)
+      return;
+    if (configuration.epoch_checked == 0 || configuration.epoch_last < first_late)
+      fail($sformatf("epochs checked in %0d records up to %0.1f ns after the core reset, short of the first tick at %0.1f ns",
+                     configuration.epoch_checked, configuration.epoch_last - configuration.base_start,
+                     first_late - configuration.base_start));
+    else
+      note($sformatf("epochs of %0d records match the time base up to %0.1f ns after the core reset",
+                     configuration.epoch_checked, configuration.epoch_last - configuration.base_start));
+  endtask
+
+  // One write that is never confirmed, so that its record times out. A
+  // value of the model whose window opens within quiet_ns must give the
+  // fault in that window. When no fault comes, the values left are those
+  // that time out later, and the record is confirmed and released.
+  bit probe_ok;
+
+  task automatic probe_timeout(int master, real quiet_ns);
+    realtime sent;
+    realtime deadline;
+    realtime early;
+    realtime late;
+    config_t value;
+    int      tag;
+    probe_ok                   = 0;
+    u_scoreboard.fault_allowed = 1;
+    u_partner.conf_hold        = 1;
+    u_partner.conf_budget      = 0;
+    one_write(master, null, sent);
+    tag = model.records[master].size() - 1;
+    configuration.expect_timeout(sent);
+    deadline = configuration.probe_deadline(sent + quiet_ns);
+    if (deadline == 0.0)
+      deadline = sent + quiet_ns;
+    while (!u_scoreboard.frozen && $realtime < deadline + 2.0 * PCLK_NS)
+      #(PCLK_NS);
+
+    if (u_scoreboard.frozen) begin
+      if (!configuration.observe_fault(u_scoreboard.fault_time)) begin
+        fail(configuration.message);
+        return;
+      end
+      configuration.probe_span(early, late);
+      expect_fault(CAUSE_TIMEOUT, early, late, master, tag, 1 << CAUSE_LINK);
+      value = configuration.outcomes[0];
+      note($sformatf("timeout %0.1f ns after the record, %0.3f us of %0d cycles, with %s",
+                     u_scoreboard.fault_time - sent,
+                     (u_scoreboard.fault_time - sent) / (real'(int'(value.prescale) + 1) * period_ns),
+                     int'(value.prescale) + 1, configuration.outcome_text()));
+      probe_ok = 1;
+    end else begin
+      if (!configuration.observe_no_fault($realtime)) begin
+        fail(configuration.message);
+        return;
+      end
+      note($sformatf("no timeout within %0.1f ns of the record, with %s",
+                     $realtime - sent, configuration.outcome_text()));
+      u_partner.conf_hold = 0;
+      wait_idle();
+      u_scoreboard.fault_allowed = 0;
+      probe_ok = 1;
+    end
+  endtask
+
+  // PCLK edges from setup to pready of a TIMEOUT write, a PRESCALE read
+  // and the ID read that follows it at once, away from any reset and with
+  // no copy on its way
+  int write_span   = 0;
+  int read_span    = 0;
+  int id_read_span = 0;
+
+  task automatic measure_spans();
+    logic [31:0] data;
+    bit          error;
+    repeat (2 * COPY_ACK_EDGES)
+      @(posedge pclk);
+    u_apb.transfer(1, REG_TIMEOUT, 32'(configuration.registers.timeout), data, error);
+    write_span = u_apb.ready_edge - u_apb.setup_edge;
+    repeat (2 * COPY_ACK_EDGES)
+      @(posedge pclk);
+    u_apb.transfer(0, REG_PRESCALE, 0, data, error);
+    read_span = u_apb.ready_edge - u_apb.setup_edge;
+    u_apb.transfer(0, REG_ID, 0, data, error, -1);
+    id_read_span = u_apb.ready_edge - u_apb.setup_edge;
+    note($sformatf("away from the reload a write takes %0d cycles and reads %0d and %0d", write_span, read_span, id_read_span));
+  endtask
+
+  string done_edges;
+
+  // A write of TIMEOUT (kind 0) or PRESCALE (kind 1), or a read of
+  // PRESCALE followed at once by ID (kind 2), set up on the given PCLK
+  // edge, counted from release_edge
+  task automatic transfer_near_release(int kind, int setup_on);
+    logic [31:0] data;
+    bit          error;
+    int          span;
+    int          done_edge;
+    int          limit;
+    wait (!rst_core_n);
+    wait (pclk_count >= release_edge + setup_on - 1);
+    case (kind)
+      0:       u_apb.transfer(1, REG_TIMEOUT, 1, data, error);
+      1:       u_apb.transfer(1, REG_PRESCALE, 127, data, error);
+      default: u_apb.transfer(0, REG_PRESCALE, 0, data, error);
+    endcase
+    done_edge  = int'(pclk_count - release_edge);
+    span       = u_apb.ready_edge - u_apb.setup_edge;
+    done_edges = {done_edges, $sformatf(" %0d", done_edge)};
+    if (done_edge - span != setup_on)
+      fail($sformatf("transfer set up on edge %0d from the core reset rise, %0d wanted", done_edge - span, setup_on));
+    if (error)
+      fail($sformatf("transfer set up on edge %0d from the core reset rise gave pslverr", setup_on));
+
+    // A write in the core reset completes at once. One that starts while
+    // the reload's copy is on its way waits at most for the copy's
+    // acknowledge.
+    limit = RELOAD_REQUEST_EDGE + COPY_ACK_EDGES;
+    if (setup_on + 1 > limit)
+      limit = setup_on + 1;
+    if (kind < 2 && done_edge <= 0 && span != write_span)
+      fail($sformatf("write set up on edge %0d in the core reset took %0d cycles, %0d away from the reload",
+                     setup_on, span, write_span));
+    if (kind < 2 && done_edge > limit)
+      fail($sformatf("write set up on edge %0d completed on edge %0d, after edge %0d", setup_on, done_edge, limit));
+
+    // Reads keep their timing
+    if (kind == 2) begin
+      if (span != read_span)
+        fail($sformatf("PRESCALE read set up on edge %0d took %0d cycles, %0d away from the reload",
+                       setup_on, span, read_span));
+      u_apb.transfer(0, REG_ID, 0, data, error, -1);
+      span = u_apb.ready_edge - u_apb.setup_edge;
+      if (data != ID_VALUE || error)
+        fail($sformatf("ID read right after edge %0d from the core reset rise gave 0x%08h error %0d",
+                       setup_on, data, error));
+      if (span != id_read_span)
+        fail($sformatf("ID read right after edge %0d took %0d cycles, %0d away from the reload",
+                       setup_on, span, id_read_span));
+    end
+  endtask
+
+  // Outcomes of the APB reset points
+  localparam int KEEPS_RESET    = 0;
+  localparam int KEEPS_RELOADED = 1;
+  localparam int KEEPS_EITHER   = 2;
+
+  task automatic test_reload();
+    string   names[3];
+    int      before_timeout[3];
+    int      after_timeout[3];
+    int      after_prescale[3];
+    string   orders[5];
+    int      apb_edges[$];
+    real     apb_offsets[$];
+    int      apb_keeps[$];
+    string   keep_names[3];
+    config_t reloaded;
+    bit      done;
+    bit      write_done;
+    realtime write_end;
+    int      offsets;
+    int      count;
+    real     longest_wait;
+
+    names          = '{"TIMEOUT write", "PRESCALE write", "PRESCALE and ID read"};
+    before_timeout = '{7, 3, 3};
+    after_timeout  = '{1, 3, 3};
+    after_prescale = '{63, 127, 63};
+    orders         = '{"together", "APB first, APB released first", "APB first, core released first",
+                       "core first, core released first", "core first, APB released first"};
+    keep_names     = '{"reset values", "reloaded values", "either value"};
+
+    note("ID and the registers over a core reset");
+    reset_pair();
+    reg_expect(REG_ID, ID_VALUE);
+    set_config(5, 32'h4AF);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_lrx_n  = 1'b0;
+    wait_ns(100.0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_TIMEOUT, 5);
+    reg_expect(REG_PRESCALE, 32'h4AF);
+    reg_expect(REG_STATUS, STATUS_RESET);
+    wait_ns(RESET_NS - 100.0);
+    rst_core_n = 1'b1;
+    rst_lrx_n  = 1'b1;
+    reg_expect(REG_ID, ID_VALUE);
+    reset_pair();
+
+    note("Core reset alone in mid-traffic at the minimum length, with PRESCALE 0x4AF and TIMEOUT 1 before it");
+    set_config(1, 32'h4AF);
+    start_traffic();
+    core_cycles(600);
+    feed_traffic = 0;
+    timed_core_reset(0.25);
+    write_after_core_reset(2);
+    after_core_reset();
+    reg_expect(REG_TIMEOUT, 1);
+    reg_expect(REG_PRESCALE, 32'h4AF);
+    expect_outcome(config_of(1, 32'h4AF), "reload in mid-traffic");
+    traffic_through_time_base();
+    probe_timeout(3, 10000.0);
+
+    // TIMEOUT 11 keeps the windows of 1,200 and 1,066-cycle microseconds
+    // apart
+    note("PRESCALE 0x4AF and TIMEOUT 11, then a core reset alone and no write after it");
+    set_config(11, 32'h4AF);
+    timed_core_reset(0.5);
+    after_core_reset();
+    expect_outcome(config_of(11, 32'h4AF), "timeout after a core reset");
+    traffic_through_time_base();
+    probe_timeout(5, 20000.0);
+
+    // Below PRESCALE 53 the first tick comes when the reload lands, so
+    // the epochs show the end of the window
+    note("PRESCALE 31, then a core reset alone: the first tick follows the reload");
+    set_config(TIMEOUT_RESET, 31);
+    timed_core_reset(0.25);
+    after_core_reset();
+    expect_outcome(config_of(TIMEOUT_RESET, 31), "reload of PRESCALE 31");
+    traffic_through_time_base();
+
+    set_config(before_timeout[0], 63);
+    measure_spans();
+
+    // Setup edges are counted from the PCLK edge before the input rises,
+    // which it follows by a quarter period, or by three quarters for the
+    // PRESCALE writes
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s set up on each PCLK edge from 3 before to 8 after the core reset rises", names[kind]));
+      done_edges = "";
+      for (int setup_on = -3; setup_on <= 8; setup_on++) begin
+        set_config(before_timeout[kind], 63);
+        fork
+          timed_core_reset(kind == 1 ? 0.75 : 0.25);
+          transfer_near_release(kind, setup_on);
+        join
+        after_core_reset();
+        expect_outcome(config_of(after_timeout[kind], after_prescale[kind]),
+                       $sformatf("%s on edge %0d", names[kind], setup_on));
+        probe_timeout(setup_on & 7, 10000.0);
+      end
+      note($sformatf("%s completed on edges%s", names[kind], done_edges));
+    end
+
+    // Every second cycle until the write completes, then every fourth. A
+    // write waiting for its copy's acknowledge completes in the core reset.
+    note("Core reset in every second core cycle of a TIMEOUT write, and after it up to 24 cycles");
+    done         = 0;
+    offsets      = 0;
+    count        = 0;
+    longest_wait = 0.0;
+    while (!done) begin
+      set_config(7, 63);
+      write_done = 0;
+      fork
+        begin
+          u_apb.expect_write(REG_TIMEOUT, 1, 0);
+          write_done = 1;
+          write_end  = $realtime;
+        end
+        begin
+          @(posedge pclk iff apb_psel && apb_penable);
+          core_cycles(offsets);
+          @(negedge clk_core);
+          done = write_done && $realtime > write_end + 24.0 * period_ns;
+          u_scoreboard.fault_allowed     = 1;
+          u_scoreboard.link_drop_allowed = 1;
+          core_reset_alone();
+          if (!write_done)
+            fail($sformatf("TIMEOUT write still waiting when a core reset %0d cycles into it ended", offsets));
+        end
+      join
+      if (write_end > u_scoreboard.core_fall && write_end - u_scoreboard.core_fall > longest_wait)
+        longest_wait = write_end - u_scoreboard.core_fall;
+      after_core_reset();
+      expect_outcome(config_of(1, 63), $sformatf("core reset %0d cycles into a TIMEOUT write", offsets));
+      probe_timeout(offsets % MASTERS, 10000.0);
+      count++;
+      offsets += write_end < u_scoreboard.core_fall ? 4 : 2;
+    end
+    note($sformatf("%0d core resets from 0 to %0d core cycles after the access phase of the write, the write completing up to %0.1f ns into the reset",
+                   count, offsets, longest_wait));
+
+    note("A second core reset set on each PCLK edge from 1 to 8 after the first one rises");
+    for (int setup_on = 1; setup_on <= 8; setup_on++) begin
+      set_config(1, 63);
+      timed_core_reset(0.25);
+      wait (pclk_count >= release_edge + setup_on - 1);
+      timed_core_reset(0.25);
+      after_core_reset();
+      expect_outcome(config_of(1, 63), $sformatf("second core reset on edge %0d", setup_on));
+      probe_timeout(setup_on - 1, 10000.0);
+    end
+
+    // A stale TIMEOUT 0 of 64-cycle microseconds would time out within
+    // 200 ns, and a stale PRESCALE 63 shows in the epochs
+    note("APB and core resets at the minimum length, together and in either order");
+    foreach (orders[k]) begin
+      set_config(0, 63);
+      expect_outcome(config_of(0, 63), "write before the resets");
+      note($sformatf("resets %s", orders[k]));
+      resets_in_order(k);
+      after_core_reset();
+      reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
+      reg_expect(REG_PRESCALE, PRESCALE_RESET);
+      expect_outcome(CONFIG_RESET, $sformatf("resets %s", orders[k]));
+      traffic_through_time_base();
+      probe_timeout(k, 400.0);
+    end
+
+    // Points from edge 0, the PCLK edge before the core reset input rises.
+    // An APB reset before edge 2 stops the reload. One after the copy has
+    // landed, 4 core cycles after edge 3, leaves it. In between either
+    // value may be left, and the probe tells which one the design kept.
+    // The last point runs traffic, which needs longer microseconds.
+    note("APB reset near the end of a core reset, from edge -1 to 8 and once 1.2 us after it");
+    apb_edges   = '{-1, 0, 1, 2, 2, 3, 3, 4, 6, 8, 120};
+    apb_offsets = '{5.0, 5.0, 5.0, -0.2, 5.0, 0.2, COPY_LAND_CYCLES * period_ns + 0.05, 5.0, 5.0, 5.0, 5.0};
+    apb_keeps   = '{KEEPS_RESET, KEEPS_RESET, KEEPS_RESET, KEEPS_RESET, KEEPS_EITHER, KEEPS_EITHER,
+                    KEEPS_RELOADED, KEEPS_RELOADED, KEEPS_RELOADED, KEEPS_RELOADED, KEEPS_RELOADED};
+    foreach (apb_edges[k]) begin
+      reloaded = config_of(0, apb_edges[k] > 100 ? 32'h4AF : 63);
+      set_config(0, int'(reloaded.prescale));
+      expect_outcome(reloaded, "write before the resets");
+      fork
+        timed_core_reset(0.25);
+        begin
+          wait (!rst_core_n);
+          wait_edge(apb_edges[k], apb_offsets[k]);
+          rst_apb_n = 1'b0;
+          wait_ns(RESET_NS);
+          rst_apb_n = 1'b1;
+        end
+      join
+      after_core_reset();
+      reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
+      reg_expect(REG_PRESCALE, PRESCALE_RESET);
+      case (apb_keeps[k])
+        KEEPS_RESET:    expect_outcome(CONFIG_RESET, $sformatf("APB reset %0.2f ns after edge %0d", apb_offsets[k], apb_edges[k]));
+        KEEPS_RELOADED: expect_outcome(reloaded, $sformatf("APB reset %0.2f ns after edge %0d", apb_offsets[k], apb_edges[k]));
+        default: begin
+          wait_until(configuration.pending_until + period_ns);
+          if (configuration.outcomes.size() != 2)
+            fail($sformatf("APB reset %0.2f ns after edge %0d: the model gives the core %s, the case expects either value",
+                           apb_offsets[k], apb_edges[k], configuration.outcome_text()));
+        end
+      endcase
+      if (apb_edges[k] > 100)
+        traffic_through_time_base();
+      probe_timeout(k % MASTERS, apb_edges[k] > 100 ? 2500.0 : 400.0);
+      if (probe_ok)
+        note($sformatf("APB reset %0.2f ns after edge %0d (%s allowed): the design kept %s",
+                       apb_offsets[k], apb_edges[k], keep_names[apb_keeps[k]], configuration.outcome_text()));
+    end
+
+    reset_pair();
+    traffic_and_wait();
+    check_counts();
+  endtask
+
+  // Case k of the orders in test_reload, each reset held for 500 ns or
+  // more, the second one falling 100 ns after the first
+  task automatic resets_in_order(int k);
+    u_scoreboard.fault_allowed     = 1;
+    u_scoreboard.link_drop_allowed = 1;
+    @(negedge clk_core);
+    partner_stream.delete();
+    case (k)
+      0: begin
+        rst_core_n    = 1'b0;
+        partner_rst_n = 1'b0;
+        rst_apb_n     = 1'b0;
+        wait_ns(RESET_NS);
+        rst_core_n    = 1'b1;
+        partner_rst_n = 1'b1;
+        rst_apb_n     = 1'b1;
+      end
+      1, 2: begin
+        rst_apb_n = 1'b0;
+        wait_ns(100.0);
+        rst_core_n    = 1'b0;
+        partner_rst_n = 1'b0;
+        if (k == 1) begin
+          wait_ns(RESET_NS - 100.0);
+          rst_apb_n = 1'b1;
+          wait_ns(100.0);
+          rst_core_n    = 1'b1;
+          partner_rst_n = 1'b1;
+        end else begin
+          wait_ns(RESET_NS);
+          rst_core_n    = 1'b1;
+          partner_rst_n = 1'b1;
+          wait_ns(100.0);
+          rst_apb_n = 1'b1;
+        end
+      end
+      default: begin
+        rst_core_n    = 1'b0;
+        partner_rst_n = 1'b0;
+        wait_ns(100.0);
+        rst_apb_n = 1'b0;
+        if (k == 3) begin
+          wait_ns(RESET_NS - 100.0);
+          rst_core_n    = 1'b1;
+          partner_rst_n = 1'b1;
+          wait_ns(100.0);
+          rst_apb_n = 1'b1;
+        end else begin
+          wait_ns(RESET_NS);
+          rst_apb_n = 1'b1;
+          wait_ns(100.0);
+          rst_core_n    = 1'b1;
+          partner_rst_n = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  // ------------------------------------------------------------
+  // Run 10, second part: west responses held back by the masters
+  // ------------------------------------------------------------
+
+  // With s_axi_bready low every release waits for its west B after its
+  // memory B, so more bursts than may be outstanding fill what the design
+  // keeps of them. Capture and sending must go on meanwhile. Once bready
+  // rises, every burst gets its response in the order of its ID.
+  task automatic held_responses(int latency_min, int latency_max, int bready_after);
+    west_burst list[$];
+    int        releases;
+    int        last;
+    int        steady;
+    realtime   start;
+
+    u_master.bready_percent = 0;
+    u_memory.latency_min    = latency_min;
+    u_memory.latency_max    = latency_max;
+    releases = u_scoreboard.releases_seen;
+    for (int i = 0; i < 40; i++)
+      list.push_back(single(i % MASTERS, 8'(i / MASTERS)));
+    for (int i = 0; i < 4; i++)
+      list.push_back(incr(2 * i + 1, 4));
+    send(list, 1);
+
+    // Releases stop and memory has answered every one of them
+    start  = $realtime;
+    steady = 0;
+    while (steady < 200 && $realtime < start + 20000.0) begin
+      last = u_scoreboard.releases_seen;
+      core_cycles(1);
+      if (u_scoreboard.releases_seen == last && model.outstanding == 0 && !u_scoreboard.rel_aw_busy)
+        steady++;
+      else
+        steady = 0;
+    end
+    releases = u_scoreboard.releases_seen - releases;
+    note($sformatf("%0d releases answered by memory while s_axi_bready was low", releases));
+    if (steady < 200)
+      fail("releases did not settle with s_axi_bready low");
+    if (releases < RELEASE_LIMIT)
+      fail($sformatf("only %0d releases with s_axi_bready low, fewer than the %0d that may be outstanding",
+                     releases, RELEASE_LIMIT));
+    if (!u_master.quiet() || model.tx_master.size() != 0)
+      fail($sformatf("capture stopped while the west responses were held: %0d bursts not accepted, %0d records not sent",
+                     u_master.aw_queue.size(), model.tx_master.size()));
+
+    u_master.bready_percent = bready_after;
+    wait_idle();
+    u_master.bready_percent = 100;
+  endtask
+
+  task automatic test_responses();
+    reset_pair();
+    note("West B held with every memory B in, then s_axi_bready high");
+    held_responses(4, 12, 100);
+    check_counts();
+    note("The same with memory B late and s_axi_bready at 30% afterwards");
+    held_responses(60, 300, 30);
+    check_counts();
+    note("Held again behind traffic of every master");
+    random_traffic(24, 4, 1);
+    held_responses(8, 40, 100);
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------
   // Cause of a fault that no test asked for
   // ------------------------------------------------------------
 
@@ -2161,9 +2762,11 @@ module anchovy_wlb_tb #(
     end
     void'($value$plusargs("lrx_ppm=%f", lrx_ppm));
     void'($value$plusargs("lrx_phase=%f", lrx_phase));
+    void'($value$plusargs("error_limit=%d", error_limit));
     watchdog_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    u_scoreboard.period_ns = period_ns;
+    u_scoreboard.period_ns  = period_ns;
+    configuration.set_clocks(period_ns, PCLK_NS);
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2182,16 +2785,24 @@ module anchovy_wlb_tb #(
     end else begin
       wait_ns(RESET_NS);
       case (test_name)
-        "workload": test_workload();
-        "latency":  test_latency();
-        "bursts":   test_bursts();
-        "order":    test_order();
-        "faults":   test_faults();
-        "timeout":  test_timeout();
-        "apb":      test_apb();
-        "resets":   test_resets();
-        "stress":   test_stress();
-        default:    fail($sformatf("unknown test %s", test_name));
+        "workload":  test_workload();
+        "latency":   test_latency();
+        "bursts":    test_bursts();
+        "order":     test_order();
+        "faults":    test_faults();
+        "timeout":   test_timeout();
+        "apb", "reload": begin
+          if (test_name == "apb")
+            test_apb();
+          test_reload();
+        end
+        "resets":    test_resets();
+        "stress", "responses": begin
+          if (test_name == "stress")
+            test_stress();
+          test_responses();
+        end
+        default:     fail($sformatf("unknown test %s", test_name));
       endcase
     end
 

@@ -80,6 +80,9 @@ package anchovy_wlb_tb_pkg;
   // Reference model of this SoC, shared by the scoreboard and the partner
   write_model model = new;
 
+  // Registers and the core's configuration, kept over core resets
+  config_model configuration = new;
+
   // ------------------------------------------------------------
   // Open share of the regional clock gates
   // ------------------------------------------------------------

@@ -63,7 +63,14 @@ module scoreboard #(
   input  logic          phy_rx_valid,
   input  logic          phy_rx_sof,
 
+  input  logic          apb_psel,
+  input  logic          apb_penable,
+  input  logic          apb_pwrite,
+  input  logic [11:0]   apb_paddr,
+  input  logic [31:0]   apb_pwdata,
+  input  logic [31:0]   apb_prdata,
   input  logic          apb_pready,
+  input  logic          apb_pslverr,
   input  logic          fault
 );
 
@@ -234,10 +241,13 @@ module scoreboard #(
   always @(negedge rst_core_n) begin
     core_fall = $realtime;
     clear_core_state();
+    configuration.core_reset_fall($realtime);
   end
 
-  always @(posedge rst_core_n)
+  always @(posedge rst_core_n) begin
     core_rise = $realtime;
+    configuration.core_reset_rise($realtime);
+  end
 
   // ------------------------------------------------------------
   // Fault line and APB reset, on PCLK
@@ -248,8 +258,10 @@ module scoreboard #(
   int      apb_rise_edges  = 3;
   realtime apb_fall        = 0.0;
 
-  always @(negedge rst_apb_n)
+  always @(negedge rst_apb_n) begin
     apb_fall = $realtime;
+    configuration.apb_reset_fall($realtime);
+  end
 
   always @(posedge pclk) begin
     if (!rst_core_n) begin
@@ -288,6 +300,22 @@ module scoreboard #(
           fail($sformatf("apb_pready high on PCLK edge %0d after the APB reset rose", apb_rise_edges));
       end
     end
+  end
+
+  // ------------------------------------------------------------
+  // APB transfers, against the register model
+  // ------------------------------------------------------------
+
+  always @(posedge pclk) begin
+    logic [11:0] address;
+    if (rst_apb_n && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      address = apb_paddr & 12'hFFC;
+      if (apb_pwrite && !apb_pslverr)
+        configuration.register_write(address, apb_pwdata, $realtime);
+      else if (!apb_pwrite && !configuration.check_read(address, apb_prdata, apb_pslverr))
+        fail(configuration.message);
+    end
+    configuration.pclk_edge($realtime, rst_core_n, rst_apb_n);
   end
 
   // ------------------------------------------------------------
@@ -435,10 +463,6 @@ module scoreboard #(
     record_t r;
     int      m;
     int      index;
-    int      epoch_low;
-    int      epoch_high;
-    int      epoch;
-    real     us_ns;
 
     h = a[143:128];
     r = {a[127:0], b[127:0]};
@@ -516,30 +540,18 @@ module scoreboard #(
         fail(model.message);
         return;
       end
+      if (m >= 0 && !configuration.check_record_time($realtime))
+        fail($sformatf("record master %0d tag %0d: %s", m, index % TAG_MODULO, configuration.message));
       // The time base starts when the reset synchronizer releases, a few
       // cycles after the input rises, and the record was built up to three
       // cycles before its flit.
-      if (epoch_check && m >= 0) begin
-        us_ns      = real'(prescale + 1) * period_ns;
-        epoch_high = int'($floor(($realtime - reset_end) / us_ns));
-        epoch_low  = int'($floor(($realtime - reset_end - 16.0 * period_ns) / us_ns));
-        epoch      = rec_epoch(r);
-        if (!epoch_in_range(epoch, epoch_low, epoch_high))
-          fail($sformatf("record master %0d tag %0d has epoch %0d, expected %0d to %0d",
-                         m, index % TAG_MODULO, epoch, epoch_low % 128, epoch_high % 128));
-      end
+      if (epoch_check && m >= 0 && !configuration.check_epoch(rec_epoch(r), $realtime))
+        fail($sformatf("record master %0d tag %0d has %s", m, index % TAG_MODULO, configuration.message));
       latency_sample(m, index);
     end else if (r != '0) begin
       fail("record bits not zero in a pair without a record");
     end
   endtask
-
-  function automatic bit epoch_in_range(int epoch, int low, int high);
-    for (int e = low; e <= high; e++)
-      if (((e % 128) + 128) % 128 == epoch)
-        return 1;
-    return 0;
-  endfunction
 
   function automatic void latency_sample(int m, int index);
     int serial;
@@ -707,8 +719,10 @@ module scoreboard #(
         fall_edges++;
       rise_edges = 0;
     end else begin
-      if (rise_edges == 0)
+      if (rise_edges == 0) begin
         reset_end = $realtime;
+        configuration.time_base_start(reset_end);
+      end
       core_ran = 1;
       if ($realtime > core_rise)
         rise_edges++;

@@ -15,7 +15,7 @@ module test_mode_tb;
   localparam logic [11:0] REG_ID      = 12'h000;
   localparam logic [11:0] REG_TIMEOUT = 12'h010;
   localparam logic [11:0] REG_FAULT   = 12'h024;
-  localparam logic [31:0] ID_VALUE    = 32'h574C_4201;
+  localparam logic [31:0] ID_VALUE    = 32'h574C_4202;
 
   // ------------------------------------------------------------
   // Ports
