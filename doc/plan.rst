@@ -914,3 +914,257 @@ the patched RTL in full and is the sign-off's synthesized netlist.
 The goals of both sign-off configurations follow from the tables
 above: no cell added, removed, resized or moved, and at most 17 nets
 rerouted.
+
+14 Power recovery of release 3.0
+================================
+
+Release 3.0 brings the block to the SoC's power budget of 135.0 mW at
+1,200 MHz in the sign-off's workload (``test=workload``, seed 1, mode
+func, TT), from 144.7 mW in release 2.1, on a new base layer. The
+budget is set by the SoC for this block and grade. The RTL is that of
+release 2.1 with the savings below, and ``ID`` stays 0x574C4202, since
+nothing changes at the ports or in the registers. The outline, the ports,
+their pins and their order stay those of release 2.1 (the SoC's slot);
+macros and cells may move.
+
+14.1 Where the power is
+-----------------------
+
+The table below gives the power by class at both grades on release
+2.1's database, as ``scripts/power_report.py`` takes it from the
+sign-off's instance table (run 28 figures). The macro class holds the
+fixed figures of each grade's limits (10.2 mW a log bank and 4.6 mW for
+the hold buffer at 1,200 MHz, 9 and 4 mW at 1,066 MHz) and the power
+of the SRAM views' own Liberty. The view charges each clock edge
+without a chip-enable condition, so a macro's own power follows its
+clock, and the saving of P1 below is the saving in that view.
+
+==================  ==========  ==========
+Class               1,200 MHz   1,066 MHz
+==================  ==========  ==========
+Macro, fixed        86.20       76.00
+Macro, Liberty      19.89       17.78
+Sequential          17.11       15.20
+Clock               8.13        7.22
+Combinational       13.37       11.88
+Total               144.70      128.09
+==================  ==========  ==========
+
+Leakage (1.24 mW) is included in each class. The 58.5 mW that the
+design can move at 1,200 MHz lie as follows by unit. Combinational and
+clock cells, which synthesis leaves without a unit name, count to the
+unit of the first register or macro that their output reaches.
+
+==================  ======  ==========  =====  =============  ======
+Unit (1,200 MHz)    Macro   Sequential  Clock  Combinational  Total
+==================  ======  ==========  =====  =============  ======
+u_log_store         97.95   1.99        0.54   2.43           102.91
+u_hold_buffer       8.14    1.47        0.36   0.21           10.17
+u_compare           0.00    2.11        1.73   1.21           5.05
+u_retire            0.00    2.42        0.69   1.39           4.51
+u_rx_fifo           0.00    3.63        0.16   0.70           4.48
+u_link_rx           0.00    1.34        1.73   1.40           4.47
+u_capture           0.00    1.44        0.66   0.96           3.07
+u_link_tx           0.00    0.78        0.27   1.53           2.58
+Ports and ties      0.00    0.00        0.00   2.34           2.34
+Other units         0.00    1.91        2.00   1.20           5.11
+==================  ======  ==========  =====  =============  ======
+
+By clock region the four bank pairs take 24.6 to 24.7 mW each, the
+link region (with the hold buffer) 14.3 mW, the retire region 13.8 mW,
+CLK_LRX 8.0 mW, the capture region 4.7 mW and the ungated registers
+2.9 mW. Three figures of the workload set the plan:
+
+- Each log bank's clock runs in 58% of the cycles (its pair's gate is
+  open), but its chip enable is high in 18.5% of them. The view charges
+  1.35 pJ for each clock edge, so a bank's own Liberty power (2.05 mW)
+  is 1.89 mW of clock.
+- The hold buffer's chip enable is high in 98% of the cycles, so its
+  clock cannot be stopped to any purpose.
+- The 2,184 slot registers of the receive FIFO take 3.04 mW, 1.39 uW
+  each, nearly all of it on their clock pins. Each slot is written once
+  in 16 cycles.
+
+14.2 Savings
+------------
+
+The savings are listed below in their order, with the estimate at
+1,200 MHz (at 1,066 MHz each dynamic figure scales by 0.888).
+
+====  ==========================================  =======  ================================================
+ID    Saving                                      mW       Cost
+====  ==========================================  =======  ================================================
+P1    A leaf clock gate for each log bank,        -10.3    8 ICG cells; the macro's clock passes the
+      enabled by the bank's own chip-enable                gate, which the layout takes from higher in
+      register (``bank_ce``), test enable                  the pair's branch (section 14.3); the gate
+      ``scan_en``                                          check has the cycle less the gate's lead
+P2    A clock gate for each receive FIFO slot,    -2.6     8 ICG cells with a subtree each on
+      enabled by a push to that slot, test                 CLK_LRX; 2,184 enable multiplexers leave
+      enable ``scan_en``                                   (area falls); the slot registers keep no
+                                                           enable in the RTL
+P3    SRAM input hold by design: the macro's      -0.4     Setup of the macro inputs loses the lead;
+      clock is taken ahead of the bank                     the macro read path gains it
+      registers' by a planned lead, not by hold
+      buffers
+P4    Spare groups inside their fences            0        None for power; needed for the next
+                                                           metal-only change
+====  ==========================================  =======  ================================================
+
+P1 follows from the chip-enable register of each bank, which is loaded
+by the pair clock in the cycle before the access and is the macro's
+``ce_in``. The gate latches it while the pair clock is low, so the
+macro sees exactly the rising edges at which its chip enable is high,
+and no other. A bank then draws 0.60 mW of clock in place of 1.89 mW.
+The bank registers themselves stay on the pair clock, as the address
+and write enable must load in the cycle before the access.
+
+P2 replaces the load enable of each slot by a gate on its clock. The
+gate's enable is the FIFO's push term decoded by the write pointer, the
+same term that selected the slot before. A gated slot register takes
+about 0.2 uW in the workload, and the leaf buffers of its subtree run
+at the same rate.
+
+The view gives read data from the rising edge of an access, and the
+model holds it until the next read, so the edges that the gate removes
+carry no work. The read bus takes the data one cycle after the access.
+
+P3 is the hold that the README lists for this base layer. The view
+asks 50 ps of hold at the macro pins, and in release 2.0 (whose clock
+cells release 2.1 kept) the macro's clock came about 9 ps after the bank
+registers', so the repair of the extracted layout put hold buffers on
+most macro inputs (1,225 in run 24). With the leaf gate the macro's
+clock is a separate net, and the layout hooks the gate's clock input at
+the point of the pair's branch where the macro's clock arrives
+``sram_clock_lead`` (25 ps at SS) ahead of the earliest register of the
+pair. The registers' clock-to-output and the lead then cover the view's
+hold with the 8 ps hold uncertainty. Hold repair still runs on what is
+left, and the run record counts the buffers on macro inputs. The macro
+input paths lose the lead in setup, and the read path gains it.
+
+The following were looked at and are not taken in this release:
+
+- A leaf gate on the hold buffer saves under 0.1 mW (its chip enable
+  is high in 98% of the cycles).
+- Operand isolation of the 256-bit write data at each bank needs 2,048
+  gates, about 180 um2 over the area of release 2.1, for the toggles of
+  a bus that already changes only once a record.
+- Gates below the retire and link regions' gates (the compare's holding
+  FIFO, 0.79 mW, and the hold buffer's link and epoch arrays, 1.2 mW).
+  The pin move of section 14.3 would serve them as it serves P1, but
+  their 960 registers sit in the deepest regions, where CLK_CORE
+  insertion stands at 322.8 ps against the project's bar of 330 ps
+  (20 ps under the specification's 350 ps). They are the next step if
+  the goals are missed.
+- Wire length of the record buses: the outline and pins stay, and the
+  regions follow the data flow already (section 7).
+- Vt and size recovery after routing: leakage is 1.24 mW in all, and
+  the ECO stage keeps its Vt swap only for timing.
+
+The 16 new gates take about 0.05 mW. The estimate for the new base
+layer is 131.4 mW at 1,200 MHz and 116.3 mW at 1,066 MHz, before any
+change in wire or buffer power from the new placement.
+
+14.3 Clock tree
+---------------
+
+The regional gates, the trunk and their balancing stay as in release
+2.0, so the trunk window and the CLK_CORE insertion are set as before.
+The new gates are local gates below a regional gate (P1) or below the
+CLK_LRX mux (P2). The tree builder treats a gate's clock pin as a sink
+of the branch above it and builds its own subtree only for a net that
+it is given, so the slot gates' nets are given to it and the leaf
+gates' nets, with one macro pin each, are not.
+
+A gate adds its own delay, and a slot gate its subtree, to the leaves
+below it. After the tree is built and padded, each local gate's clock
+pin is moved up its branch, to the buffer output whose arrival puts
+the gate's leaves at the aim: the earliest register of the pair less
+``sram_clock_lead`` for a macro, and the median leaf of CLK_LRX for a
+slot. The move walks up through buffers only and ends at the regional
+gate or the clock mux that starts the branch; a branch that starts
+elsewhere stops the stage. Every net of the branch therefore carries the
+same clock and the logic does not change, and the equivalence proof of
+the final netlist sees the moved pins. The report gives each gate's aim,
+its arrival before and after, and the distance to its new driver. The
+region pads of each bank pair (79 to 120 ps of depth in release 2.0,
+against 173 ps in the retire region) leave room for this without a new
+level.
+
+The local gates are not regional gates. The trunk report takes the
+trunk window over the regional gates alone, counts the registers and
+macros below a local gate in the leaf skew of its region, and holds
+CLK_LRX, slot registers included, to 350 ps and 80 ps.
+
+Hold on the gated leaves is repaired by the flow as before. The slot
+registers take their data from CLK_LRX registers and feed only the
+FIFO's output register on the core clock, through the Gray pointers, as
+before.
+
+14.4 Scan, reset and test mode
+------------------------------
+
+Each new gate takes ``scan_en`` as its test enable, as the regional
+gates do, so in shift every register below it is clocked. In capture
+and in function a gate follows its enable. A bank's chip-enable
+register is reset to 0, so the macro gets no edge in reset; the macro
+has no reset of its own. A core reset that asserts near a clock edge
+can give a macro a short edge, which is harmless because the log is
+written before it is read after a core reset. The slot registers hold
+data only and have no reset. Their gates' enable is the push term,
+which the write side's asynchronous reset clears. The test-mode bench
+counts the edges that every new gate passes in shift, with ``scan_en``
+high and low and every enable low.
+
+14.5 Equivalence
+----------------
+
+The gates are instances in the RTL (the same wrapper as the regional
+gates), so synthesis keeps them and the equivalence check compares the
+same gates on both sides, with ``scan_en`` held at 0 and ``test_mode``
+free. The cell model of the wrapper has a latch that is transparent
+while the clock is low and a gated clock by continuous assignment, as
+the regional gates have had since release 1.0. No proof against release
+2.1's RTL is made; the locked bench and model of release 2.1 pass on
+the new RTL at both periods.
+
+14.6 Power of the workload
+--------------------------
+
+The sign-off's workload stays as it is: one record every two cycles
+on each side, striped over the eight banks, for 336 us. That is the
+full sustained rate, three accesses in 16 cycles a bank (18.5% measured
+against 18.75%), so the saving of P1 measured there is its smallest. A
+block that froze would draw less, so a power figure counts only from a
+workload run that passed at one beat per two cycles, which
+``scripts/power_report.py`` checks in the run's log. The sign-off's
+power settings are those of release 2.1.
+
+14.7 Base layer
+---------------
+
+The floorplan, the regions and the fences are those of release 2.0.
+The 416 spare cells stand in 16 groups inside the fences of the
+regions that they serve (release 2.0 put the capture, ungated and PCLK
+groups up to 19.2 um outside). Both grades are signed off on one
+database, built at 1,200 MHz. The ``[frozen]`` table of each
+configuration starts from release 2.1's final DEF and keeps the ports,
+the pins, their order and the outline.
+
+14.8 Goals
+----------
+
+The goals of both sign-off configurations are set from the estimate,
+with the margin that a new placement can move. Cell area and leakage
+may not exceed release 2.1's figures.
+
+==========================  =========  =========
+Figure                      1,200 MHz  1,066 MHz
+==========================  =========  =========
+``power_mw``                135.0      120.0
+``macro_power_mw``          97.0       86.0
+``sequential_power_mw``     15.5       13.8
+``clock_power_mw``          8.6        7.7
+``combinational_power_mw``  13.8       12.3
+``cell_area_um2``           7,841.6    7,841.6
+``leakage_power_mw``        1.24       1.24
+==========================  =========  =========

@@ -18,7 +18,8 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
-        check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails
+        check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails \
+        power-report power-report-fails
 
 # --------------------------------------------------------------
 # Checks
@@ -135,3 +136,22 @@ check-reload-window-fails:
 	    tail -20 $(CASES_DIR)/early_capture.log; echo "the run failed without the assertion"; false; \
 	fi
 
+# --------------------------------------------------------------
+# Power by class, unit and region
+# --------------------------------------------------------------
+
+# Taken from the instance table of each grade's last sign-off, with the
+# final netlist that it read. The report must refuse class totals that
+# differ from the sign-off's figures.
+POWER_NETLIST ?= $(FINAL)/$(DESIGN).v
+
+power-report:
+	python3 scripts/power_report.py $(SIGNOFF)_1200/power/instances.tsv $(POWER_NETLIST) \
+	    signoff/$(DESIGN)_1200.limits.toml $(SIGNOFF)_1200/report.json $(CHECKS_DIR)/power_1200
+	python3 scripts/power_report.py $(SIGNOFF)/power/instances.tsv $(POWER_NETLIST) \
+	    signoff/$(DESIGN).limits.toml $(SIGNOFF)/report.json $(CHECKS_DIR)/power_1066
+
+power-report-fails:
+	$(call expect_failure,power_report,$(CASES_DIR)/power_mismatch.log,^mismatch macro_power_mw,\
+	    python3 scripts/power_report.py tests/cases/power_mismatch/instances.tsv tests/cases/power_mismatch/netlist.v \
+	    signoff/$(DESIGN)_1200.limits.toml tests/cases/power_mismatch/report.json $(CASES_DIR)/power_mismatch)
