@@ -358,3 +358,121 @@ C14    gap       It was not said whether a write during the   The write complete
                                                               after the request, within the 64-cycle
                                                               bound.
 =====  ========  ===========================================  ========================================  ================================
+
+1.8 Review of the power recovery
+--------------------------------
+
+The power recovery of release 3.0 (Anchovy-WLB implementation plan,
+section 14) was reviewed before the RTL change, by a reader who had only
+the requirements, the interface specification and that plan section,
+and who ran nothing. Four findings changed the plan: the rule of the
+clock pin move (D4), the lead of the macro clock (D6), the check that a
+power figure comes from a passing workload (D13) and the reasons given
+for the bars and figures. The findings are listed in the table below
+with the runs that cover them (Anchovy-WLB layout runs 29 onwards).
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+D1     question  The leaf gate removes edges at which the     The view gives read data from the rising  Every bench run checks each
+                 macro's chip enable is low; a view that      edge of an access and the model holds it  compare, release and readout
+                 finishes a read at a later edge would lose   until the next read; the read bus takes   word; sign-off ``gatesim``
+                 it.                                          it one cycle later (plan 14.2).
+D2     gap       The plan did not list the accesses that      ``bank_ce`` is the macro's own            ``faults`` run (readout in a
+                 must set ``bank_ce``, among them the log     ``ce_in``, so the gate passes exactly     freeze), ``stress`` run (bank
+                 readout and a retried read.                  the enabled edges; the readout uses the   conflicts)
+                                                              release port and a retried read stays
+                                                              pending until granted.
+D3     question  A slot gate's enable has less time than the  Each gate's enable is timed by the sign-  Sign-off ``slack`` at both
+                 load enable it replaces.                     off as a clock-gating setup check at      grades
+                                                              every corner; the 273 bits of a slot
+                                                              load at one edge as before.
+D4     fault     The pin move had no rule to stay below the   The move walks up through buffers only    Clock stage report; ``make
+                 regional gate and keep the polarity.         and stops the stage when a branch does    equivalence-final``; sign-off
+                                                              not start at a gate or a clock mux; the   ``equiv`` and ``electrical``
+                                                              report gives each tap's distance (plan
+                                                              14.3).
+D5     gap       Trunk window, insertion and skew were        They are measured on the routed           ``make trunk-report`` in the
+                 assumed.                                     database. Local gates are not regional    release run
+                                                              gates; their leaves count in their
+                                                              region's skew (plan 14.3).
+D6     fault     A 20 ps lead against the latest register     The lead is 25 ps at SS against the       Sign-off ``slack`` (hold at FF);
+                 left about 2 ps of hold before OCV.          earliest register of the pair; hold       hold-buffer count in the run
+                                                              repair still runs and the hold buffers    record
+                                                              on macro inputs are counted (plan 14.2).
+D7     gap       Slot subtrees were not held to the CLK_LRX   The trunk report holds CLK_LRX to 350     ``make trunk-report``; sign-off
+                 targets, and a median aim adds hold paths    and 80 ps; hold at slot inputs is         ``slack``
+                 at the slot inputs.                          repaired and counted.
+D8     gap       Nested gates were rejected for the 330 ps    The bar is the project's own, 20 ps       Plan 14.2
+                 bar while P1 nests gates too.                under the specification's 350 ps. The
+                                                              same method would serve the retire and
+                                                              link regions; it is left out of this
+                                                              release for its verification (plan
+                                                              14.2).
+D9     gap       The capture gate's three-gate enable is not  The capture gate and its enable are       ``make checks
+                 checked again on the new base layer.         unchanged, and the enable depth check     CHECK_STAGE=final`` in the
+                                                              runs on the final database, counting      release run
+                                                              buffers apart.
+D10    gap       Scan tests of the new gates cover shift      The test-mode bench counts the edges      Test-mode bench (sign-off extra
+                 only, and the leaf gates drive no chain.     that every leaf and slot gate passes in   bench); scan shift check on the
+                                                              shift with ``scan_en`` high and low;      final netlist
+                                                              capture through the slot gates is the
+                                                              functional path of every run.
+D11    gap       Reset of the new enables was only partly     The slot registers hold data only and     Reset-X check; ``resets`` and
+                 stated.                                      have no reset. ``bank_ce`` resets to 0,   ``powerup`` runs
+                                                              and a short macro edge at a core reset
+                                                              reaches a log that is written before it
+                                                              is read again (plan 14.4).
+D12    gap       Equivalence does not reach back to release   No proof against release 2.1's RTL was    ``make equivalence-final``;
+                 2.1 or to the netlist after the move.        run; the locked bench and model of        sign-off ``equiv`` and ``bench``
+                                                              release 2.1 pass at both periods. The
+                                                              final netlist, after the move, is proved
+                                                              against the RTL with ``scan_en`` held at
+                                                              0 and ``test_mode`` free.
+D13    fault     A broken gate would freeze the block and     The power report refuses a sign-off       ``make power-report`` and its
+                 read as a saving.                            whose workload run did not pass at one    bad input
+                                                              beat per two cycles (plan 14.6).
+D14    question  The saving rests on how the view charges     The view charges every clock edge         Sign-off ``power``, per macro in
+                 its clock pin.                               without a chip-enable condition; the      the instance table
+                                                              saving is that of the sign-off's view
+                                                              (plan 14.1).
+D15    question  The power run may not carry the activity     The workload runs on the final netlist    Sign-off ``power``; macro clock
+                 below the new gates.                         and annotates every pin, gate outputs     duty in the run record
+                                                              included.
+D16    note      The idle-phase argument was wrong.           The workload runs at the full sustained   Plan 14.6
+                                                              rate, 3 accesses in 16 cycles a bank, so
+                                                              the saving measured there is its
+                                                              smallest (plan 14.6).
+D17    question  The new gates go beyond the regional gates   They are local gates below a regional     ``make trunk-report``
+                 of the requirements.                         gate or on CLK_LRX; the regional gates
+                                                              are unchanged and the trunk report lists
+                                                              only them.
+D18    gap       The estimate left out the new gates' own     The 16 gates take about 0.05 mW; the      Run record; sign-off goals
+                 power and hold buffers.                      class figures are measured on the routed
+                                                              database.
+D19    gap       The leakage goal has no margin.              It is release 2.1's figure, which         Sign-off goals
+                                                              release 3.0 may not exceed; 2,184
+                                                              multiplexers leave and 16 gates come in.
+D20    gap       The area goal has no derivation.             It is release 2.1's cell area, which      Sign-off goals
+                                                              release 3.0 may not exceed.
+D21    note      The fixed macro figures are not the          They are the limits of each grade; the    Plan 14.1
+                 requirements'.                               plan says so.
+D22    note      Release 2.0 figures were applied to release  Release 2.1 kept every clock cell and     Release 2.1 sign-off ``frozen``
+                 2.1.                                         placement of release 2.0 (its frozen
+                                                              check), so the tree figures hold for it.
+D23    gap       The plan did not say what ``ID`` reads.      ``ID`` stays 0x574C4202: the function is  ``apb`` run
+                                                              release 2.1's, and the locked bench
+                                                              checks that value.
+D24    question  The gate wrapper's simulation model was not  The cell model's latch is transparent     Every bench run
+                 given.                                       while the clock is low and the gated
+                                                              clock is a continuous assignment, as for
+                                                              the regional gates since release 1.0.
+D25    question  The crossing check may not see the gated     The slots stay CLK_LRX registers read     Sign-off ``crossings`` and
+                 slots as FIFO storage.                       through the Gray pointers; the            ``exceptions``
+                                                              constraints are unchanged.
+D26    note      No spare group holds a clock gate.           Listed as open: a metal-only fix of a     README open items
+                                                              local gate needs a new base layer.
+D27    note      The 135 mW budget had no source.             It is the SoC's power budget for the      Plan 14
+                                                              block at 1,200 MHz in the sign-off's
+                                                              workload, TT, mode func (plan 14).
+=====  ========  ===========================================  ========================================  ================================
