@@ -19,7 +19,7 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 .PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
         check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails \
-        power-report power-report-fails
+        power-report power-report-fails check-local-gates check-local-gates-fails
 
 # --------------------------------------------------------------
 # Checks
@@ -155,3 +155,31 @@ power-report-fails:
 	$(call expect_failure,power_report,$(CASES_DIR)/power_mismatch.log,^mismatch macro_power_mw,\
 	    python3 scripts/power_report.py tests/cases/power_mismatch/instances.tsv tests/cases/power_mismatch/netlist.v \
 	    signoff/$(DESIGN)_1200.limits.toml tests/cases/power_mismatch/report.json $(CASES_DIR)/power_mismatch)
+
+# --------------------------------------------------------------
+# Local gates in shift
+# --------------------------------------------------------------
+
+# Every local gate must pass SCAN_CLK in shift with its enable low, and
+# nothing without scan_en. The bad input cuts the macro gates' test
+# enable.
+LOCAL_GATE_SOURCES = sed -e 's://.*::' -e '/^ *$$/d' $(1) sim/models.f; echo tests/local_gate_shift_tb.sv
+
+check-local-gates:
+	@mkdir -p $(CHECKS_DIR)/local_gates
+	{ $(call LOCAL_GATE_SOURCES,$(RTL_LIST)); } > $(CHECKS_DIR)/local_gates/files.f
+	$(GATE_SIM) $(CHECKS_DIR)/local_gates/files.f local_gate_shift_tb > $(CHECKS_DIR)/local_gates/shift.log 2>&1 || true
+	@grep 'BENCH FAIL' $(CHECKS_DIR)/local_gates/shift.log | head -20; \
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/local_gates/shift.log && ! grep -q 'BENCH FAIL' $(CHECKS_DIR)/local_gates/shift.log; then \
+	    echo "PASS local_gates 16 gates pass SCAN_CLK in shift and nothing without scan_en"; \
+	else \
+	    echo "FAIL local_gates 1 run, see $(CHECKS_DIR)/local_gates/shift.log"; false; \
+	fi
+
+check-local-gates-fails:
+	@mkdir -p $(CASES_DIR)/macro_gate/rtl
+	sed -f tests/cases/macro_gate_no_test_enable.sed rtl/log_store.sv > $(CASES_DIR)/macro_gate/rtl/log_store.sv
+	cmp -s rtl/log_store.sv $(CASES_DIR)/macro_gate/rtl/log_store.sv && { echo "macro_gate_no_test_enable.sed changed nothing"; false; } || true
+	sed -e 's:^rtl/log_store.sv:$(CASES_DIR)/macro_gate/rtl/log_store.sv:' $(RTL_LIST) > $(CASES_DIR)/macro_gate/rtl.f
+	$(call expect_failure,local_gates,$(CASES_DIR)/macro_gate.log,macro gate of bank 0 passed 0 of 16,\
+	    $(MAKE) --no-print-directory check-local-gates RTL_LIST=$(CASES_DIR)/macro_gate/rtl.f CHECKS_DIR=$(CASES_DIR)/macro_gate)

@@ -378,6 +378,7 @@ module anchovy_wlb #(
         .clk_retire     (retire_clock),
         .clk_bank       (bank_clock),
         .rst_n          (core_rst_n),
+        .test_enable    (scan_en),
         .write_valid    (build),
         .write_master   (build_master),
         .write_data     (record),
@@ -481,6 +482,7 @@ module anchovy_wlb #(
     rx_fifo u_rx_fifo (
         .wr_clk      (lrx_clock),
         .wr_arst_n   (lrx_rst_n),
+        .test_enable (scan_en),
         .wr_valid    (receive_write_valid),
         .wr_data     (receive_write_data),
         .wr_overflow (receive_overflow_lrx),

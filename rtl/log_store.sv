@@ -12,6 +12,7 @@ module log_store #(
     input  logic                            clk_retire,
     input  logic [(LOG_BANKS+1)/2-1:0]      clk_bank,
     input  logic                            rst_n,
+    input  logic                            test_enable,
 
     // Capture write, requested in the build cycle
     input  logic                            write_valid,
@@ -273,8 +274,19 @@ module log_store #(
                 bank_addr <= release_req_row;
         end
 
+        // The macro sees only the edges of its own accesses. Its chip
+        // enable register is the gate's enable, so each access edge passes.
+        logic macro_clock;
+
+        clock_gate u_macro_gate (
+            .clk         (clk_bank[b / 2]),
+            .enable      (bank_ce),
+            .test_enable (test_enable),
+            .gclk        (macro_clock)
+        );
+
         sram_log_bank u_bank (
-            .clk   (clk_bank[b / 2]),
+            .clk   (macro_clock),
             .ce    (bank_ce),
             .we    (bank_we),
             .addr  (bank_addr),

@@ -6,6 +6,7 @@
 module rx_fifo (
     input  logic         wr_clk,
     input  logic         wr_arst_n,
+    input  logic         test_enable,
     input  logic         wr_valid,
     input  logic [272:0] wr_data,
     output logic         wr_overflow,
@@ -60,9 +61,20 @@ module rx_fifo (
         end
     end
 
-    always_ff @(posedge wr_clk) begin
-        if (push)
-            slot_q[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
+    // Slots, each on its own gated clock
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+        logic slot_clock;
+
+        clock_gate u_slot_gate (
+            .clk         (wr_clk),
+            .enable      (push & (wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(slot))),
+            .test_enable (test_enable),
+            .gclk        (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            slot_q[slot] <= wr_data;
+        end
     end
 
     assign wr_overflow = overflow_q;
