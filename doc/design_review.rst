@@ -413,11 +413,11 @@ D9     gap       The capture gate's three-gate enable is not  The capture gate a
                  checked again on the new base layer.         unchanged, and the enable depth check     CHECK_STAGE=final`` in the
                                                               runs on the final database, counting      release run
                                                               buffers apart.
-D10    gap       Scan tests of the new gates cover shift      The test-mode bench counts the edges      Test-mode bench (sign-off extra
-                 only, and the leaf gates drive no chain.     that every leaf and slot gate passes in   bench); scan shift check on the
-                                                              shift with ``scan_en`` high and low;      final netlist
-                                                              capture through the slot gates is the
-                                                              functional path of every run.
+D10    gap       Scan tests of the new gates cover shift      A test-mode bench counts the edges that   ``make check-local-gates``, a
+                 only, and the leaf gates drive no chain.     every leaf and slot gate passes in shift  test-mode bench, and its bad
+                                                              with ``scan_en`` high and low; capture    input; scan shift check on the
+                                                              through the slot gates is the functional  final netlist
+                                                              path of every run.
 D11    gap       Reset of the new enables was only partly     The slot registers hold data only and     Reset-X check; ``resets`` and
                  stated.                                      have no reset. ``bank_ce`` resets to 0,   ``powerup`` runs
                                                               and a short macro edge at a core reset

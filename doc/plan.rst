@@ -1111,9 +1111,9 @@ has no reset of its own. A core reset that asserts near a clock edge
 can give a macro a short edge, which is harmless because the log is
 written before it is read after a core reset. The slot registers hold
 data only and have no reset. Their gates' enable is the push term,
-which the write side's asynchronous reset clears. The test-mode bench
-counts the edges that every new gate passes in shift, with ``scan_en``
-high and low and every enable low.
+which the write side's asynchronous reset clears. A test-mode bench
+(``make check-local-gates``) counts the edges that every new gate passes
+in shift, with ``scan_en`` high and low and every enable low.
 
 14.5 Equivalence
 ----------------
