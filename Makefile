@@ -26,7 +26,7 @@ RTL_FILES   = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+incdir+/d' $(RTL_L
 SDC_FILES  := constraints/func.sdc constraints/func_body.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_TCL   := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff picture picture-final \
+.PHONY: all synth floorplan place clock route eco final trunk-report trunk-report-fails signoff signoff-both picture picture-final \
         check-floorplan check-floorplan-fails ci-flow equivalence equivalence-final early clean-flow FORCE
 
 all: place
@@ -120,34 +120,44 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run of release 2.1: release 2.0's layout rebuilt at HEAD
-# and checked against its checksum, release 1.1 rebuilt from its commit
-# with both checksums, the metal-only change on release 2.0's database,
-# the hand-off views of the change and their model check at both grades,
-# the sign-off of both grades with the release bars, the trunk report,
-# the project's own checks and the equivalence of the change's netlist.
-# Each sign-off takes about 30 minutes, so the two run side by side on
-# 7 threads each. The make calls run one after the other, since they
-# share the content stamps. The integration tables take the newest
-# sign-off report, so the 1,200 MHz one is touched before them. A
-# release compares its figures with runs/signoff.csv, so a layout that
-# moves them is first signed off with SIGNOFF_OPTIONS=--record, which
-# writes that file, and the file is committed before the release run.
-# Release 2.0's own sign-off is make signoff-2.0.
+# The release run of release 3.0: release 2.1 rebuilt from its commit
+# beside the flow of 3.0 (its own build folder and stamps, so the two
+# can run together), both checksums of releases 2.0 and 2.1, the
+# hand-off views of 3.0 and their model check at both grades, the
+# sign-off of both grades with the release bars, the trunk report, the
+# project's own checks and the equivalence of the final netlist. Each
+# sign-off takes about 30 minutes, so the two run side by side on 7
+# threads each. The other make calls run one after the other, since
+# they share the content stamps. A release compares its figures with
+# runs/signoff.csv, so a layout that moves them is first signed off with
+# SIGNOFF_OPTIONS=--record, which writes that file, and the file is
+# committed before the release run. Release 1.1 is rebuilt outside the
+# release run by make release-defs.
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_THREADS ?= 7
-signoff: $(FINAL_GDS)
+signoff:
+	@mkdir -p build/release
 	status=0; \
-	$(MAKE) release-2.0 || status=1; \
-	$(MAKE) release-defs || status=1; \
-	$(MAKE) eco21-layout eco21-synth eco21-synth-change || status=1; \
-	$(MAKE) handoff model-check HANDOFF_BUILD=$(ECO21) || status=1; \
-	signoff run signoff/$(DESIGN)_2_1.toml --out $(SIGNOFF)_2_1 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
-	signoff run signoff/$(DESIGN)_2_1_1200.toml --out $(SIGNOFF)_2_1_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) release-2.1 > build/release/release-2.1.log 2>&1 & rebuild=$$!; \
+	$(MAKE) $(FINAL_GDS) || status=1; \
+	wait $$rebuild || status=1; \
+	cat build/release/release-2.1.log; \
+	$(MAKE) handoff model-check || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
+	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	wait $$first || status=1; \
-	$(MAKE) eco21-trunk-report || status=1; \
-	$(MAKE) eco21-checks || status=1; \
-	$(MAKE) eco21-equivalence eco21-equivalence-synth || status=1; \
+	$(MAKE) trunk-report || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) check-link-gate || status=1; \
+	$(MAKE) equivalence-final || status=1; \
+	exit $$status
+
+# Sign-off of both grades while working, with its own options
+signoff-both: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
+	status=0; \
+	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	wait $$first || status=1; \
 	exit $$status
 
 picture: $(PLACED)

@@ -1,6 +1,6 @@
 # ==============================================================
 # release.mk
-# Rebuild of release 1.1 and the checksums of its layouts
+# Rebuilds of releases 1.1 and 2.1 and their checksums
 # ==============================================================
 
 # Release 1.1 (run 19) is release 1.0's routed database with the APB
@@ -14,7 +14,8 @@ RELEASE_1_1        := build/release/1.1
 RELEASE_1_1_DEF    := $(RELEASE_1_1)/build/eco/final/$(DESIGN).def
 RELEASE_SUMS       := release/1.1.md5
 
-.PHONY: release-1.1 release-1.1-source release-defs release-defs-fails
+.PHONY: release-1.1 release-1.1-source release-defs release-defs-fails \
+        release-2.1 release-2.1-source release-2.1-fails
 
 # The copy is taken again only when the commit differs from the one in
 # its stamp. git archive gives the files the commit's date, so dates
@@ -45,4 +46,45 @@ release-defs-fails:
 	    echo "the release check passed a changed layout"; false; \
 	else \
 	    echo "the release check rejects a changed layout"; \
+	fi
+
+# --------------------------------------------------------------
+# Release 2.1
+# --------------------------------------------------------------
+
+# Release 2.1 (run 28) is release 2.0's base layer with the metal-only
+# reload change. Its commit rebuilds release 2.0 with its own scripts
+# and then the change, and both final DEFs must keep their checksums.
+# Release 2.1's final DEF is the start of the [frozen] slot of release
+# 3.0 at both grades.
+RELEASE_2_1_COMMIT := 2a9368d069f7f7c097dca7df2bd62caf0cbbc462
+RELEASE_2_1        := build/release/2.1
+RELEASE_2_1_DEF    := $(RELEASE_2_1)/build/eco21/final/$(DESIGN).def
+RELEASE_2_SUMS     := release/2.0.md5 release/2.1.md5
+
+release-2.1-source: $(RELEASE_2_1)/source.commit
+$(RELEASE_2_1)/source.commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_2_1_COMMIT)" ]; then \
+	    echo "taking release 2.1 from commit $(RELEASE_2_1_COMMIT)"; \
+	    rm -rf $(RELEASE_2_1) && mkdir -p $(RELEASE_2_1) && \
+	    git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1) && \
+	    echo $(RELEASE_2_1_COMMIT) > $@; \
+	fi
+
+$(RELEASE_2_1_DEF): $(RELEASE_2_1)/source.commit
+	$(MAKE) -C $(RELEASE_2_1) $(FINAL_GDS) eco21-layout > $(RELEASE_2_1)/rebuild.log 2>&1 || \
+	    (tail -20 $(RELEASE_2_1)/rebuild.log; false)
+
+# Both final DEFs of the rebuild against the checksums of releases 2.0
+# and 2.1
+release-2.1: $(RELEASE_2_1_DEF)
+	cat $(RELEASE_2_SUMS) | md5sum -c
+
+release-2.1-fails:
+	@mkdir -p build/checks/cases
+	printf 'VERSION 5.8 ;\nDESIGN anchovy_wlb ;\nEND DESIGN\n' > build/checks/cases/changed_2_1.def
+	@if cat $(RELEASE_2_SUMS) | sed "s:  .*:  build/checks/cases/changed_2_1.def:" | md5sum -c - --quiet 2>/dev/null; then \
+	    echo "the release 2.1 check passed a changed layout"; false; \
+	else \
+	    echo "the release 2.1 check rejects a changed layout"; \
 	fi

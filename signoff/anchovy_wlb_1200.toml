@@ -37,10 +37,43 @@ sdc  = ["constraints/shift.sdc"]
 # Frozen slot
 # --------------------------------------------------------------
 
-# The final DEF of release 1.1, rebuilt from its commit by the release
-# run (make release-1.1).
+# The final DEF of release 2.1, rebuilt from its commit by the release
+# run (make release-2.1).
 [frozen]
-start  = "build/release/1.1/build/eco/final/anchovy_wlb.def"
+start  = "build/release/2.1/build/eco21/final/anchovy_wlb.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = """the 1,200 MHz grade drops into the slot of release 1.1 in the SoC floorplan, so the outline \
-and every port's pin, layer and order stay; macros and cells may move (implementation plan, section 12)"""
+reason = """release 3.0 drops into the slot of release 2.1 in the SoC floorplan, so the outline \
+and every port's pin, layer and order stay; macros and cells may move on the new base layer \
+(implementation plan, section 14)"""
+
+# --------------------------------------------------------------
+# Goals of release 3.0 (implementation plan, section 14.8)
+# --------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 135.0
+
+[[goal]]
+figure = "macro_power_mw"
+max    = 97.0
+
+[[goal]]
+figure = "sequential_power_mw"
+max    = 15.5
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 8.6
+
+[[goal]]
+figure = "combinational_power_mw"
+max    = 13.8
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7841.6
+
+[[goal]]
+figure = "leakage_power_mw"
+max    = 1.24
