@@ -269,6 +269,55 @@ foreach clock {CLK_LRX PCLK} {
     lappend tree_nets [[output_net [dict get $muxes $clock]] getName]
 }
 
+# Local gates take the regional gates' cell, since the wrapper's ICGx2
+# took 90 ps to drive a macro's clock pin and 40 to 90 ps to reach the
+# root buffer of a slot. A gate with a subtree stands at the centre of
+# its registers, where the tree builder puts its root.
+set regional [dict values $gates]
+set local_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $regional} continue
+    lappend local_gates $inst
+    $inst swapMaster $gate_master
+    set loads [loads_of [output_net $inst]]
+    if {[llength $loads] > 1} {
+        lappend tree_nets [[output_net $inst] getName]
+        set xs 0.0
+        set ys 0.0
+        foreach iterm $loads {
+            lassign [center_of [$iterm getBBox]] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        place_at $inst [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+    }
+}
+puts "[llength $local_gates] local gates"
+
+# The slot gates sit together at the centre of the receive FIFO, far from
+# the CLK_LRX mux, whose AO22 slowed the whole CLK_LRX tree by 100 ps
+# when it drove their clock pins itself. One trunk buffer beside them
+# takes their clock from the mux.
+set lrx_root [output_net [dict get $muxes CLK_LRX]]
+set slot_gates {}
+foreach gate $local_gates {
+    if {[[$gate findITerm CLK] getNet] eq $lrx_root} {
+        lappend slot_gates $gate
+    }
+}
+if {[llength $slot_gates]} {
+    set places [lmap gate $slot_gates {location_of $gate}]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    set slot_tap [new_buffer [[ord::get_db] findMaster $trunk_buffer] clock_lrx_gate_tap $x $y $lrx_root]
+    foreach gate $slot_gates {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect [output_net $slot_tap]
+    }
+}
+detailed_placement
+
 # The SRAM clock pins stay on their gate nets. The tree builder clocks
 # them with the registers of their region, within its skew limit.
 set placed_before {}
@@ -483,6 +532,147 @@ join_regions
 detailed_placement
 estimate_parasitics -placement
 
+# --------------------------------------------------------------
+# Local gates
+# --------------------------------------------------------------
+
+# The tree builder clocks a local gate as a leaf of its branch, so its
+# own leaves come a gate delay (and a subtree) late. Each gate's clock
+# pin is tried on every net up the same branch, through the tree and pad
+# buffers, and stays on the one that puts its latest leaf nearest the
+# aim. The logic is unchanged, as every net of the branch carries the
+# same clock.
+proc branch_nets {net} {
+    set nets {}
+    while 1 {
+        set driver [net_driver $net]
+        lappend nets $net
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $nets
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc register_pins {net} {
+    lmap iterm [leaf_pins $net] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }
+}
+
+set local_report {}
+
+# The tree builder clocks the slot tap as a leaf of CLK_LRX, 94 ps below
+# the mux, so the tap goes back onto the mux output.
+# A gate's clock pin with its long wire also slows the other loads of a
+# net that it joins, so a trial that makes the branch's latest register
+# later pays twice that in its score.
+proc try_branch {pin leaves aim guard} {
+    set base [lindex [latency_range $guard] 1]
+    set trials {}
+    foreach net [branch_nets [$pin getNet]] {
+        if {$net ne [$pin getNet]} {
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+        }
+        set late [lindex [latency_range $leaves] 1]
+        set loss [expr {max(0.0, [lindex [latency_range $guard] 1] - $base)}]
+        lappend trials [list $net $late [expr {abs($late - $aim) + 2.0 * $loss}]]
+    }
+    set best [lindex $trials 0]
+    foreach trial $trials {
+        if {[lindex $trial 2] < [lindex $best 2]} {
+            set best $trial
+        }
+    }
+    if {[lindex $best 0] ne [$pin getNet]} {
+        $pin disconnect
+        $pin connect [lindex $best 0]
+        estimate_parasitics -placement
+    }
+    list [lindex $trials 0 1] [lindex $best 1] [lsearch -exact -index 0 $trials [lindex $best 0]]
+}
+
+if {[llength $slot_gates]} {
+    set slot_leaves {}
+    foreach gate $slot_gates {
+        lappend slot_leaves {*}[leaf_pins [output_net $gate]]
+    }
+    set tap_pin [$slot_tap findITerm A]
+    set before [lindex [latency_range $slot_leaves] 1]
+    if {[$tap_pin getNet] ne $lrx_root} {
+        $tap_pin disconnect
+        $tap_pin connect $lrx_root
+        estimate_parasitics -placement
+    }
+    lappend local_report [format "%-48s on the CLK_LRX mux, latest slot register %6.1f before, %6.1f after" \
+        clock_lrx_gate_tap $before [lindex [latency_range $slot_leaves] 1]]
+}
+
+# The slot registers spread along the east edge like the PHY pins, so a
+# slot's gate and subtree stand about 80 ps deeper than the rest of
+# CLK_LRX even from the top of the branch. The rest of CLK_LRX is padded
+# at the mux until its median register lines up with the slot registers,
+# as the regions of CLK_CORE are, which keeps hold at the slot inputs.
+proc lrx_rest_median {name} {
+    median [lmap iterm $::lrx_registers {arrival $iterm}]
+}
+
+proc pad_lrx_rest {name cell} {
+    set pins [lmap iterm [loads_of $::lrx_root] {
+        if {[$iterm getInst] eq $::slot_tap} continue
+        sta::db_to_sta_pin $iterm
+    }]
+    incr ::pad_count
+    set pad clock_pad_$::pad_count
+    set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [location_of [dict get $::muxes CLK_LRX]] \
+        -buffer_name $pad -net_name ${pad}_net]
+    estimate_parasitics -placement
+    return [sta::sta_to_db_inst $inst]
+}
+
+set lrx_pads {}
+if {[llength $slot_gates]} {
+    set lrx_registers [register_pins $lrx_root]
+    set slot_median [median [lmap iterm $slot_leaves {arrival $iterm}]]
+    set lrx_pads [pad_to_targets [dict create lrx $slot_median] lrx_rest_median pad_lrx_rest \
+        $region_pad_cells $region_aim $pad_limit]
+    lappend local_report [format "%-48s slot median %6.1f  rest of CLK_LRX %6.1f" \
+        "CLK_LRX pads" $slot_median [lrx_rest_median lrx]]
+}
+
+# Every aim is taken before any pin moves, since a moved pin loads the
+# branch above it.
+set aims {}
+foreach gate $local_gates {
+    if {$gate in $slot_gates} continue
+    set branch [branch_nets [[$gate findITerm CLK] getNet]]
+    set references [register_pins [lindex $branch end]]
+    dict set aims $gate [expr {[lindex [latency_range $references] 0] - $sram_clock_lead}]
+}
+
+foreach gate $local_gates {
+    if {$gate in $slot_gates} continue
+    set clock_pin [$gate findITerm CLK]
+    set leaves [leaf_pins [output_net $gate]]
+    set branch [branch_nets [$clock_pin getNet]]
+    set top [[net_driver [lindex $branch end]] getInst]
+    if {![string match ICG* [[$top getMaster] getName]] && ![string match *_clock_mux.* [$top getName]]} {
+        error "local gate [$gate getName]: its branch starts at [$top getName], not at a gate or a clock mux"
+    }
+    set aim [dict get $aims $gate]
+    lassign [try_branch $clock_pin $leaves $aim [register_pins [lindex $branch end]]] before after levels
+    set driver [[net_driver [$clock_pin getNet]] getInst]
+    lassign [location_of $driver] tap_x tap_y
+    lassign [location_of $gate] gate_x gate_y
+    lappend local_report [format "%-48s aim %6.1f  before %6.1f  after %6.1f  levels up %d  tap %5.1f um away" \
+        [string map {\\ {}} [$gate getName]] $aim $before $after $levels [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
+}
+estimate_parasitics -placement
+
 set handle [open $dir/reports/clock_tree.txt w]
 puts $handle [format "%-12s %9s %9s %6s %9s %9s %7s" region trunk_ps depth_ps sinks leaf_min leaf_max skew]
 set lows   {}
@@ -505,8 +695,17 @@ puts $handle [format "skew_ps          %.1f" [expr {[tcl::mathfunc::max {*}$high
 dict for {region entries} $trunk_pads {
     puts $handle "trunk pads $region: [join $entries {, }]"
 }
-dict for {region entries} $region_pads {
+dict for {region entries} [dict merge $region_pads $lrx_pads] {
     puts $handle "region pads $region: [join $entries {, }]"
+}
+foreach line $local_report {
+    puts $handle "local gate $line"
+}
+foreach gate $local_gates {
+    set leaves [leaf_pins [output_net $gate]]
+    lassign [latency_range $leaves] low high
+    puts $handle [format "local gate %-48s leaves %4d  %6.1f to %6.1f ps" \
+        [string map {\\ {}} [$gate getName]] [llength $leaves] $low $high]
 }
 close $handle
 
@@ -640,7 +839,7 @@ close $handle
 # The clock structure stays where it stands through later repairs.
 set structure [concat [dict values $muxes] $trunk_cells [dict values $gates] $scan_cells]
 foreach inst [$block getInsts] {
-    if {[string match clock_pad_* [$inst getName]]} {
+    if {[string match clock_pad_* [$inst getName]] || [$inst getName] eq "clock_lrx_gate_tap"} {
         lappend structure $inst
     }
 }

@@ -81,10 +81,15 @@ proc pad_delay {pad} {
     expr {[arrival [$pad findITerm Y]] - [arrival [$pad findITerm A]]}
 }
 
+# Regional gates only: a local gate below a pair gate or on CLK_LRX has
+# its clock pin on a tree or pad net of its branch, whose pads are not
+# trunk pads.
 set gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set gate [sta::sta_to_db_inst $cell]
-    dict set gates [$gate getName] $gate
+    if {[regexp {^(u_capture_gate|u_link_gate|u_retire_gate|g_bank_gate\\?\[[0-9]+\\?\])\.} [$gate getName]]} {
+        dict set gates [$gate getName] $gate
+    }
 }
 set ungated_tap [$block findInst clock_ungated_tap]
 if {$ungated_tap ne "NULL"} {

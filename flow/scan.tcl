@@ -147,6 +147,20 @@ proc remove_driver {inst} {
     }
 }
 
+# The clock gate that drives a flop's clock pin, or an empty name
+proc scan_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 # Stitches the chains by placement, each inside one clock domain. Both
 # chain ends pass an AND with scan_en, so that scan_in and scan_out stay
 # quiet and constant in the functional mode.
@@ -165,7 +179,18 @@ proc stitch_scan_chains {report} {
     puts $handle [format "%-6s %-9s %6s  %s" chain clock flops "first / last"]
     set chain 0
     foreach clock [lsort [dict keys $domains]] {
-        set ordered [serpentine [dict get $domains $clock] $::scan_strip]
+        # Flops behind one clock gate are stitched together, one gate
+        # after the other. Hops between the subtrees of the receive
+        # FIFO's slot gates, which lie up to 28 ps apart, took 1,627 hold
+        # buffers on the slot registers' scan inputs.
+        set behind {}
+        foreach inst [dict get $domains $clock] {
+            dict lappend behind [scan_gate_of $inst] $inst
+        }
+        set ordered {}
+        foreach gate [lsort [dict keys $behind]] {
+            lappend ordered {*}[serpentine [dict get $behind $gate] $::scan_strip]
+        }
         set count   [dict get $shares $clock]
         set length  [expr {double([llength $ordered]) / $count}]
         for {set part 0} {$part < $count} {incr part} {

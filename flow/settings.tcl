@@ -156,6 +156,14 @@ set tree_max_skew          30
 set tree_max_slew          40
 set tree_cluster_span      40.0
 
+# Local gates below a regional gate or on CLK_LRX hook their clock pin
+# into their branch where their leaves meet the aim: a macro's clock
+# sram_clock_lead (at SS) ahead of the earliest register of its region,
+# which with the registers' clock-to-output covers the view's 50 ps hold
+# at the macro inputs, and a slot's registers at the median of CLK_LRX. A local gate that drives more than
+# one pin gets a subtree of its own.
+set sram_clock_lead        25.0
+
 # Clock buffers stay between the outermost straps of this layer.
 set strap_edge_layer       M5
 

@@ -70,7 +70,7 @@ proc insert_spare_cells {report} {
     set dbu   [$block getDbUnitsPerMicron]
     set regions [spare_regions]
     set handle [open $report w]
-    puts $handle [format "%-14s %5s %9s %9s %6s %6s" region group x_um y_um cells flops]
+    puts $handle [format "%-14s %5s %9s %9s %6s %6s %s" region group x_um y_um cells flops fence]
     set total 0
     set flops 0
     foreach {region count} $::spare_groups {
@@ -82,7 +82,7 @@ proc insert_spare_cells {report} {
         # groups, and each group stands at the median place of its run.
         set places [lsort -real -index 0 [lmap inst $sinks {
             lassign [$inst getLocation] x y
-            list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+            list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
         }]]
         if {[llength $places] < $count} {
             error "spares: region $region has [llength $places] sinks for $count groups"
@@ -93,6 +93,21 @@ proc insert_spare_cells {report} {
             set run   [lrange $places $first $last]
             set x [lindex [lsort -real [lmap p $run {lindex $p 0}]] [expr {[llength $run] / 2}]]
             set y [lindex [lsort -real [lmap p $run {lindex $p 1}]] [expr {[llength $run] / 2}]]
+            # A group whose run lies mostly in a fence joins that fence,
+            # since legalization moves cells that are not members out of it.
+            set votes {}
+            foreach place $run {
+                set fence [[lindex $place 2] getGroup]
+                if {$fence ne "NULL"} {
+                    dict incr votes [$fence getName]
+                }
+            }
+            set fence NULL
+            dict for {name number} $votes {
+                if {2 * $number > [llength $run]} {
+                    set fence [$block findGroup $name]
+                }
+            }
             set prefix spare_${region}_$group
             set ties {}
             set group_insts {}
@@ -145,8 +160,12 @@ proc insert_spare_cells {report} {
             foreach inst [concat $ties [list $high] $group_insts] {
                 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
                 $inst setPlacementStatus PLACED
+                if {$fence ne "NULL"} {
+                    $fence addInst $inst
+                }
             }
-            puts $handle [format "%-14s %5d %9.2f %9.2f %6d %6d" $region $group $x $y $cells $group_flops]
+            set fence_name [expr {$fence eq "NULL" ? "-" : [$fence getName]}]
+            puts $handle [format "%-14s %5d %9.2f %9.2f %6d %6d %s" $region $group $x $y $cells $group_flops $fence_name]
             incr total $cells
             incr flops $group_flops
         }

@@ -48,8 +48,8 @@ proc output_net {inst} {
     error "trunk report: [$inst getName] has no output"
 }
 
-# Clock pins of the registers and macros below a net, through buffers
-# and inverters
+# Clock pins of the registers and macros below a net, through buffers,
+# inverters and local gates
 proc sinks_below {net} {
     set sinks {}
     set front [list $net]
@@ -59,7 +59,11 @@ proc sinks_below {net} {
             foreach iterm [$current getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set master [[$iterm getInst] getMaster]
-                if {[$master isBlock] || [$master isSequential]} {
+                if {[string match ICG* [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "CLK"} {
+                        lappend next [output_net [$iterm getInst]]
+                    }
+                } elseif {[$master isBlock] || [$master isSequential]} {
                     lappend sinks $iterm
                 } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
                     lappend next [output_net [$iterm getInst]]
@@ -69,6 +73,16 @@ proc sinks_below {net} {
         set front $next
     }
     return $sinks
+}
+
+# Regional gates stand on the trunk; local gates stand below a regional
+# gate or on CLK_LRX and belong to the region above them.
+proc is_regional {gate} {
+    regexp {^(u_capture_gate|u_link_gate|u_retire_gate|g_bank_gate\\?\[[0-9]+\\?\])\.} [$gate getName]
+}
+
+proc is_clock_gate {iterm} {
+    string match ICG* [[[$iterm getInst] getMaster] getName]
 }
 
 proc region_name {gate} {
@@ -115,7 +129,9 @@ set core_port [port_arrival clk_core]
 set gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set gate [sta::sta_to_db_inst $cell]
-    dict set gates [region_name $gate] $gate
+    if {[is_regional $gate]} {
+        dict set gates [region_name $gate] $gate
+    }
 }
 if {[dict size $gates] == 0} {
     error "trunk report: no regional gates found"
@@ -172,7 +188,7 @@ dict for {region gate} $gates {
 set ungated {}
 foreach pin [all_registers -clock [get_clocks CLK_CORE] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $below $iterm]} {
+    if {![dict exists $below $iterm] && ![is_clock_gate $iterm]} {
         lappend ungated $iterm
     }
 }
@@ -202,7 +218,7 @@ set flops 0
 set behind 0
 foreach pin [all_registers -clock [get_clocks CLK_CORE] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [is_clock_gate $iterm]} continue
     incr flops
     if {[dict exists $gated $iterm]} {
         incr behind
@@ -223,7 +239,12 @@ line [format "%-28s %8.1f %%   least  %6.1f %%   %s" "gated flops" $share $gatin
 # --------------------------------------------------------------
 
 set lrx_port [port_arrival clk_lrx]
-set lrx_pins [all_registers -clock [get_clocks CLK_LRX] -clock_pins]
+set lrx_pins {}
+foreach pin [all_registers -clock [get_clocks CLK_LRX] -clock_pins] {
+    if {![is_clock_gate [sta::sta_to_db_pin $pin]]} {
+        lappend lrx_pins $pin
+    }
+}
 if {[llength $lrx_pins] == 0} {
     error "trunk report: CLK_LRX clocks no register"
 }
