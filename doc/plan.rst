@@ -1068,37 +1068,53 @@ change in wire or buffer power from the new placement.
 ---------------
 
 The regional gates, the trunk and their balancing stay as in release
-2.0, so the trunk window and the CLK_CORE insertion are set as before.
-The new gates are local gates below a regional gate (P1) or below the
-CLK_LRX mux (P2). The tree builder treats a gate's clock pin as a sink
-of the branch above it and builds its own subtree only for a net that
-it is given, so the slot gates' nets are given to it and the leaf
-gates' nets, with one macro pin each, are not.
+2.0. The new gates are local gates below a regional gate (P1) or below
+the CLK_LRX mux (P2). They take the regional gates' cell
+(``ICGx8DC``), since the wrapper's ``ICGx2`` took 90 ps to drive a
+macro's clock pin and up to 90 ps to reach the root buffer of a slot's
+subtree (run 29). The tree builder treats a gate's clock pin as a sink
+of the branch above it and builds a subtree only for a net that it is
+given, so the slot gates' nets are given to it and the macro gates'
+nets, with one macro pin each, are not.
 
-A gate adds its own delay, and a slot gate its subtree, to the leaves
-below it. After the tree is built and padded, each local gate's clock
-pin is moved up its branch, to the buffer output whose arrival puts
-the gate's leaves at the aim: the earliest register of the pair less
-``sram_clock_lead`` for a macro, and the median leaf of CLK_LRX for a
-slot. The move walks up through buffers only and ends at the regional
-gate or the clock mux that starts the branch; a branch that starts
-elsewhere stops the stage. Every net of the branch therefore carries the
-same clock and the logic does not change, and the equivalence proof of
-the final netlist sees the moved pins. The report gives each gate's aim,
-its arrival before and after, and the distance to its new driver. The
-region pads of each bank pair (79 to 120 ps of depth in release 2.0,
-against 173 ps in the retire region) leave room for this without a new
-level.
+A slot's 273 registers spread along the east edge with the PHY pins, so
+a slot gate and its subtree stand about 80 ps deeper than the rest of
+CLK_LRX even from the mux. The slot gates stand together at the centre
+of their registers on one tap buffer, which hangs on the mux output
+(the tree builder had put it on a leaf, 94 ps down), and the rest of
+CLK_LRX is padded at the mux until its median register lines up with
+the median slot register. CLK_LRX insertion rises from 188 to about
+265 ps, within the 350 ps limit, and hold at the slot inputs stays a
+matter of ordinary repair.
 
-The local gates are not regional gates. The trunk report takes the
-trunk window over the regional gates alone, counts the registers and
-macros below a local gate in the leaf skew of its region, and holds
-CLK_LRX, slot registers included, to 350 ps and 80 ps.
+A macro gate adds its own delay to its macro. After the tree is built
+and padded, each macro gate's clock pin is tried on every net up its
+pair's branch, through the tree and pad buffers, and stays on the one
+that brings the macro nearest the aim, the earliest register of the
+pair less ``sram_clock_lead`` (25 ps at SS), without making the pair's
+latest register later. The move walks up through buffers only and ends
+at the regional gate that starts the branch; a branch that starts
+elsewhere stops the stage. Every net of the branch therefore carries
+the same clock and the logic does not change, and the equivalence proof
+of the final netlist sees the moved pins. The clock stage's report
+gives each gate's aim, its arrival before and after, and the distance
+to its new driver. A gate whose pin would load a weak pad with its long
+wire stays where the tree builder put it, so not every macro reaches
+the lead, and the rest of the view's hold is repaired as before.
 
-Hold on the gated leaves is repaired by the flow as before. The slot
-registers take their data from CLK_LRX registers and feed only the
-FIFO's output register on the core clock, through the Gray pointers, as
-before.
+The local gates are not regional gates. The trunk report and the ECO
+stage take the trunk window over the regional gates alone, count the
+registers and macros below a local gate in the leaf skew of its
+region, and hold CLK_LRX, slot registers included, to 350 ps and 80 ps.
+
+In shift, SCAN_CLK reaches every register through its domain's tree,
+so a chain that hops between the subtrees of different gates meets the
+skew between them. Chains are therefore stitched gate by gate inside
+each domain: mixed chains took 1,627 hold buffers on the slot
+registers' scan inputs, and chains stitched by gate took 242 hold
+buffers in all at the clock stage (run 29). The slot registers take
+their data from CLK_LRX registers and feed only the FIFO's output
+register on the core clock, through the Gray pointers, as before.
 
 14.4 Scan, reset and test mode
 ------------------------------

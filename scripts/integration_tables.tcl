@@ -361,6 +361,8 @@ if {$power eq {}} {
         set source "No sign-off report with power figures lies under build/, so power and drop are not yet measured on $run."
     }
     set rows [concat [list [list "Power, VDD and VSS" $unmeasured --] [list "SRAM share" $unmeasured --] \
+                           [list "Registers" $unmeasured --] [list "Clock network" $unmeasured --] \
+                           [list "Other logic" $unmeasured --] [list "Leakage, TT" $unmeasured --] \
                            [list "Static drop, VDD" $unmeasured --] [list "Static drop, VSS" $unmeasured --]] $leakage]
 } else {
     set measured [dict get $power figures]
@@ -380,6 +382,13 @@ if {$power eq {}} {
     set volts [expr {[dict get $measured ir_drop_mv] / [dict get $measured ir_drop_pct] / 10.0}]
     set rows [list [list "Power, VDD and VSS" [format "%.1f mW, %.1f mA at %.2f V" $total [expr {$total / $volts}] $volts] $origin] \
                    [list "SRAM share" [format "%.1f mW, %.0f%%" $macros [expr {100.0 * $macros / $total}]] $origin]]
+    foreach {label figure} {"Registers" sequential_power_mw "Clock network" clock_power_mw \
+                            "Other logic" combinational_power_mw "Leakage, TT" leakage_power_mw} {
+        if {![dict exists $measured $figure]} {
+            fail "the sign-off report gives no $figure"
+        }
+        lappend rows [list $label [format "%.2f mW" [dict get $measured $figure]] $origin]
+    }
     foreach item [dict get $power checks ir items] {
         if {[regexp {^drop/(\S+)$} [dict get $item name] -> net]} {
             if {![regexp {^([0-9.]+) % .*, ([0-9.]+) mV at} [dict get $item text] -> percent millivolts]} {
