@@ -24,7 +24,7 @@ module rx_fifo (
     localparam int DEPTH     = 8;
     localparam int ADDR_BITS = 3;
 
-    logic [272:0]       slot_q [DEPTH];
+    logic [272:0]       slot_data [DEPTH];
     logic [ADDR_BITS:0] wr_gray_q;
     logic [ADDR_BITS:0] rd_gray_q;
 
@@ -72,9 +72,15 @@ module rx_fifo (
             .gclk        (slot_clock)
         );
 
+        // Each slot is a register of its own, not an array element, so
+        // that no memory with eight write clocks is inferred.
+        logic [272:0] slot_q;
+
         always_ff @(posedge slot_clock) begin
-            slot_q[slot] <= wr_data;
+            slot_q <= wr_data;
         end
+
+        assign slot_data[slot] = slot_q;
     end
 
     assign wr_overflow = overflow_q;
@@ -153,7 +159,7 @@ module rx_fifo (
     // Output register, so the hold buffer write path starts at a flop
     always_ff @(posedge rd_clk) begin
         if (load)
-            out_data_q <= slot_q[rd_bin_q[ADDR_BITS-1:0]];
+            out_data_q <= slot_data[rd_bin_q[ADDR_BITS-1:0]];
     end
 
     // The synchronizers run on the ungated clock, so that a new word
