@@ -79,7 +79,7 @@ reason = "the synchronized link receive reset clears the synchronizer that tells
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_rx_fifo.slot_q"]
+from   = ["u_rx_fifo.g_slot[*].slot_q"]
 to     = ["u_rx_fifo.out_data_q"]
 reason = "receive FIFO words, read only once the synchronized write pointer shows them written"
 
