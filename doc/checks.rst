@@ -11,7 +11,7 @@ Anchovy-WLB project checks
 ========
 
 Anchovy-WLB is signed off by the installed sign-off command in the
-``func`` and ``shift`` modes. Six targets that the command does not
+``func`` and ``shift`` modes. Targets that the command does not
 measure are checked by the project's own scripts: the
 share of CLK_CORE flops behind a regional clock gate that can close,
 the share of SLVT cells, a scan shift through every chain, a four-state
@@ -38,11 +38,25 @@ link_gate       No one-cycle event into the link region     RTL, every bench    
                 meets a closed link gate                    run
 rst             No docutils error or warning in a tracked   Tracked ``*.rst``    ``check-rst``
                 RST file, bad input ``broken_table.rst``
+local_gates     Every macro and slot gate passes SCAN_CLK   RTL, test-mode       ``check-local-``
+                in shift with ``scan_en`` high and none     bench                ``gates``
+                without it, bad input: macro gates
+                without the test enable
+reload_window   The RTL's assertion that no record is       RTL, ``resets`` run  ``check-reload-``
+                captured while the reload is pending fires                       ``window-fails``
+                on a capture without a credit (bad input
+                only; the assertion runs in every bench
+                run)
+power_report    Power by class, unit and clock region       Sign-off instance    ``power-report``
+                matches the sign-off's class figures, from  table, netlist,
+                a workload run that passed at full rate     report
 ==============  ==========================================  ===================  =================
 
 ``make checks`` runs the first five on a layout stage and ``make
 checks-fail`` runs each on its bad input. ``make check-link-gate`` and
-``make check-link-gate-fails`` do the same for the last. Every check prints one line that starts with ``PASS`` or
+``make check-link-gate-fails`` do the same for the link gate, and each
+later check has a target of the same name with ``-fails`` for its bad
+input. Every check prints one line that starts with ``PASS`` or
 ``FAIL``, the check name and its figure, and exits non-zero on a
 failure. A check that cannot run (missing input, unparsed report line,
 crash or time-out) prints ``FAIL`` with a colon after the name and also
