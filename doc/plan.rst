@@ -1057,8 +1057,17 @@ The following were looked at and are not taken in this release:
   the goals are missed.
 - Wire length of the record buses: the outline and pins stay, and the
   regions follow the data flow already (section 7).
-- Vt and size recovery after routing: leakage is 1.24 mW in all, and
-  the ECO stage keeps its Vt swap only for timing.
+- Size recovery after routing, which would move cells and wires.
+
+The first sign-off of the new base layer (run 31) met every power goal
+but leakage, 1.262 mW against release 2.1's 1.24 mW, because the repairs
+left 14.6% of the cells in SLVT against 11.5%. The ECO stage therefore
+swaps logic cells from SLVT to LVT of the same footprint where every
+pin keeps more than 60 ps of setup and 20 ps of hold slack, in batches
+from the most slack down, and stops at the first batch that makes a
+worst slack fall. On run 31's database it swapped 2,500 of 4,306 such
+cells and cut leakage by 4.7% at the loaded corner, with both worst
+slacks unchanged, and no wire moved.
 
 The 16 new gates take about 0.05 mW. The estimate for the new base
 layer is 131.4 mW at 1,200 MHz and 116.3 mW at 1,066 MHz, before any

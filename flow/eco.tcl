@@ -245,6 +245,88 @@ if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor ||
 }
 
 # --------------------------------------------------------------
+# Leakage recovery
+# --------------------------------------------------------------
+
+# Timing repair leaves many logic cells in SLVT on paths that have slack
+# to spare, and leakage at TT came to 1.262 mW against release 2.1's
+# 1.24 mW (run 31). Logic cells in SLVT whose pins all keep more than
+# 60 ps of setup slack and 20 ps of hold slack, over both modes and
+# corners, take the LVT cell of the same footprint, so no wire moves.
+# Swapping all 15,723 of them at once took setup to -34.9 ps, since many
+# lie on one path, so they go in batches from the most slack down, and a
+# batch that makes either worst slack fall is undone and ends the
+# recovery. The worst paths keep their cells.
+set vt_setup_floor 60.0
+set vt_hold_floor  20.0
+set vt_batch       500
+lassign [worst_slacks] setup_kept hold_kept
+
+proc leakage_total {} {
+    set total 0.0
+    foreach inst [sta::network_leaf_instances] {
+        set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]}]
+    }
+    return $total
+}
+set leakage_before [leakage_total]
+
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+    if {[$master isSequential] || [string match ICG* $base] || [$inst isDoNotTouch]} continue
+    if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+    set least 1e9
+    set signals 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            set least -1
+            break
+        }
+        set pin [sta::db_to_sta_pin $iterm]
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        if {$setup eq "" || $hold eq "" || $hold < $vt_hold_floor} {
+            set least -1
+            break
+        }
+        set least [expr {min($least, $setup)}]
+        incr signals
+    }
+    if {$signals && $least > $vt_setup_floor} {
+        lappend candidates [list $inst $master $least]
+    }
+}
+set candidates [lsort -real -decreasing -index 2 $candidates]
+
+set swapped 0
+for {set first 0} {$first < [llength $candidates]} {incr first $vt_batch} {
+    set batch [lrange $candidates $first [expr {$first + $vt_batch - 1}]]
+    foreach entry $batch {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+    }
+    lassign [worst_slacks] setup_now hold_now
+    if {$setup_now < $setup_kept - 0.1 || $hold_now < $hold_kept - 0.1} {
+        foreach entry $batch {
+            lassign $entry inst master
+            $inst swapMaster $master
+        }
+        puts [format "leakage recovery: batch from %d undone, setup %.1f ps, hold %.1f ps" $first $setup_now $hold_now]
+        break
+    }
+    incr swapped [llength $batch]
+}
+lassign [worst_slacks] setup_now hold_now
+set leakage_after [leakage_total]
+puts [format "leakage recovery: %d of %d cells from SLVT to LVT, leakage %.4f to %.4f mW at the loaded corner (%.1f%%), setup %.1f ps, hold %.1f ps" \
+    $swapped [llength $candidates] [expr {1e3 * $leakage_before}] [expr {1e3 * $leakage_after}] \
+    [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}] $setup_now $hold_now]
+
+# --------------------------------------------------------------
 # Checks and results
 # --------------------------------------------------------------
 
