@@ -105,9 +105,8 @@ def clock_region(name, instances, drivers):
             found = pattern.match(driver + ".")
             if found:
                 return region.format(*found.groups())
+        # A local gate counts to the region of the branch that it hangs on
         driver_cell, driver_pins = instances[driver]
-        if driver_cell.startswith("ICG"):
-            return "local gate " + driver
         net = driver_pins.get("A", driver_pins.get("CLK"))
     fail(f"clock of {name} not traced")
 
@@ -224,8 +223,6 @@ def main():
         unit = unit_of(anchor) if anchor else None
         unit = unit or ("ports and ties" if anchor is None else "top")
         region = regions.get(anchor, "ports and ties") if anchor else "ports and ties"
-        if region.startswith("local gate"):
-            region = regions.get(anchor)
         by_unit[unit][kind] += power
         counts_unit[unit] += 1
         by_region[region][kind] += power
