@@ -16,22 +16,23 @@ tracked masters, sends it to the partner SoC over the chip-to-chip PHY
 and releases it to memory once both SoCs agree. It is one hard block in
 ASAP7 with nine SRAM macros, routed on M1 to M7 with its supply mesh on
 M8 and M9, and comes in two speed grades from one layout: CLK_CORE and
-CLK_LRX at 1,200 MHz (release 2.0) or at 1,066 MHz (the grade of
-releases 1.0 and 1.1). What is seen at its ports and registers is given
-in the Anchovy-WLB interface specification. Release 2.1 is release
-2.0 with a metal-only change on its spare cells (the configuration
-reload after a core reset and ``ID`` 0x574C4202): its cells, places,
-clock tree, pins and the masks from V4 up are those of release 2.0, and
-only M1 to M4 and V1 to V3 differ.
+CLK_LRX at 1,200 MHz or at 1,066 MHz. What is seen at its ports and
+registers is given in the Anchovy-WLB interface specification.
+Release 3.0 is a new base layer with the function of release 2.1 (the
+configuration reload after a core reset, ``ID`` 0x574C4202) and less
+power: each log bank's macro clock and each receive FIFO slot's
+registers stand behind a clock gate of their own. Nothing changes at
+the pins. The outline and every pin's position, layer and order are
+those of release 2.1, so a top built on the 2.1 views changes nothing
+but the views. Cells, macros, the clock tree and the scan chains are
+new, and the chains keep their ports and clocks but not their lengths
+or order.
 
 The block is handed over as the views of ``make handoff``, which the
 Anchovy-WLB hand-off views document lists. The figures below are those
-of the release run of release 2.1, whose routed layout passed sign-off
+of the release run of release 3.0, whose routed layout passed sign-off
 in both modes against the limits of both grades with the release bars,
-unless a figure names another run. Release 2.0 keeps the outline and
-every pin's position, layer and order of release 1.1, so a top built on
-the 1.1 views changes nothing but the views. Its cells, macros, clock
-tree and scan chains are new. The tables that follow a generated-table mark are written by
+unless a figure names another run. The tables that follow a generated-table mark are written by
 ``make integration-tables`` (``scripts/integration_tables.tcl``) from
 the views, the model check and the last sign-off report under
 ``build/``, and each names the run that gave it. They are updated by
@@ -480,13 +481,16 @@ B responses in order for each ID on    AXI4 order, which the release table
 =======
 
 The block has one supply domain. Its power at the sustained workload of
-the testbench (full rate from all eight masters), the share of the SRAMs and the static drop that it takes
-inside its own mesh are given below. The SRAM views carry little power
-of their own, so 10.2 mW for each log bank, taken as active, and 4.6 mW
-for the hold buffer are added to it at 1,200 MHz (9 and 4 mW at
-1,066 MHz), as the specification assumes, and the power and drop are
-estimates to that extent. The figures below are those of the 1,200 MHz
-grade.
+the testbench (full rate from all eight masters), its split by class,
+the share of the SRAMs and the static drop that it takes inside its own
+mesh are given below. The SRAM views carry little power of their own,
+so 10.2 mW for each log bank, taken as active, and 4.6 mW for the hold
+buffer are added to it at 1,200 MHz (9 and 4 mW at 1,066 MHz), and the
+power and drop are estimates to that extent. The figures below are
+those of the 1,200 MHz grade. Release 2.1 drew 144.7 mW at 1,200 MHz and
+128.1 mW at 1,066 MHz in the same workload (run 28), with registers at
+17.11 mW, the clock network at 8.13 mW and the SRAM views' own power at
+19.9 mW; the gates of release 3.0 take most of the last.
 
 .. generated table: power
 
