@@ -46,6 +46,12 @@ foreach pair [lrange $argv 1 end] {
         if {![string match "GATE_SHARE *" $line]} {
             continue
         }
+        # The local gates below the regional gates are printed too; their
+        # parent gate can keep them from any edge, so their share may read nan.
+        if {[regexp {^GATE_SHARE \S+ +(\S+) +[0-9]+ +[0-9]+ +\S+$} $line -> gate] && $gate ni $gates
+                && [regexp {\.u_(macro|slot)_gate$} $gate]} {
+            continue
+        }
         if {[regexp {^GATE_SHARE (\S+) +(\S+) +([0-9]+) +([0-9]+) +([0-9.]+)$} $line -> name gate open cycles share]} {
             if {$name ne $window} {
                 continue
