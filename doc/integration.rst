@@ -29,10 +29,12 @@ new, and the chains keep their ports and clocks but not their lengths
 or order.
 
 The block is handed over as the views of ``make handoff``, which the
-Anchovy-WLB hand-off views document lists. The figures below are those
-of the release run of release 3.0, whose routed layout passed sign-off
-in both modes against the limits of both grades with the release bars,
-unless a figure names another run. The tables that follow a generated-table mark are written by
+Anchovy-WLB hand-off views document lists. Release 3.0 is not signed
+off: its release run (run 32) passed every check in both modes against
+the limits of both grades but its leakage goal (1.2455 mW against
+1.24 mW). The generated tables below still name the run that gave them,
+run 28 of release 2.1, except where a table says otherwise; they were
+not regenerated from run 32. The tables that follow a generated-table mark are written by
 ``make integration-tables`` (``scripts/integration_tables.tcl``) from
 the views, the model check and the last sign-off report under
 ``build/``, and each names the run that gave it. They are updated by

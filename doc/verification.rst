@@ -793,6 +793,34 @@ copy as landed by the reload's own probes with a loose margin; a bench
 that checks the window of section 7.4 edge by edge was not part of the
 release run.
 
+3.9 Release 3.0: local clock gates
+----------------------------------
+
+Release 3.0 takes the bench, its pending list and the model of release
+2.1 as they are, and the RTL of release 2.1 with the reload change
+folded in and the local clock gates of the power recovery added. An
+assertion in the top (``reload_window``) runs in every bench run and
+fails the run if a record is captured while the reload after a core
+reset is pending, that is, until the core has taken the copy or the APB
+side holds none to send. Every run passed with it at both periods
+(run 31), and it fired in the ``resets`` run on a design that builds
+records without a credit (``make check-reload-window-fails``).
+
+The local gates are checked in shift by a test-mode bench of their own
+(``tests/local_gate_shift_tb.sv``, ``make check-local-gates``), which
+counts the SCAN_CLK edges below each of the 16 gates with every enable
+low: 16 of 16 with ``scan_en`` high and none with it low. With the macro
+gates' test enable tied low it fails for every bank. In function the
+gates are exercised by every bench run, and the scan shift check on the
+final netlist shifts all 16 chains through them.
+
+The mutants check of release 3.0 at 0.833 ns (run 31) caught 29 of 30
+over all modules and 19 of 20 in control logic. Mutant 18 of its draw,
+slot 0's gate clock inverted, survives: slot 0 then loads on the
+falling edge of its push cycle, when the write data already hold the
+pushed pair, which zero-delay simulation cannot tell from the rising
+edge. It is listed in ``tb/pending``. Mutant 106 survives as before.
+
 4 Limits of the bench
 =====================
 

@@ -85,6 +85,25 @@ last route (the figures are those of run 27's timing; the failed layout
 had the same worst paths), and run 27 failed ``coverage`` and
 ``mutants`` on the unpatched test-mode bench only.
 
+The runs of release 3.0, the new base layer with the local clock gates,
+are listed in the table below in the same way. Run 29's slacks are the
+flow's own on extracted wires; runs 30 to 32 give the sign-off's.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+29   Final, flow       +6.0     0      +9.3    --        --   31,676  --
+30   Sign-off, part    --       --     --      --        --   31,676  --
+31   Record sign-off   +17.0    0      +6.0    --        0    31,678  54,627
+32   Release sign-off  +17.0    0      +7.3    --        0    31,678  54,627
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Run 30 was stopped after the RTL check had failed on the receive FIFO's
+slot array, and run 31 failed only the crossing entry of the renamed
+slots and the leakage goal. Run 32 failed only the leakage goal, by
+5.5 uW after the ECO stage's recovery, so release 3.0 is not signed
+off.
+
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
 and 23 failed only the record item, which asks for the figures of a new
@@ -148,6 +167,14 @@ The runs that decided something are recorded as follows:
   wires, its record sign-off and the cause of release 2.0's hold
   buffers.
 - ``28_release_2_1.rst``: the release 2.1 run from a clean checkout.
+- ``29_local_gates.rst``: the local clock gates of release 3.0 on the
+  new base layer: cell, slot tap, CLK_LRX padding and chains stitched by
+  gate.
+- ``30_slot_memory.rst``: first sign-off of release 3.0, stopped on the
+  slot array that the RTL check read as a memory.
+- ``31_record_3_0.rst``: record sign-off of release 3.0, power by class,
+  and the leakage miss.
+- ``32_release_3_0.rst``: the release 3.0 run from a clean checkout.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
@@ -164,4 +191,9 @@ corner with the changed nets highlighted and the PCLK spare group at
 the right.
 
 .. image:: img/change_2_1.png
+   :width: 600
+
+The routed layout of release 3.0 (runs 31 and 32) is shown below.
+
+.. image:: img/route_3_0.png
    :width: 600
