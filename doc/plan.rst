@@ -1062,12 +1062,36 @@ The following were looked at and are not taken in this release:
 The first sign-off of the new base layer (run 31) met every power goal
 but leakage, 1.262 mW against release 2.1's 1.24 mW, because the repairs
 left 14.6% of the cells in SLVT against 11.5%. The ECO stage therefore
-swaps logic cells from SLVT to LVT of the same footprint where every
-pin keeps more than 60 ps of setup and 20 ps of hold slack, in batches
-from the most slack down, and stops at the first batch that makes a
-worst slack fall. On run 31's database it swapped 2,500 of 4,306 such
-cells and cut leakage by 4.7% at the loaded corner, with both worst
-slacks unchanged, and no wire moved.
+swaps cells from SLVT to LVT of the same footprint, so that no wire
+moves. The first form (runs 31 and 32) took logic cells whose pins all
+kept more than 60 ps of setup and 20 ps of hold slack, in batches of 500
+from the most slack down, on the slacks taken before the first swap, and
+stopped at the first batch that made a worst slack fall: 2,500 of 4,303
+cells, leakage 4.7% lower at the loaded corner (SS) but only 1.3% at TT,
+where the nine macros take 1.160 of the 1.2455 mW and the standard cells
+0.085 mW, 0.070 mW of it in SLVT (run 32). The goal asks 5.5 uW more,
+about 8% of the SLVT share. The second form changes what limited the
+first:
+
+- candidates are taken again from fresh slacks after each pass, and a
+  batch that lowers a worst slack is undone and split in halves down to
+  eight cells, so one costly cell no longer ends the recovery;
+- registers take part: their data and scan pins are judged, their clock
+  pin is on the tree. The clock gates and the tree's buffers keep SLVT,
+  since the insertion bar has 7.5 ps to spare;
+- logic needs no hold floor, since a slower cell only delays the paths
+  through it; the worst hold is checked after each batch, as the worst
+  setup is, because a register's own hold requirement can change;
+- the setup floor is 30 ps instead of 60 ps; the check of the worst
+  slacks after each batch, not the floor, keeps the worst paths.
+
+On run 32's routed database the second form swapped 5,294 cells (1,383
+refused, 527 batches undone), cut leakage by 9.7% at SS, with setup
+15.1 ps and hold 8.1 ps at the ECO (15.2 and 8.1 before), and the same
+TT analysis as the sign-off's, without the workload's activity, gave
+1.2284 mW against 1.2448 mW for run 32's final database (the sign-off
+gave 1.2455). The release figures are those of its run in the run
+records.
 
 The 16 new gates take about 0.05 mW. The estimate for the new base
 layer is 131.4 mW at 1,200 MHz and 116.3 mW at 1,066 MHz, before any

@@ -248,18 +248,36 @@ if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor ||
 # Leakage recovery
 # --------------------------------------------------------------
 
-# Timing repair leaves many logic cells in SLVT on paths that have slack
-# to spare, and leakage at TT came to 1.262 mW against release 2.1's
-# 1.24 mW (run 31). Logic cells in SLVT whose pins all keep more than
-# 60 ps of setup slack and 20 ps of hold slack, over both modes and
-# corners, take the LVT cell of the same footprint, so no wire moves.
-# Swapping all 15,723 of them at once took setup to -34.9 ps, since many
-# lie on one path, so they go in batches from the most slack down, and a
-# batch that makes either worst slack fall is undone and ends the
-# recovery. The worst paths keep their cells.
-set vt_setup_floor 60.0
-set vt_hold_floor  20.0
+# Timing repair leaves many cells in SLVT on paths that have slack to
+# spare, and leakage at TT came to 1.262 mW against release 2.1's
+# 1.24 mW (run 31). An SLVT cell takes the LVT cell of the same
+# footprint, so no wire moves, where its pins keep more than
+# vt_setup_floor of setup slack over both modes and corners.
+#
+# Run 32 swapped once, in batches of 500 from the most slack down, on
+# the slacks taken before the first swap, and stopped at the first batch
+# that lowered a worst slack: 2,500 of 4,303 cells, leakage 1.2455 mW at
+# TT. Three things limited it, and each is changed here:
+#  - the slacks were stale after the first batches, so a late batch held
+#    cells whose paths had already slowed, and one failed batch ended
+#    the recovery. Candidates are now taken again from fresh slacks after
+#    each pass, and a batch that lowers a worst slack is undone and split
+#    in halves down to vt_least cells, so only the cells that cost the
+#    worst path stay in SLVT;
+#  - registers were left out. A register's clock pin is on the tree and
+#    is not judged here, its data and scan pins are. The clock gates keep
+#    their cells, since their enable paths are the tightest of each
+#    region;
+#  - logic needed 20 ps of hold slack at each pin. A slower cell only
+#    delays the paths through it, so it cannot take hold slack from them;
+#    a register's own hold requirement can change, and the worst hold is
+#    checked after each batch as the worst setup is.
+# The worst setup and hold of both modes and corners never fall by more
+# than 0.1 ps, so the worst paths keep their cells.
+set vt_setup_floor 30.0
 set vt_batch       500
+set vt_least       8
+set vt_passes      4
 lassign [worst_slacks] setup_kept hold_kept
 
 proc leakage_total {} {
@@ -271,59 +289,94 @@ proc leakage_total {} {
 }
 set leakage_before [leakage_total]
 
-set candidates {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
-    if {[$master isSequential] || [string match ICG* $base] || [$inst isDoNotTouch]} continue
-    if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
-    set least 1e9
-    set signals 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        if {[$net getSigType] eq "CLOCK"} {
-            set least -1
-            break
+# SLVT cells with an LVT twin whose signal pins all keep more than the
+# floor of setup slack, the most slack first; refused cells stay out.
+proc vt_candidates {floor refused_name} {
+    upvar #0 $refused_name refused
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+        if {[string match ICG* $base] || [$inst isDoNotTouch]} continue
+        if {[info exists refused([$inst getName])]} continue
+        if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+        set sequential [$master isSequential]
+        set least 1e9
+        set signals 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                if {$sequential && [$iterm isInputSignal]} continue
+                set least -1
+                break
+            }
+            set setup [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {$setup eq ""} {
+                set least -1
+                break
+            }
+            set least [expr {min($least, $setup)}]
+            incr signals
         }
-        set pin [sta::db_to_sta_pin $iterm]
-        set setup [get_property $pin slack_max]
-        set hold  [get_property $pin slack_min]
-        if {$setup eq "" || $hold eq "" || $hold < $vt_hold_floor} {
-            set least -1
-            break
+        if {$signals && $least > $floor} {
+            lappend candidates [list $inst $master $least]
         }
-        set least [expr {min($least, $setup)}]
-        incr signals
     }
-    if {$signals && $least > $vt_setup_floor} {
-        lappend candidates [list $inst $master $least]
-    }
+    lsort -real -decreasing -index 2 $candidates
 }
-set candidates [lsort -real -decreasing -index 2 $candidates]
 
-set swapped 0
-for {set first 0} {$first < [llength $candidates]} {incr first $vt_batch} {
-    set batch [lrange $candidates $first [expr {$first + $vt_batch - 1}]]
+proc vt_swap {batch to_lvt} {
     foreach entry $batch {
         lassign $entry inst master
-        $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
-    }
-    lassign [worst_slacks] setup_now hold_now
-    if {$setup_now < $setup_kept - 0.1 || $hold_now < $hold_kept - 0.1} {
-        foreach entry $batch {
-            lassign $entry inst master
+        if {$to_lvt} {
+            $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+        } else {
             $inst swapMaster $master
         }
-        puts [format "leakage recovery: batch from %d undone, setup %.1f ps, hold %.1f ps" $first $setup_now $hold_now]
-        break
     }
-    incr swapped [llength $batch]
+}
+
+array set vt_refused {}
+set swapped 0
+set tried 0
+set undone 0
+for {set pass 1} {$pass <= $vt_passes} {incr pass} {
+    set candidates [vt_candidates $vt_setup_floor vt_refused]
+    set kept_in_pass 0
+    set queue {}
+    for {set first 0} {$first < [llength $candidates]} {incr first $vt_batch} {
+        lappend queue [lrange $candidates $first [expr {$first + $vt_batch - 1}]]
+    }
+    while {[llength $queue]} {
+        set batch [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        incr tried
+        vt_swap $batch 1
+        lassign [worst_slacks] setup_now hold_now
+        if {$setup_now >= $setup_kept - 0.1 && $hold_now >= $hold_kept - 0.1} {
+            incr swapped [llength $batch]
+            incr kept_in_pass [llength $batch]
+            continue
+        }
+        vt_swap $batch 0
+        incr undone
+        if {[llength $batch] > $vt_least} {
+            set half [expr {[llength $batch] / 2}]
+            set queue [linsert $queue 0 [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]]
+        } else {
+            foreach entry $batch {
+                set vt_refused([[lindex $entry 0] getName]) 1
+            }
+        }
+    }
+    puts [format "leakage recovery pass %d: %d of %d candidates to LVT" $pass $kept_in_pass [llength $candidates]]
+    if {$kept_in_pass == 0} break
 }
 lassign [worst_slacks] setup_now hold_now
 set leakage_after [leakage_total]
-puts [format "leakage recovery: %d of %d cells from SLVT to LVT, leakage %.4f to %.4f mW at the loaded corner (%.1f%%), setup %.1f ps, hold %.1f ps" \
-    $swapped [llength $candidates] [expr {1e3 * $leakage_before}] [expr {1e3 * $leakage_after}] \
+puts [format "leakage recovery: %d cells from SLVT to LVT in %d batches (%d undone), %d refused, leakage %.4f to %.4f mW at the loaded corner (%.1f%%), setup %.1f ps, hold %.1f ps" \
+    $swapped $tried $undone [array size vt_refused] [expr {1e3 * $leakage_before}] [expr {1e3 * $leakage_after}] \
     [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}] $setup_now $hold_now]
 
 # --------------------------------------------------------------
