@@ -5,7 +5,7 @@
 
 # The layout run that the views are labelled with, as runs/runs.rst
 # numbers it. Set it for every new routed database.
-HANDOFF_RUN  ?= 32
+HANDOFF_RUN  ?= 33
 HANDOFF      := build/handoff
 
 # The views come from the final database of the layout.
