@@ -29,15 +29,15 @@ new, and the chains keep their ports and clocks but not their lengths
 or order.
 
 The block is handed over as the views of ``make handoff``, which the
-Anchovy-WLB hand-off views document lists. Release 3.0 is not signed
-off: its release run (run 32) passed every check in both modes against
-the limits of both grades but its leakage goal (1.2455 mW against
-1.24 mW). The generated tables below still name the run that gave them,
-run 28 of release 2.1, except where a table says otherwise; they were
-not regenerated from run 32. The tables that follow a generated-table mark are written by
-``make integration-tables`` (``scripts/integration_tables.tcl``) from
-the views, the model check and the last sign-off report under
-``build/``, and each names the run that gave it. They are updated by
+Anchovy-WLB hand-off views document lists. Release 3.0 is signed off
+on its release run (run 33), which gave SIGNOFF PASS in both modes with
+the limits of both grades, the frozen slot of release 2.1 and every
+goal met. The generated tables below name run 33, except where a table
+says otherwise. The tables that follow a generated-table mark are
+written by ``make integration-tables`` (``scripts/integration_tables.tcl``)
+from the views, the model check and, for power and drop, the sign-off
+report under ``build/`` at the shortest period among those that judged
+these views, and each names the run that gave it. They are updated by
 running that target after a new layout.
 
 2 Outline and pins
@@ -48,7 +48,7 @@ running that target after a new layout.
 
 .. generated table: outline
 
-The outline of run 28 is given in the table below.
+The outline of run 33 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -78,7 +78,7 @@ reset beside it.
 
 .. generated table: pins
 
-The pins of run 28 are listed by edge in the table below, south or west
+The pins of run 33 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -133,7 +133,7 @@ only through these straps.
 
 .. generated table: supply
 
-The supply pins of run 28 are the straps in the table below. Widths,
+The supply pins of run 33 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -164,17 +164,17 @@ input.
 
 .. generated table: clocks
 
-The clock entry points and insertion delays of run 28 are given in the
+The clock entry points and insertion delays of run 33 are given in the
 table below. The delays run from the clock pin to the clock pins of the
 registers and SRAMs, late, with the derates of the constraints, in ps.
 
 ========  ============  =============  =====  ==============  ==============  =====
 Clock     Pin           Entry, um      Layer  SS              FF              Sinks
 ========  ============  =============  =====  ==============  ==============  =====
-CLK_CORE  ``clk_core``  West, 96.16    M4     281.1 to 322.8  167.8 to 217.9  7441
-CLK_LRX   ``clk_lrx``   East, 162.83   M4     178.4 to 188.0  114.9 to 126.1  2791
-PCLK      ``pclk``      North, 265.02  M5     81.5 to 87.9    50.9 to 55.0    90
-SCAN_CLK  ``scan_clk``  South, 2.60    M5     380.6 to 422.3  227.5 to 277.5  10322
+CLK_CORE  ``clk_core``  West, 96.16    M4     273.0 to 322.5  173.3 to 212.4  7441
+CLK_LRX   ``clk_lrx``   East, 162.83   M4     245.5 to 271.7  150.5 to 173.7  2791
+PCLK      ``pclk``      North, 265.02  M5     80.1 to 87.3    49.5 to 55.9    90
+SCAN_CLK  ``scan_clk``  South, 2.60    M5     447.8 to 497.2  273.1 to 315.9  10322
 ========  ============  =============  =====  ==============  ==============  =====
 
 .. end of generated table
@@ -247,16 +247,16 @@ each corner, so each corner has its own constraint file.
 
 .. generated table: arrivals
 
-The reference arrivals of run 28 are given in the table below, in ps
+The reference arrivals of run 33 are given in the table below, in ps
 from the clock pin.
 
 =====  ========  ========  =======  ========  =======
 Mode   Clock     SS early  SS late  FF early  FF late
 =====  ========  ========  =======  ========  =======
-func   CLK_CORE  259.9     305.3    172.3     201.8
-func   CLK_LRX   156.3     185.4    102.6     120.1
-func   PCLK      72.1      85.3     45.4      53.4
-shift  SCAN_CLK  349.9     403.2    224.4     260.2
+func   CLK_CORE  261.9     307.3    168.9     195.9
+func   CLK_LRX   218.6     259.7    138.4     163.7
+func   PCLK      70.3      83.6     44.3      52.3
+shift  SCAN_CLK  414.3     478.9    258.6     299.3
 =====  ========  ========  =======  ========  =======
 
 .. end of generated table
@@ -285,17 +285,17 @@ it.
 
 .. generated table: model
 
-The model check of run 28 compared 124 figures and found 0 misses. The
+The model check of run 33 compared 120 figures and found 0 misses. The
 largest differences, model less block, are given in ps in the table
 below.
 
 ======================  =====  =====
 Figure                  SS     FF
 ======================  =====  =====
-Input setup             +0.57  +0.49
+Input setup             +0.32  +0.34
 Input hold              +0.00  +0.00
-Clock to output, late   -0.52  +0.27
-Clock to output, early  -0.66  -0.29
+Clock to output, late   -0.45  +0.21
+Clock to output, early  -0.50  -0.22
 ======================  =====  =====
 
 .. end of generated table
@@ -413,7 +413,7 @@ with ``scan_en``.
 
 .. generated table: chains
 
-The 16 chains of run 28, with 10,210 flops in all, are listed in the
+The 16 chains of run 33, with 10,210 flops in all, are listed in the
 table below.
 
 =====  ===============  ================  ========  =====
@@ -489,27 +489,32 @@ mesh are given below. The SRAM views carry little power of their own,
 so 10.2 mW for each log bank, taken as active, and 4.6 mW for the hold
 buffer are added to it at 1,200 MHz (9 and 4 mW at 1,066 MHz), and the
 power and drop are estimates to that extent. The figures below are
-those of the 1,200 MHz grade. Release 2.1 drew 144.7 mW at 1,200 MHz and
-128.1 mW at 1,066 MHz in the same workload (run 28), with registers at
-17.11 mW, the clock network at 8.13 mW and the SRAM views' own power at
-19.9 mW; the gates of release 3.0 take most of the last.
+those of the 1,200 MHz grade; at 1,066 MHz release 3.0 draws 115.5 mW
+(run 33). Release 2.1 drew 144.7 mW at 1,200 MHz and 128.1 mW at
+1,066 MHz in the same workload (run 28), with registers at 17.11 mW, the
+clock network at 8.13 mW and the SRAM views' own power at 19.9 mW; the
+gates of release 3.0 take most of the last.
 
 .. generated table: power
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 28, for the run test=workload,seed=1,period_ns=0.833 of the
-testbench, mode func, corner TT. The figures are given in the table
-below.
+of run 33, for the run test=workload,seed=1,period_ns=0.833 of the
+testbench at a period of 0.833 ns, mode func, corner TT. The figures are
+given in the table below.
 
 ==================  ============================  ================
 Figure              Value                         Source
 ==================  ============================  ================
-Power, VDD and VSS  144.7 mW, 206.7 mA at 0.70 V  sign-off, run 28
-SRAM share          106.1 mW, 73%                 sign-off, run 28
-Static drop, VDD    2.07%, 14.5 mV                sign-off, run 28
-Static drop, VSS    2.24%, 15.7 mV                sign-off, run 28
-Leakage, SS         1.68 mW                       model, run 28
-Leakage, FF         1.21 mW                       model, run 28
+Power, VDD and VSS  130.5 mW, 186.5 mA at 0.70 V  sign-off, run 33
+SRAM share          95.8 mW, 73%                  sign-off, run 33
+Registers           14.63 mW                      sign-off, run 33
+Clock network       7.41 mW                       sign-off, run 33
+Other logic         12.67 mW                      sign-off, run 33
+Leakage, TT         1.23 mW                       sign-off, run 33
+Static drop, VDD    1.91%, 13.4 mV                sign-off, run 33
+Static drop, VSS    1.91%, 13.3 mV                sign-off, run 33
+Leakage, SS         1.67 mW                       model, run 33
+Leakage, FF         1.20 mW                       model, run 33
 ==================  ============================  ================
 
 .. end of generated table

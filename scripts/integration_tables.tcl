@@ -319,12 +319,13 @@ set tables(model) "[sentence "The model check of $run compared $total figures an
 # Power and drop
 # --------------------------------------------------------------
 
-# The newest sign-off report under build/ with power and drop figures,
-# taken only when it judged the DEF of these views
+# The sign-off reports under build/ with power and drop figures that
+# judged the DEF of these views; of those, the one at the shortest
+# period, the grade that the power budget is set at.
 set reports {}
 foreach pattern {build/*/report.json build/*/*/report.json build/*/*/*/report.json} {
     foreach report [glob -nocomplain $pattern] {
-        lappend reports [list [file mtime $report] $report]
+        lappend reports $report
     }
 }
 set layout build/flow/final/$design.def
@@ -336,14 +337,23 @@ if {![file readable $layout]} {
 }
 set digest [lindex [exec sha256sum $layout] 0]
 set power {}
-foreach item [lsort -integer -decreasing -index 0 $reports] {
-    set report [lindex $item 1]
+set others 0
+foreach report [lsort $reports] {
     if {[catch {json::json2dict [read_text $report]} content]} {
         fail "$report: $content"
     }
-    if {[dict exists $content figures power_mw] && [dict exists $content checks ir items]} {
+    if {![dict exists $content figures power_mw] || ![dict exists $content checks ir items]} continue
+    if {![dict exists $content inputs $layout] || [dict get $content inputs $layout] ne $digest} {
+        incr others
+        continue
+    }
+    if {![dict exists $content figures period_ns]} {
+        fail "$report gives no period"
+    }
+    set period [dict get $content figures period_ns]
+    if {$power eq {} || $period < $power_period} {
         set power $content
-        break
+        set power_period $period
     }
 }
 
@@ -352,9 +362,8 @@ set leakage_ff [expr {[set corner_fast::leakage_watts] * 1e3}]
 set leakage [list [list "Leakage, SS" [format "%.2f mW" $leakage_ss] "model, $run"] \
                   [list "Leakage, FF" [format "%.2f mW" $leakage_ff] "model, $run"]]
 set unmeasured "not yet measured"
-if {$power ne {} && (![dict exists $power inputs $layout] || [dict get $power inputs $layout] ne $digest)} {
-    set source "The last sign-off report with power figures judged another layout, so power and drop are not yet measured on $run."
-    set power {}
+if {$power eq {} && $others} {
+    set source "The sign-off reports with power figures under build/ judged another layout, so power and drop are not yet measured on $run."
 }
 if {$power eq {}} {
     if {![info exists source]} {
@@ -373,7 +382,7 @@ if {$power eq {}} {
     foreach item [dict get $power checks power items] {
         if {[dict get $item name] eq "total"} {
             regexp {on the run (\S+), mode (\S+), corner (\S+)} [dict get $item text] -> workload mode corner
-            set conditions "the run $workload of the testbench, mode $mode, corner $corner"
+            set conditions [format "the run %s of the testbench at a period of %.3f ns, mode %s, corner %s" $workload $power_period $mode $corner]
         }
     }
     if {$conditions eq ""} {
