@@ -1090,8 +1090,11 @@ refused, 527 batches undone), cut leakage by 9.7% at SS, with setup
 15.1 ps and hold 8.1 ps at the ECO (15.2 and 8.1 before), and the same
 TT analysis as the sign-off's, without the workload's activity, gave
 1.2284 mW against 1.2448 mW for run 32's final database (the sign-off
-gave 1.2455). The release figures are those of its run in the run
-records.
+gave 1.2455). The release run (run 33) routed the same wires as run 32,
+swapped the same 5,294 cells and gave 1.2283 mW in the sign-off at both
+grades, with the worst setup at +14.0 ps (1,200 MHz) and the worst hold
+at +4.0 ps (shift mode, FF), 3.0 and 3.3 ps below run 32; SLVT cells
+fell from 10.0% to 4.9%.
 
 The 16 new gates take about 0.05 mW. The estimate for the new base
 layer is 131.4 mW at 1,200 MHz and 116.3 mW at 1,066 MHz, before any

@@ -96,13 +96,16 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 30   Sign-off, part    --       --     --      --        --   31,676  --
 31   Record sign-off   +17.0    0      +6.0    --        0    31,678  54,627
 32   Release sign-off  +17.0    0      +7.3    --        0    31,678  54,627
+33   Release sign-off  +14.0    0      +4.0    --        0    31,678  54,627
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Run 30 was stopped after the RTL check had failed on the receive FIFO's
 slot array, and run 31 failed only the crossing entry of the renamed
 slots and the leakage goal. Run 32 failed only the leakage goal, by
-5.5 uW after the ECO stage's recovery, so release 3.0 is not signed
-off.
+5.5 uW after the ECO stage's recovery. Run 33, with the second form of
+the recovery on the same route, passed every check and goal in both
+configurations (leakage 1.2283 mW), and release 3.0 is signed off on
+it.
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
@@ -174,7 +177,10 @@ The runs that decided something are recorded as follows:
   slot array that the RTL check read as a memory.
 - ``31_record_3_0.rst``: record sign-off of release 3.0, power by class,
   and the leakage miss.
-- ``32_release_3_0.rst``: the release 3.0 run from a clean checkout.
+- ``32_release_3_0.rst``: the first release 3.0 run from a clean
+  checkout, failed on the leakage goal.
+- ``33_release_3_0.rst``: the second leakage recovery and the release
+  3.0 run from a clean checkout, SIGNOFF PASS.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
@@ -196,4 +202,10 @@ the right.
 The routed layout of release 3.0 (runs 31 and 32) is shown below.
 
 .. image:: img/route_3_0.png
+   :width: 600
+
+The routed layout of run 33, the release of 3.0 (the same wires as run
+32), is shown below.
+
+.. image:: img/route_3_0_run33.png
    :width: 600
