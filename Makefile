@@ -5,6 +5,12 @@
 
 include tools/tools.mk
 
+# The kit's platform folder and the kit itself, where the machine's
+# environment does not name them (the defaults of .ci/run)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 DESIGN     := anchovy_wlb
 LOG_BANKS  ?= 8
 RTL_LIST   ?= rtl/files.f
