@@ -11,10 +11,21 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-DESIGN     := anchovy_wlb
-LOG_BANKS  ?= 8
-RTL_LIST   ?= rtl/files.f
-FLOW       := build/flow
+# CONFIG names the sign-off configuration of the 1,066 MHz grade, whose
+# design description gives the bank count: anchovy_wlb for the eight-bank
+# block, anchovy_wlb_log6 for the six-bank derivative. Each design has a
+# build folder of its own, so both can be built in one checkout.
+DESIGN      := anchovy_wlb
+CONFIG      ?= anchovy_wlb
+VARIANT     := $(patsubst $(DESIGN)%,%,$(CONFIG))
+DESIGN_JSON := $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(CONFIG).toml)
+LOG_BANKS   := $(shell sed -n '/"defines"/,/}/s/.*"LOG_BANKS": *\([0-9]*\).*/\1/p' $(DESIGN_JSON) | head -1)
+ifeq ($(LOG_BANKS),)
+$(error signoff/$(CONFIG).toml names no design description with a LOG_BANKS define)
+endif
+RTL_LIST    ?= rtl/files.f
+FLOW        := build/flow$(VARIANT)
+export FLOW_BUILD := $(FLOW)
 
 NETLIST    := $(FLOW)/synth/$(DESIGN).v
 FLOORPLAN  := $(FLOW)/floorplan/$(DESIGN).odb
@@ -26,7 +37,7 @@ PATCHED    := $(FLOW)/eco/$(DESIGN).odb
 FINAL      := $(FLOW)/final
 FINAL_GDS  := $(FINAL)/$(DESIGN).gds
 TRUNK      := $(FLOW)/trunk/trunk_report.txt
-SIGNOFF    := build/signoff/$(DESIGN)
+SIGNOFF    := build/signoff/$(CONFIG)
 
 RTL_FILES   = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+incdir+/d' $(RTL_LIST) 2>/dev/null)
 SDC_FILES  := constraints/func.sdc constraints/func_body.sdc constraints/shift.sdc constraints/common.sdc
@@ -149,8 +160,8 @@ signoff:
 	wait $$rebuild || status=1; \
 	cat build/release/release-2.1.log; \
 	$(MAKE) handoff model-check || status=1; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
-	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(CONFIG).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
+	signoff run signoff/$(CONFIG)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	wait $$first || status=1; \
 	$(MAKE) trunk-report || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
@@ -160,9 +171,9 @@ signoff:
 
 # Sign-off of both grades while working, with its own options
 signoff-both: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
+	signoff run signoff/$(CONFIG).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
 	status=0; \
-	signoff run signoff/$(DESIGN)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(CONFIG)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	wait $$first || status=1; \
 	exit $$status
 
@@ -213,7 +224,7 @@ equivalence-final: $(FINAL_GDS)
 	$(EQUIVALENCE) $(RTL_LIST) $(FINAL)/$(DESIGN).v $(FLOW)/equivalence_final $(LOG_BANKS)
 
 early: $(PLACED)
-	signoff run signoff/$(DESIGN)_1200.toml --early $(PLACED_DEF)
+	signoff run signoff/$(CONFIG)_1200.toml --early $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -26,6 +26,9 @@
     "rtl/anchovy_wlb.sv"
   ],
   "inc": [],
+  "defines": {
+    "LOG_BANKS": 8
+  },
   "clocks": [
     {
       "port": "clk_core",
@@ -83,6 +86,9 @@
       "tb/anchovy_wlb_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LOG_BANKS": 8
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

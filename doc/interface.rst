@@ -18,8 +18,10 @@ master only after the partner has sent the same record and confirmed
 that it matched. This document gives what is seen at the ports and
 registers. The internal structure is in the implementation plan.
 
-Sizes used below are for the built configuration, ``LOG_BANKS`` = 8.
-Where a figure depends on ``LOG_BANKS`` the formula is given.
+Sizes used below are for the main block, ``LOG_BANKS`` = 8. Where a
+figure depends on ``LOG_BANKS`` the formula is given. The six-bank
+derivative (``LOG_BANKS`` = 6) differs only in the figures of section 9.
+The specification accepts 6 to 9 banks.
 
 2 Ports
 =======
@@ -715,3 +717,67 @@ edges are counted from the first ``pclk`` edge that samples
 ``rst_apb_n`` high. A rise within the setup time of the reset
 synchronizer may be taken one edge later, and every edge named here
 then moves with it.
+
+9 Six-bank derivative
+=====================
+
+The derivative is the same block built with ``LOG_BANKS`` = 6. Its
+ports, clocks, modes, record and flit formats, link protocol and
+registers are those of sections 2 to 8. Only the size of the log and
+the figures derived from it change, as listed in the table below.
+
+==============================  ==================  ==================
+Figure                          ``LOG_BANKS`` = 8   ``LOG_BANKS`` = 6
+==============================  ==================  ==================
+Log records                     2,048               1,536
+Records for each master         256                 192
+Rows of each master in a bank   32                  32
+First bank of master m          m                   m mod 6
+Valid banks of ``LOG_ADDR``     0 to 7              0 to 5
+``HWCFG``                       0x00204008          0x00204006
+``ID``                          0x574C4202          0x574C4202
+==============================  ==================  ==================
+
+9.1 Log capacity
+----------------
+
+Each master owns 192 records of the log: rows ``m x 32`` to
+``m x 32 + 31`` of every bank. A master with 192 records captured and
+not yet released gets no new record until a release returns space
+(section 4.1), so at most 192 of its writes are outstanding between
+capture and release. Other masters are not affected. The hold buffer,
+credits and outstanding releases keep their sizes.
+
+9.2 Stripe order
+----------------
+
+The records of master m go to the banks in turn, starting at bank
+``m mod 6``, so masters 6 and 7 start at banks 0 and 1. After bank 5 the
+stripe wraps to bank 0 and the row steps by one. The record with capture
+index i, where i is the master's count of captured records since the
+core reset modulo 192, is stored in bank ``(m + i) mod 6`` at row
+``m x 32 + i div 6``. After index 191 the row returns to ``m x 32``.
+
+The tag of section 3.1 counts modulo 512 and the index modulo 192, so
+the two no longer agree after the first 512 records of a master. The
+tag alone does not give a record's place in the log. Software that
+reads out the log after a freeze takes the place from the master's
+captured count (``COUNT_A``), counting back from the last capture.
+
+9.3 Register values
+-------------------
+
+``HWCFG`` reads 0x00204006: bits 3 to 0 give the bank count and the
+other fields are unchanged. ``ID`` keeps 0x574C4202 because the
+programming model is that of release 3.0. Software that must know the
+log size reads it from ``HWCFG``, which is the field meant for it.
+
+9.4 Log readout
+---------------
+
+A write to ``LOG_ADDR`` with a bank number of 0 to 5 and any row from 0
+to 255, while ``fault`` is high, starts a readout as in section 7.3.
+Rows outside a master's 32 are valid addresses and return whatever the
+bank holds there. A write with a bank number from 6 to 15 returns
+``apb_pslverr`` and starts nothing: ``LOG_ADDR``, ``LOG_STATUS`` and
+``LOG_DATA0`` to ``LOG_DATA7`` keep what they held before the write.

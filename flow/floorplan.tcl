@@ -28,10 +28,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+set bank_count [llength [get_cells -hierarchical -filter "ref_name == $bank_master"]]
 set site_w   0.054
 set row_h    0.270
-if {[llength $core_size] == 2} {
-    lassign $core_size core_w core_h
+if {[dict exists $core_sizes $bank_count]} {
+    lassign [dict get $core_sizes $bank_count] core_w core_h
 } else {
     set core_a [expr {($cell_area + $macro_area) / $utilization}]
     set core_h [expr {sqrt($core_a / $aspect_ratio)}]
@@ -60,13 +61,28 @@ set core_y1 [expr {$core_margin + $core_h}]
 # Banks go in pairs whose macros face each other over the pin channel.
 # Pairs alternate between the north and the south row, west to east. The
 # pins lie on the west edge of the macro, so the west macro of a pair is
-# mirrored, and the south row is flipped.
+# mirrored, and the south row is flipped. A core too low for two rows
+# takes every pair in the south row across its full width, with the pin
+# channels sharing what the banks leave.
 set banks [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $bank_master"] {get_full_name $cell}]]
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_w [expr {[$bank_master_db getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master_db getHeight] / double($dbu)}]
-set pair_w [expr {2 * $bank_w + $pin_channel}]
 set pairs  [expr {[llength $banks] / 2}]
+set two_rows [expr {$core_h - 2 * $bank_h >= $min_row_channel}]
+if {$two_rows} {
+    set row_start [expr {$core_x0 + $capture_width + $pair_gap}]
+} else {
+    set row_start $core_x0
+    set spare_w [expr {$core_w - [llength $banks] * $bank_w - ($pairs - 1) * $pair_gap}]
+    set pin_channel [expr {min($pin_channel, floor($spare_w / $pairs / $site_w) * $site_w)}]
+    if {$pin_channel < $min_pin_channel || [llength $banks] % 2} {
+        error "[llength $banks] banks do not fit one row of a [format %.1f $core_w] um core"
+    }
+}
+set pair_w [expr {2 * $bank_w + $pin_channel}]
+puts [format "%d banks in %s, pin channels of %.3f um" [llength $banks] \
+    [expr {$two_rows ? "two rows" : "one row"}] $pin_channel]
 
 # Places a macro and steps it inward by track pitches until it lies inside
 # the core, since placement puts its pins on the M4 tracks.
@@ -98,16 +114,16 @@ set orient(south,east) MX
 for {set index 0} {$index < 2 * $pairs} {incr index} {
     set pair    [expr {$index / 2}]
     set side    [expr {$index % 2 ? "east" : "west"}]
-    set row     [expr {$pair % 2 ? "south" : "north"}]
-    set column  [expr {$pair / 2}]
-    set x [expr {$core_x0 + $capture_width + $pair_gap + $column * ($pair_w + $pair_gap)}]
+    set row     [expr {$pair % 2 || !$two_rows ? "south" : "north"}]
+    set column  [expr {$two_rows ? $pair / 2 : $pair}]
+    set x [expr {$row_start + $column * ($pair_w + $pair_gap)}]
     if {$side eq "east"} {
         set x [expr {$x + $bank_w + $pin_channel}]
     }
     set y [expr {$row eq "north" ? $core_y1 - $bank_h : $core_y0}]
     place_inside [lindex $banks $index] $x $y $orient($row,$side)
 }
-set log_east [expr {$core_x0 + $capture_width + $pair_gap + (($pairs + 1) / 2) * ($pair_w + $pair_gap)}]
+set log_east [expr {$row_start + ($two_rows ? ($pairs + 1) / 2 : $pairs) * ($pair_w + $pair_gap)}]
 
 # An unpaired bank goes into the east region, against the south edge.
 if {[llength $banks] % 2} {
@@ -200,18 +216,34 @@ proc insert_middle {list items} {
     return [linsert $list $middle {*}$items]
 }
 
-set low  [expr {$core_y0 + $pin_corner_gap}]
+# Pins of the west and east edges stay clear of a macro row that reaches
+# the edge, since their M4 stubs could not pass it.
+proc edge_low {edge} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set low   [expr {$::core_y0 + $::pin_corner_gap}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set reach [expr {$edge eq "west" ? [$box xMin] / double($dbu) - $::core_x0 : $::core_x1 - [$box xMax] / double($dbu)}]
+        if {$reach < $::macro_keepout && [$box yMin] / double($dbu) - $::core_y0 < $::macro_keepout} {
+            set low [expr {max($low, [$box yMax] / double($dbu) + $::macro_keepout + $::pin_corner_gap)}]
+        }
+    }
+    return $low
+}
+
 set high [expr {$core_y1 - $pin_corner_gap}]
 
 # West edge, south to north, with the core clock and reset at mid edge
 set west [insert_middle [lreverse [ports_of $west_pins]] $west_clock]
-place_edge_pins $west west $pin_layer_ew $low $high
+place_edge_pins $west west $pin_layer_ew [edge_low west] $high
 
 # East edge, south to north: AXI master, PHY transmit, PHY receive with the
 # receive clock and reset amid its data
 set receive [insert_middle [ports_of [lindex $east_pins 0]] $east_clock]
 set east [concat [ports_of [lindex $east_pins 2]] [ports_of [lindex $east_pins 1]] $receive]
-place_edge_pins $east east $pin_layer_ew $low $high
+place_edge_pins $east east $pin_layer_ew [edge_low east] $high
 
 # North edge, east end: APB, fault, PCLK and its reset
 set north [insert_middle [ports_of $north_pins] $north_clock]
@@ -263,11 +295,18 @@ proc unit_region {name patterns box} {
     puts "region $name holds $count registers"
 }
 
+# With one bank row the capture and link boxes stand above it.
 set hold_box [[$block findInst $hold] getBBox]
-set east_x0  [expr {$log_east + $macro_keepout}]
+if {$two_rows} {
+    set east_x0 [expr {$log_east + $macro_keepout}]
+    set unit_y0 $core_y0
+} else {
+    set east_x0 [expr {$core_x1 - $link_width}]
+    set unit_y0 [expr {$core_y0 + $bank_h + $macro_keepout}]
+}
 
 unit_region capture [lindex $unit_registers 0] \
-    [list $core_x0 $core_y0 [expr {$core_x0 + $capture_width}] $core_y1]
+    [list $core_x0 $unit_y0 [expr {$core_x0 + $capture_width}] $core_y1]
 lassign [pin_span phy_tx_*] low high
 unit_region link [lindex $unit_registers 1] [list $east_x0 $low $core_x1 $high]
 unit_region registers [lindex $unit_registers 2] \

@@ -26,18 +26,22 @@ set dont_use               {DFFHQx4_* DFFLQ* DHL* DLL* ICG* HB*}
 # Floorplan
 # --------------------------------------------------------------
 
-# The outline is fixed at RTL freeze (design plan, section 9). The
-# utilization and aspect ratio that derived it are kept for the check.
+# Each design's outline is fixed at its RTL freeze, by the number of log
+# banks in its netlist (implementation plan, sections 9 and 15.1). The
+# utilization and aspect ratio that derived them are kept for the check.
 set utilization            0.52
 set utilization_tolerance  0.02
 set aspect_ratio           1.6
-set core_size              {301.806 188.730}
+set core_sizes             {8 {301.806 188.730} 6 {271.080 169.290}}
 set core_margin            2.16
 
 set bank_master            fakeram7_256x256
 set hold_master            fakeram7_64x256
 set capture_width          45.0
 set pin_channel            24.0
+set min_pin_channel        20.0
+set min_row_channel        12.0
+set link_width             67.0
 set pair_gap               3.0
 set macro_keepout          2.16
 set hold_east_gap          10.0
@@ -72,8 +76,7 @@ set pin_corner_gap         2.0
 set spare_vt     L
 set spare_group  {TIELOx1 3 TIEHIx1 1 NAND2xp5 3 NOR2xp33 3 NAND3xp33 1 AOI22xp5 2 OAI22xp5 2 AO22x1 1 INVx2 2
                   BUFx2 2 XOR2xp5 1 XNOR2xp5 1 AND2x2 1 OR2x2 1 DFFHQNx1 1 DFFASRHQNx1 1}
-set spare_groups {capture 2 link 3 retire 4 bank_pair_0 1 bank_pair_1 1 bank_pair_2 1 bank_pair_3 1 ungated 1
-                  lrx 1 apb 1}
+set spare_groups {capture 2 link 3 retire 4 bank_pair_* 1 ungated 1 lrx 1 apb 1}
 
 # --------------------------------------------------------------
 # Taps and power grid

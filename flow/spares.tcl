@@ -73,10 +73,18 @@ proc insert_spare_cells {report} {
     puts $handle [format "%-14s %5s %9s %9s %6s %6s %s" region group x_um y_um cells flops fence]
     set total 0
     set flops 0
-    foreach {region count} $::spare_groups {
-        if {![dict exists $regions $region]} {
-            error "spares: no region $region"
+    # A pattern stands for every region that it matches, in name order.
+    set groups {}
+    foreach {pattern count} $::spare_groups {
+        set matched [lsort -dictionary [lsearch -all -inline -glob [dict keys $regions] $pattern]]
+        if {![llength $matched]} {
+            error "spares: no region $pattern"
         }
+        foreach region $matched {
+            lappend groups $region $count
+        }
+    }
+    foreach {region count} $groups {
         lassign [dict get $regions $region] clock_net sinks
         # The region's sinks are cut into as many runs along x as it has
         # groups, and each group stands at the median place of its run.

@@ -3,8 +3,15 @@
 // Lockstep write-log bridge, top level
 // ==============================================================
 
+// The bank count of the log: 8 for the main block, 6 for the derivative.
+// Each configuration's design description sets it through the define
+// LOG_BANKS, which the bench and the model read too.
+`ifndef LOG_BANKS
+`define LOG_BANKS 8
+`endif
+
 module anchovy_wlb #(
-    parameter int LOG_BANKS = 8
+    parameter int LOG_BANKS = `LOG_BANKS
 ) (
     // Clocks and resets
     input  logic           clk_core,
