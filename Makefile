@@ -216,12 +216,12 @@ check-floorplan-fails:
 ci-flow: check-floorplan check-floorplan-fails
 
 equivalence: $(PLACED)
-	$(EQUIVALENCE) $(RTL_LIST) $(FLOW)/place/$(DESIGN).v $(FLOW)/equivalence $(LOG_BANKS)
+	$(EQUIVALENCE) $(RTL_LIST) $(FLOW)/place/$(DESIGN).v $(FLOW)/equivalence $(LOG_BANKS) $(FLOW)/synth/stages
 
 # Equivalence of the final netlist with the RTL, which also settles
 # every compare point of sign-off's RTL check that rests on simulation
 equivalence-final: $(FINAL_GDS)
-	$(EQUIVALENCE) $(RTL_LIST) $(FINAL)/$(DESIGN).v $(FLOW)/equivalence_final $(LOG_BANKS)
+	$(EQUIVALENCE) $(RTL_LIST) $(FINAL)/$(DESIGN).v $(FLOW)/equivalence_final $(LOG_BANKS) $(FLOW)/synth/stages
 
 early: $(PLACED)
 	signoff run signoff/$(CONFIG)_1200.toml --early $(PLACED_DEF)
