@@ -645,7 +645,11 @@ if {[llength $slot_gates]} {
 }
 
 # Every aim is taken before any pin moves, since a moved pin loads the
-# branch above it.
+# branch above it. Where the macros' clock pins face the logic (one bank
+# row), each macro gate hangs on its regional gate's output, above the
+# pads and the subtree of the region's registers.
+set sram_gates_at_top [dict get $sram_gates_at_top_by_banks \
+    [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $bank_master]]]
 set aims {}
 foreach gate $local_gates {
     if {$gate in $slot_gates} continue
@@ -664,12 +668,41 @@ foreach gate $local_gates {
         error "local gate [$gate getName]: its branch starts at [$top getName], not at a gate or a clock mux"
     }
     set aim [dict get $aims $gate]
-    lassign [try_branch $clock_pin $leaves $aim [register_pins [lindex $branch end]]] before after levels
+    if {$sram_gates_at_top} {
+        set before [lindex [latency_range $leaves] 1]
+        if {[lindex $branch end] ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect [lindex $branch end]
+            estimate_parasitics -placement
+        }
+        set after  [lindex [latency_range $leaves] 1]
+        set levels [expr {[llength $branch] - 1}]
+    } else {
+        lassign [try_branch $clock_pin $leaves $aim [register_pins [lindex $branch end]]] before after levels
+    }
     set driver [[net_driver [$clock_pin getNet]] getInst]
     lassign [location_of $driver] tap_x tap_y
     lassign [location_of $gate] gate_x gate_y
     lappend local_report [format "%-48s aim %6.1f  before %6.1f  after %6.1f  levels up %d  tap %5.1f um away" \
         [string map {\\ {}} [$gate getName]] $aim $before $after $levels [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
+}
+
+# A macro without a gate of its own (the hold buffer) takes the level of
+# its branch nearest the aim. On the top net its long wire made the whole
+# region 45 ps later, and a buffer beside the gate did not reach the aim.
+if {$sram_gates_at_top} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm clk]
+        set driver [[net_driver [$clock_pin getNet]] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} continue
+        set branch [branch_nets [$clock_pin getNet]]
+        set guard [lsearch -all -inline -not -exact [register_pins [lindex $branch end]] $clock_pin]
+        set aim [expr {[lindex [latency_range $guard] 0] - $sram_clock_lead}]
+        lassign [try_branch $clock_pin [list $clock_pin] $aim $guard] before after levels
+        lappend local_report [format "%-48s aim %6.1f  before %6.1f  after %6.1f  levels up %d" \
+            [string map {\\ {}} [$inst getName]] $aim $before $after $levels]
+    }
 }
 estimate_parasitics -placement
 

@@ -167,6 +167,11 @@ set tree_cluster_span      40.0
 # one pin gets a subtree of its own.
 set sram_clock_lead        25.0
 
+# By bank count: whether the macro gates hang at the top of their branch
+# (the derivative's single bank row, clock pins beside the logic) or take
+# the level nearest the aim (release 3.0's two rows, kept for its database).
+set sram_gates_at_top_by_banks {8 0 6 1}
+
 # Clock buffers stay between the outermost straps of this layer.
 set strap_edge_layer       M5
 

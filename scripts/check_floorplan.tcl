@@ -51,10 +51,16 @@ set core_mid [expr {($core_y0 + $core_y1) / 2}]
 # Outline
 # --------------------------------------------------------------
 
-if {[llength $core_size] != 2} {
-    result 0 outline "no fixed core size in the settings"
+set bank_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        incr bank_count
+    }
+}
+if {![dict exists $core_sizes $bank_count]} {
+    result 0 outline "no fixed core size for $bank_count banks in the settings"
 } else {
-    lassign $core_size core_w core_h
+    lassign [dict get $core_sizes $bank_count] core_w core_h
     set die  [$block getDieArea]
     set die_w [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
     set die_h [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
@@ -101,6 +107,19 @@ if {$stage eq "floorplan"} {
 set allowed(north) {R0 MY}
 set allowed(south) {MX R180}
 
+# A single row, in the south half, keeps the north row's orientations so
+# that the clock and control pins face the logic above it.
+set north_banks 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $bank_master && ([microns [$box yMin]] + [microns [$box yMax]]) / 2 > $core_mid} {
+        incr north_banks
+    }
+}
+if {!$north_banks} {
+    set allowed(south) $allowed(north)
+}
+
 set loose {}
 set outside {}
 set overlaps {}
@@ -146,7 +165,8 @@ foreach inst $macros {
     foreach other $macros {
         set other_box [$other getBBox]
         if {[$other getOrient] in {R0 MX} && [$other_box yMin] == [$box yMin]
-            && abs([microns [$other_box xMin]] - [microns [$box xMax]] - $pin_channel) < 0.1} {
+            && [microns [$other_box xMin]] - [microns [$box xMax]] > $min_pin_channel - 0.1
+            && [microns [$other_box xMin]] - [microns [$box xMax]] < $pin_channel + 0.1} {
             set partner [$other getName]
         }
     }
