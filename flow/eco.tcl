@@ -274,11 +274,25 @@ if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor ||
 #    checked after each batch as the worst setup is.
 # The worst setup and hold of both modes and corners never fall by more
 # than 0.1 ps, so the worst paths keep their cells.
+#
+# This view reads some endpoints higher than the sign-off does, and a
+# swap can lower an endpoint that is not the worst here but is the
+# worst there (run 33: hold 8.1 ps here, 4.0 ps in the sign-off). The
+# worst slacks must therefore also stay at or above the view margins of
+# the settings, and the recovery is left out where they start under
+# them.
 set vt_setup_floor 30.0
 set vt_batch       500
 set vt_least       8
 set vt_passes      4
 lassign [worst_slacks] setup_kept hold_kept
+set setup_least [expr {max($setup_kept - 0.1, $eco_view_setup_margin)}]
+set hold_least  [expr {max($hold_kept - 0.1, $eco_view_hold_margin)}]
+if {$setup_kept < $eco_view_setup_margin || $hold_kept < $eco_view_hold_margin} {
+    puts [format "leakage recovery left out: setup %.1f ps, hold %.1f ps, under the view margins of %.1f and %.1f ps" \
+        $setup_kept $hold_kept $eco_view_setup_margin $eco_view_hold_margin]
+    set vt_passes 0
+}
 
 proc leakage_total {} {
     set total 0.0
@@ -354,7 +368,7 @@ for {set pass 1} {$pass <= $vt_passes} {incr pass} {
         incr tried
         vt_swap $batch 1
         lassign [worst_slacks] setup_now hold_now
-        if {$setup_now >= $setup_kept - 0.1 && $hold_now >= $hold_kept - 0.1} {
+        if {$setup_now >= $setup_least && $hold_now >= $hold_least} {
             incr swapped [llength $batch]
             incr kept_in_pass [llength $batch]
             continue

@@ -196,6 +196,17 @@ set eco_hold_floor         5
 set static_slew_margin     10
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
+# The ECO stage times on the layout tool's extraction and takes one
+# reference register for the port budgets over both corners, while the
+# sign-off extracts the final layout itself and times each corner alone.
+# On run 33's final layout the stage's view read endpoints up to 4.98 ps
+# higher in hold than the sign-off (shift, FF, ends under 20 ps) and up
+# to 5.49 ps higher in setup (func, SS, ends within 20 ps of the worst).
+# The leakage recovery keeps its own worst slacks at or above these
+# margins, so that the sign-off's stay at or above zero.
+set eco_view_hold_margin   5.0
+set eco_view_setup_margin  5.5
+
 # --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
