@@ -645,9 +645,10 @@ if {[llength $slot_gates]} {
 }
 
 # Every aim is taken before any pin moves, since a moved pin loads the
-# branch above it. Where the macros' clock pins face the logic (one bank
-# row), each macro gate hangs on its regional gate's output, above the
-# pads and the subtree of the region's registers.
+# branch above it. In the derivative's single bank row, each macro gate
+# hangs on its regional gate's output, above the pads and the subtree of
+# the region's registers, since the best level of its branch left the
+# macros 20 to 40 ps behind their aim.
 set sram_gates_at_top [dict get $sram_gates_at_top_by_banks \
     [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $bank_master]]]
 set aims {}

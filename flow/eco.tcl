@@ -238,7 +238,7 @@ if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor ||
     global_connect
     detailed_route -output_drc $dir/reports/route_drc.rpt \
         -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-    set violations [regexp -all -line {^\s*violation type} [exec cat $dir/reports/route_drc.rpt]]
+    set violations [repair_route_violations $dir/reports/route_drc.rpt $route_repair_rounds]
     if {$violations > 0} {
         error "the ECO route left $violations violations"
     }

@@ -63,8 +63,9 @@ set core_y1 [expr {$core_margin + $core_h}]
 # pins lie on the west edge of the macro, so the west macro of a pair is
 # mirrored, and the south row is flipped. A core too low for two rows
 # takes every pair in the south row across its full width, with the pin
-# channels sharing what the banks leave. That row is not flipped, so that
-# the clock and control pins at the top of each macro face the logic.
+# channels sharing what the banks leave. That row is flipped as well, so
+# that the read data pins face the logic: with the clock pins on top,
+# the read buses crowded the channel floors and missed setup by 56 ps.
 set banks [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $bank_master"] {get_full_name $cell}]]
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_w [expr {[$bank_master_db getWidth] / double($dbu)}]
@@ -122,7 +123,7 @@ for {set index 0} {$index < 2 * $pairs} {incr index} {
         set x [expr {$x + $bank_w + $pin_channel}]
     }
     set y [expr {$row eq "north" ? $core_y1 - $bank_h : $core_y0}]
-    place_inside [lindex $banks $index] $x $y $orient([expr {$two_rows ? $row : "north"}],$side)
+    place_inside [lindex $banks $index] $x $y $orient($row,$side)
 }
 set log_east [expr {$row_start + ($two_rows ? ($pairs + 1) / 2 : $pairs) * ($pair_w + $pair_gap)}]
 

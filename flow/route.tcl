@@ -81,7 +81,7 @@ if {$antennas > 0} {
     error "$antennas antenna violations, and the kit has no diode to repair them"
 }
 
-set violations [regexp -all -line {^\s*violation type} [exec cat $dir/reports/route_drc.rpt]]
+set violations [repair_route_violations $dir/reports/route_drc.rpt $route_repair_rounds]
 check_supply_pins
 save_stage route
 

@@ -168,8 +168,8 @@ set tree_cluster_span      40.0
 set sram_clock_lead        25.0
 
 # By bank count: whether the macro gates hang at the top of their branch
-# (the derivative's single bank row, clock pins beside the logic) or take
-# the level nearest the aim (release 3.0's two rows, kept for its database).
+# (the derivative's single bank row) or take the level nearest the aim
+# (release 3.0's two rows, kept so that its database is rebuilt as released).
 set sram_gates_at_top_by_banks {8 0 6 1}
 
 # Clock buffers stay between the outermost straps of this layer.
@@ -218,6 +218,7 @@ set eco_view_setup_margin  5.5
 
 set route_adjustment       0.25
 set route_setup_limit      20
+set route_repair_rounds    3
 set extraction_rules       rcx_patterns.rules
 
 # Fill of every threshold voltage, since the rows take the implant of

@@ -279,3 +279,54 @@ proc check_supply_pins {} {
         error "[llength $open] supply pins are not on a supply net: [join [lrange $open 0 9] {, }]"
     }
 }
+
+# Router violations at a cell's pins are cleared by spreading the cells
+# of each violation and routing their nets again, since routing the same
+# nets again on the same places left them as they were (derivative, run
+# 35). Returns the violations left in the report.
+proc count_route_violations {report} {
+    regexp -all -line {^\s*violation type} [exec cat $report]
+}
+
+proc repair_route_violations {report rounds} {
+    set block [ord::get_db_block]
+    set violations [count_route_violations $report]
+    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+        set text [exec cat $report]
+        set insts {}
+        foreach {all name} [regexp -all -inline {inst:(\S+)} $text] {
+            lappend insts [$block findInst $name]
+        }
+        foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+            foreach iterm [[$block findNet $name] getITerms] {
+                lappend insts [$iterm getInst]
+            }
+        }
+        set insts [lsearch -all -inline -not -exact [lsort -unique $insts] NULL]
+        set cells [lmap inst $insts {
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            sta::db_to_sta_inst $inst
+        }]
+        puts "route repair $round: $violations violations, [llength $cells] cells spread"
+
+        remove_fillers
+        global_route -start_incremental
+        set_placement_padding -instances $cells -left 2 -right 2
+        detailed_placement
+        set_placement_padding -instances $cells -left 0 -right 0
+        foreach inst $insts {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        filler_placement $::fill_cells
+        global_connect
+        detailed_route -output_drc $report \
+            -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+        set violations [count_route_violations $report]
+    }
+    return $violations
+}

@@ -107,18 +107,6 @@ if {$stage eq "floorplan"} {
 set allowed(north) {R0 MY}
 set allowed(south) {MX R180}
 
-# A single row, in the south half, keeps the north row's orientations so
-# that the clock and control pins face the logic above it.
-set north_banks 0
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $bank_master && ([microns [$box yMin]] + [microns [$box yMax]]) / 2 > $core_mid} {
-        incr north_banks
-    }
-}
-if {!$north_banks} {
-    set allowed(south) $allowed(north)
-}
 
 set loose {}
 set outside {}
