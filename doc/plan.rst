@@ -1220,3 +1220,189 @@ Figure                      1,200 MHz  1,066 MHz
 ``cell_area_um2``           7,841.6    7,841.6
 ``leakage_power_mw``        1.24       1.24
 ==========================  =========  =========
+
+15 Six-bank derivative of release 4.0
+=====================================
+
+The SoC's cost-down derivative takes the block with ``LOG_BANKS`` = 6:
+1,536 records, 192 for each master, striped over six banks. Function,
+ports, clocks, modes, port budgets, the local gates of release 3.0 and
+both grades (1,200 and 1,066 MHz on one database) carry over. The RTL is
+that of release 3.0. The top's parameter takes the define ``LOG_BANKS``,
+which each configuration's design description sets, and the eight-bank
+RTL stays equivalent to release 3.0's (``make equivalence-rtl``). The
+eight-bank block stays the main product. Its flow at this release
+rebuilds release 3.0's final DEF, whose checksum the release run checks.
+
+15.1 Outline
+------------
+
+The outline is derived as in section 7, from the derivative's own
+synthesis: 52% utilization of the core by cells and macros, and a core
+1.6 times as wide as it is tall. Synthesis at 0.833 ns gives 39,996
+cells (10,252 registers), which the floorplan reads as 5,566.0 um2 of
+cells beside 18,314.1 um2 of macros (six banks of 2,793.0 um2 and the
+hold buffer of 1,556.1 um2). The derived figures are listed in the
+table below and are fixed in the flow settings by bank count.
+
+===========================  ===================  ===================
+Figure                       Eight banks          Six banks
+===========================  ===================  ===================
+Cells (floorplan), um2       5,583.1              5,566.0
+Macros, um2                  23,900.1             18,314.1
+Core, um                     301.806 x 188.730    271.080 x 169.290
+Die, um                      306.126 x 193.050    275.400 x 173.610
+Die area, um2                59,098               47,812
+Utilization of the core      51.8%                52.0%
+===========================  ===================  ===================
+
+The die is within the specification's bound of 48,400 um2, which holds
+up to 5,800 um2 of cells.
+
+15.2 Macro placement
+--------------------
+
+A bank stands 84 um tall, so two rows need 168 um and the 169.3 um core
+leaves no channel between them. The six banks therefore stand in one
+row along the south edge, three pairs whose macros face each other over
+a pin channel, west to east across the full width. The banks take
+199.5 um, the two gaps between pairs 6 um, and the three pin channels
+share the rest, 21.8 um each against 24 um in the eight-bank block. The
+row is flipped, as the eight-bank block's south row is, so that the
+read data pins lie at the top of each macro beside the logic, and the
+clock and control pins at the bottom. With the clock pins on top
+instead, the read buses had to run up the full height of the channels,
+crowded their floors (1,275 overflowed edges on global routes) and
+missed setup by 56 ps after repair.
+
+The logic fills the strip of 83 um above the row. The data flow runs
+west to east along it: capture at the west pins, the log's write bus
+down into the channels, the read buses up out of them to compare and
+release, and the framer, the receive path and the hold buffer at the
+east pins. The hold buffer stands, as before, 10 um from the east edge
+below the register corner.
+
+The ports keep their edges and their order, which the derivative's
+``[frozen]`` table checks against the eight-bank block. The west and
+east pins are spread over the edge above the bank row, since a macro
+reaches both core edges: 236 pins on the west edge and 528 on the east
+edge in about 80 um, at 0.34 and 0.15 um. The north pins stay at the
+east end of the north edge. The scan pins stay at the west end of the
+south edge, under bank 0, and reach the logic over the macro on M5,
+which the macros leave free.
+
+15.3 Regions and fences
+-----------------------
+
+The capture, link and register fences keep their sizes and stand above
+the bank row: capture the west 45 um of the logic strip, the framer's
+registers the 67 um at the east edge beside the transmit pins, and the
+registers the north-east corner above the hold buffer. The log's
+pairs, compare, release and receive logic are placed freely in the
+strip, as before.
+
+15.4 Record path
+----------------
+
+The record leaves capture at the west edge (E1), passes the transit
+register (E2) and reaches the framer at the east edge (E3), about
+230 um in all, against about 260 um along the central channel of the
+eight-bank block. The pipeline of section 3.1 is unchanged, so the
+latency stays at 4 or 5 cycles against the bound of 6, and the bench's
+latency run checks it at both periods.
+
+15.5 Trunk and regional gates
+-----------------------------
+
+The trunk runs along the middle of the logic strip, halfway between the
+bank row and the north edge. The regional gates stand beside it as
+before: capture, link, retire, the ungated tap and one gate for each of
+the three bank pairs. At the clock stage the gates lie within a window
+of 7.0 ps, with the insertion at 296 ps against the project's 330 ps.
+
+15.6 Power grid and drop
+------------------------
+
+The grid is that of the eight-bank block: M5 straps every 5.4 um, M6
+and M7 above, and the M8 and M9 mesh. Each bank takes 10.2 mW at
+1,200 MHz in the limits' figures, so the row draws 61.2 mW along the
+south edge, against 81.6 mW in two rows in the eight-bank block, and
+the hold buffer 4.6 mW. The drop of the eight-bank block was 1.91% on
+each rail at 1,200 MHz (run 33), so the derivative, with less current
+on a smaller die and the same mesh, is expected at about the same
+figure or less against the 2.5% of the specification. The sign-off's
+figures are given in the run record.
+
+15.7 Hold at the SRAM inputs
+----------------------------
+
+Each macro needs about 50 ps of hold at its inputs, which its clock
+earns when it arrives ahead of the registers that drive them. The plan
+gives each macro a lead of ``sram_clock_lead`` (25 ps at SS) on the
+earliest register of its branch. In release 3.0 each macro gate tried
+every level of its branch and kept the one nearest that aim without
+slowing the branch's registers, which left four of eight banks short.
+In the derivative each bank's gate hangs on its regional gate's output,
+above the pads and the subtree of the pair's registers. The hold
+buffer's macro has no gate of its own and keeps the trial of each
+level: on the gate's output its wire slowed the whole link region by
+45 ps, and a buffer beside the gate brought it no earlier. At the clock
+stage this left 106 of 1,860 macro input pins behind hold buffers, 104
+of them on the hold buffer's macro, against 209 of 2,392 in release
+3.0 (``scripts/macro_hold.tcl``). The figures of the final layout are
+given in the run record.
+
+15.8 Spare cells
+----------------
+
+The spare groups follow the clock regions as in section 12.6, with one
+group for each bank pair: 15 groups and 390 cells. A group whose
+registers lie mostly inside a fence joins that fence.
+
+15.9 Scan chains
+----------------
+
+The 16 chains are stitched by domain and by gate as before. The
+derivative has 29 fewer registers, all in the log's bank control.
+
+15.10 Power estimate
+--------------------
+
+Synthesis gives nearly the same logic as the eight-bank block (39,996
+against 40,039 cells), so the estimate takes release 3.0's power by
+class (run 33) and changes only the macros. Two banks fewer take 20.4
+mW of the fixed figures at 1,200 MHz (18.0 mW at 1,066 MHz). The banks'
+own Liberty power follows their accesses, which the same workload
+spreads over six banks, so that part is kept. The table below gives the
+estimate.
+
+==================  ===========  ===========  ===========  ===========
+Class               3.0, 1,200   Six banks,   3.0, 1,066   Six banks,
+                    MHz          1,200 MHz    MHz          1,066 MHz
+==================  ===========  ===========  ===========  ===========
+Macro               95.82        75.42        84.68        66.68
+Sequential          14.63        14.6         13.00        13.0
+Clock               7.41         7.4          6.59         6.6
+Combinational       12.67        12.7         11.26        11.3
+Total               130.53       110.1        115.53       97.6
+==================  ===========  ===========  ===========  ===========
+
+Leakage is included in each class. The macros' own leakage is
+128.9 uW each in their views, so two banks fewer take 257.8 uW from
+release 3.0's 1.2283 mW, which gives 0.9705 mW.
+
+15.11 Goals
+-----------
+
+The goals of the derivative's configurations are given in the table
+below. The power at 1,200 MHz is the SoC's budget for the derivative.
+The 1,066 MHz figure scales it as release 3.0's two grades relate
+(115.53 against 130.53 mW), and cell area may not exceed release 3.0's.
+
+==========================  =========  =========
+Figure                      1,200 MHz  1,066 MHz
+==========================  =========  =========
+``power_mw``                115.0      102.0
+``cell_area_um2``           7,559.9    7,559.9
+``leakage_power_mw``        0.9705     0.9705
+==========================  =========  =========
