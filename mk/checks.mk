@@ -13,7 +13,7 @@ CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_CHAINS  ?= $(FLOW)/place/reports/scan_chains.txt
 BENCH_ROOT    ?= .
-CHECKS_DIR    := build/checks
+CHECKS_DIR    := build/checks$(VARIANT)
 CASES_DIR     := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
@@ -45,8 +45,18 @@ check-reset-x:
 	GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
 
 # Events into the link region against its gate, on the RTL
-check-link-gate:
-	GATE_SIM=$(GATE_SIM) BENCH_ROOT=$(BENCH_ROOT) scripts/check_link_gate.sh $(RTL_LIST) $(CHECKS_DIR)/link_gate
+# The simulation takes the design's bank count from a define ahead of the
+# RTL, as the design description gives it.
+CHECK_RTL_LIST := $(CHECKS_DIR)/rtl_files.f
+
+$(CHECK_RTL_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '`define LOG_BANKS %s\n' $(LOG_BANKS) > $(@D)/log_banks.sv.new
+	@cmp -s $(@D)/log_banks.sv.new $(@D)/log_banks.sv && rm $(@D)/log_banks.sv.new || mv $(@D)/log_banks.sv.new $(@D)/log_banks.sv
+	@{ echo $(@D)/log_banks.sv; cat $(RTL_LIST); } > $@
+
+check-link-gate: $(CHECK_RTL_LIST)
+	GATE_SIM=$(GATE_SIM) BENCH_ROOT=$(BENCH_ROOT) scripts/check_link_gate.sh $(CHECK_RTL_LIST) $(CHECKS_DIR)/link_gate
 
 # Every tracked RST file through docutils. The bad inputs under
 # tests/cases are left out, since they are meant to fail.
