@@ -137,36 +137,48 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run of release 3.0: release 2.1 rebuilt from its commit
-# beside the flow of 3.0 (its own build folder and stamps, so the two
-# can run together), both checksums of releases 2.0 and 2.1, the
-# hand-off views of 3.0 and their model check at both grades, the
-# sign-off of both grades with the release bars, the trunk report, the
-# project's own checks and the equivalence of the final netlist. Each
-# sign-off takes about 30 minutes, so the two run side by side on 7
-# threads each. The other make calls run one after the other, since
-# they share the content stamps. A release compares its figures with
-# runs/signoff.csv, so a layout that moves them is first signed off with
-# SIGNOFF_OPTIONS=--record, which writes that file, and the file is
-# committed before the release run. Release 1.1 is rebuilt outside the
-# release run by make release-defs.
+# The release run of release 4.0. The eight-bank RTL is first proved
+# equivalent to release 3.0's. Both designs are then built at this
+# commit, one after the other, since they share the machine's cores. The
+# eight-bank block whose final DEF keeps release 3.0's checksum is
+# release 3.0's database and is not signed off again; a block that does
+# not is signed off in both configurations with the release bars, from
+# release 2.1 rebuilt for its [frozen] start. The derivative gets its
+# views and their model check at both grades and the sign-off of both
+# configurations with the release bars, side by side on 7 threads each.
+# Each design then gets the trunk report, the project's own checks, the
+# link gate check and the equivalence of its final netlist. A release
+# compares its figures with runs/signoff.csv, so a layout that moves
+# them is first signed off with SIGNOFF_OPTIONS=--record, which writes
+# that file, and the file is committed before the release run.
+# Releases 2.1 and 1.1 are rebuilt by make release-2.1 and make
+# release-defs.
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_THREADS ?= 7
+RELEASE_3_0_SUMS := release/3.0.md5
+DERIVATIVE       := anchovy_wlb_log6
+
 signoff:
 	@mkdir -p build/release
 	status=0; \
-	$(MAKE) release-2.1 > build/release/release-2.1.log 2>&1 & rebuild=$$!; \
-	$(MAKE) $(FINAL_GDS) || status=1; \
-	wait $$rebuild || status=1; \
-	cat build/release/release-2.1.log; \
-	$(MAKE) handoff model-check || status=1; \
-	signoff run signoff/$(CONFIG).toml --out $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) & first=$$!; \
-	signoff run signoff/$(CONFIG)_1200.toml --out $(SIGNOFF)_1200 -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	wait $$first || status=1; \
-	$(MAKE) trunk-report || status=1; \
-	$(MAKE) checks CHECK_STAGE=final || status=1; \
-	$(MAKE) check-link-gate || status=1; \
-	$(MAKE) equivalence-final || status=1; \
+	$(MAKE) equivalence-rtl || status=1; \
+	$(MAKE) CONFIG=$(DESIGN) final || status=1; \
+	if md5sum -c $(RELEASE_3_0_SUMS); then \
+	    echo "the eight-bank block is release 3.0's database"; \
+	else \
+	    echo "the eight-bank block differs from release 3.0 and is signed off again"; \
+	    $(MAKE) release-2.1 || status=1; \
+	    $(MAKE) CONFIG=$(DESIGN) signoff-both || status=1; \
+	fi; \
+	$(MAKE) CONFIG=$(DERIVATIVE) final || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) handoff model-check || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) signoff-both || status=1; \
+	for config in $(DESIGN) $(DERIVATIVE); do \
+	    $(MAKE) CONFIG=$$config trunk-report || status=1; \
+	    $(MAKE) CONFIG=$$config checks CHECK_STAGE=final || status=1; \
+	    $(MAKE) CONFIG=$$config check-link-gate || status=1; \
+	    $(MAKE) CONFIG=$$config equivalence-final || status=1; \
+	done; \
 	exit $$status
 
 # Sign-off of both grades while working, with its own options

@@ -16,9 +16,6 @@ RTL_PROOFS         := build/equivalence_rtl
 
 .PHONY: release-3.0-rtl equivalence-rtl equivalence-rtl-fails
 
-# The release run proves the RTL first.
-signoff: equivalence-rtl
-
 # Only the RTL is taken, and again only when the commit differs from
 # the one in the stamp.
 release-3.0-rtl: $(RELEASE_3_0)/source.commit
