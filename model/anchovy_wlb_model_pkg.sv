@@ -11,8 +11,14 @@ package anchovy_wlb_model_pkg;
   // Sizes of the built configuration
   // ------------------------------------------------------------
 
+  // The bank count comes from the define that also sets the design's
+  // default, so the bench and the design are always built alike
+`ifndef LOG_BANKS
+`define LOG_BANKS 8
+`endif
+
   localparam int MASTERS         = 8;
-  localparam int LOG_BANKS       = 8;
+  localparam int LOG_BANKS       = `LOG_BANKS;
   localparam int MASTER_RECORDS  = LOG_BANKS * 32;
   localparam int HOLD_ENTRIES    = 64;
   localparam int RELEASE_LIMIT   = 32;
@@ -294,12 +300,19 @@ package anchovy_wlb_model_pkg;
   // Log placement
   // ------------------------------------------------------------
 
-  function automatic int log_bank(int master, int index);
-    return (master + index) % LOG_BANKS;
+  // A record's place follows the master's capture count since the core
+  // reset, taken modulo the master's share of the log. The tag counts
+  // modulo 512, which is not a multiple of the share at six banks.
+  function automatic int log_bank(int master, int count);
+    return (master + count % MASTER_RECORDS) % LOG_BANKS;
   endfunction
 
-  function automatic int log_row(int master, int index);
-    return master * 32 + index / LOG_BANKS;
+  function automatic int log_row(int master, int count);
+    return master * 32 + (count % MASTER_RECORDS) / LOG_BANKS;
+  endfunction
+
+  function automatic logic [31:0] log_address(int master, int count);
+    return 32'((log_bank(master, count) << 8) | log_row(master, count));
   endfunction
 
   // ------------------------------------------------------------
@@ -318,6 +331,8 @@ package anchovy_wlb_model_pkg;
     bit      sent;
     bit      released;
     realtime sent_time;
+    int      bank;
+    int      row;
   endclass
 
   // One west burst, from address to B response
@@ -489,6 +504,8 @@ package anchovy_wlb_model_pkg;
       if (!b.aw.lock || beat_number == b.beats - 1) begin
         e              = new;
         e.index        = records[m].size();
+        e.bank         = log_bank(m, e.index);
+        e.row          = log_row(m, e.index);
         e.expected     = build_record(b.aw, beat_number, data, strb, e.index % TAG_MODULO, 0);
         e.burst        = beat_burst;
         e.beat_serial  = placed_beats;
@@ -546,6 +563,27 @@ package anchovy_wlb_model_pkg;
 
     function bit has_record(int master, int index);
       return index >= 0 && index < records[master].size();
+    endfunction
+
+    // Last record written at a bank and row, from the master that owns
+    // the row. A record not yet sent gives the fields it must have.
+    function bit record_at(int bank, int row, output int index, output record_t stored, output bit exact);
+      int master;
+      master = row / 32;
+      index  = -1;
+      stored = '0;
+      exact  = 0;
+      if (master >= MASTERS)
+        return 0;
+      for (int i = records[master].size() - 1; i >= 0; i--) begin
+        if (records[master][i].bank == bank && records[master][i].row == row) begin
+          index  = i;
+          exact  = records[master][i].sent;
+          stored = exact ? records[master][i].seen : records[master][i].expected;
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function bit releasable(int master, int index, realtime now);

@@ -30,7 +30,7 @@ module anchovy_wlb_tb #(
   localparam logic [11:0] REG_LOG_STATUS = 12'h044;
   localparam logic [11:0] REG_LOG_DATA0  = 12'h060;
 
-  localparam logic [31:0] HWCFG_VALUE    = 32'h0020_4008;
+  localparam logic [31:0] HWCFG_VALUE    = 32'h0020_4000 | 32'(LOG_BANKS);
   localparam logic [31:0] STATUS_IDLE    = 32'h0000_4006;
   localparam logic [31:0] STATUS_RESET   = 32'h0000_0008;
 
@@ -638,10 +638,17 @@ module anchovy_wlb_tb #(
   // Open share of the regional clock gates
   // ------------------------------------------------------------
 
-  string gate_order[$] = '{"u_capture_gate", "g_bank_gate[0].u_bank_gate", "g_bank_gate[1].u_bank_gate",
-                           "g_bank_gate[2].u_bank_gate", "g_bank_gate[3].u_bank_gate", "u_link_gate",
-                           "u_retire_gate"};
+  // One bank gate for each pair of banks
+  string gate_order[$];
   string gate_lines[$];
+
+  initial begin
+    gate_order.push_back("u_capture_gate");
+    for (int pair = 0; pair < (LOG_BANKS + 1) / 2; pair++)
+      gate_order.push_back($sformatf("g_bank_gate[%0d].u_bank_gate", pair));
+    gate_order.push_back("u_link_gate");
+    gate_order.push_back("u_retire_gate");
+  end
 
   // The window opens and closes between edges, so it holds whole cycles
   task automatic gate_share_begin();
@@ -1388,10 +1395,6 @@ module anchovy_wlb_tb #(
       reg_expect(REG_LOG_DATA0 + 12'(4 * i), 0);
   endtask
 
-  function automatic logic [31:0] log_address(int master, int index);
-    return 32'((log_bank(master, index % MASTER_RECORDS) << 8) | log_row(master, index % MASTER_RECORDS));
-  endfunction
-
   task automatic read_log_data(output record_t data);
     logic [31:0] value;
     for (int i = 0; i < 8; i++) begin
@@ -1400,15 +1403,18 @@ module anchovy_wlb_tb #(
     end
   endtask
 
-  // Waits for data valid after a LOG_ADDR write and compares the record
-  task automatic finish_readout(int master, int index);
+  // Waits for data valid after a LOG_ADDR write and compares the data
+  // with the last record that the model placed at that bank and row. A
+  // place with nothing written since the core reset may hold anything.
+  task automatic finish_readout_at(logic [31:0] address);
     logic [31:0] value;
-    logic [31:0] address;
     record_t     stored;
     record_t     expected;
+    record_t     mask;
+    bit          exact;
+    int          index;
     int          polls;
-    address = log_address(master, index);
-    polls   = 0;
+    polls = 0;
     do begin
       reg_read(REG_LOG_STATUS, value);
       if (value[31:2] != 0)
@@ -1418,17 +1424,28 @@ module anchovy_wlb_tb #(
     if (value != 32'h1)
       fail($sformatf("readout of bank %0d row %0d: LOG_STATUS 0x%08h", address[11:8], address[7:0], value));
     read_log_data(stored);
-    expected = model.records[master][index].seen;
-    if (stored != expected)
+    if (!model.record_at(int'(address[11:8]), int'(address[7:0]), index, expected, exact))
+      return;
+    mask = exact ? '1 : ~(EPOCH_MASK | CODE_MASK);
+    if ((stored & mask) != (expected & mask))
       fail($sformatf("log bank %0d row %0d (master %0d tag %0d)\n  read     %h\n  expected %h",
-                     address[11:8], address[7:0], master, index % TAG_MODULO, stored, expected));
+                     address[11:8], address[7:0], address[7:0] / 32, index % TAG_MODULO,
+                     stored & mask, expected & mask));
   endtask
 
-  // Reads one stored record while frozen
+  task automatic finish_readout(int master, int index);
+    finish_readout_at(log_address(master, index));
+  endtask
+
+  // Reads one place of the log while frozen
+  task automatic readout_at(logic [31:0] address);
+    u_apb.expect_write(REG_LOG_ADDR, address, 0);
+    reg_expect(REG_LOG_ADDR, address);
+    finish_readout_at(address);
+  endtask
+
   task automatic readout(int master, int index);
-    u_apb.expect_write(REG_LOG_ADDR, log_address(master, index), 0);
-    reg_expect(REG_LOG_ADDR, log_address(master, index));
-    finish_readout(master, index);
+    readout_at(log_address(master, index));
   endtask
 
   task automatic test_apb();
