@@ -558,6 +558,16 @@ package anchovy_wlb_model_pkg;
       e.sent      = 1;
       e.seen      = seen;
       e.sent_time = now;
+
+      // Log space returns only as releases are sent. The release of an
+      // exclusive record is not seen at the ports, so every such record
+      // that could have been released by now is counted as released.
+      advance_discards(master, now);
+      if (index - release_next[master] >= MASTER_RECORDS) begin
+        message = $sformatf("record master %0d tag %0d sent with %0d records of the master unreleased, the log holds %0d for each master",
+                            master, index % TAG_MODULO, index - release_next[master], MASTER_RECORDS);
+        return 0;
+      end
       return 1;
     endfunction
 

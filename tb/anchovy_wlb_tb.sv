@@ -725,6 +725,69 @@ module anchovy_wlb_tb #(
     send(list, shuffle);
   endtask
 
+  // Records of one master in INCR bursts of up to 16 beats
+  task automatic master_records(int master, int count);
+    west_burst list[$];
+    int        beats;
+    while (count > 0) begin
+      beats = count > 16 ? 16 : count;
+      list.push_back(incr(master, beats));
+      count -= beats;
+    end
+    send(list);
+  endtask
+
+  function automatic int records_sent(int master);
+    int sent;
+    sent = 0;
+    foreach (model.records[master][i])
+      if (model.records[master][i].sent)
+        sent++;
+    return sent;
+  endfunction
+
+  task automatic wait_sent(int master, int count, real limit_ns = 20000.0);
+    realtime start;
+    start = $realtime;
+    while (records_sent(master) < count) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%0d records of master %0d sent after %0.0f ns, %0d expected",
+                       records_sent(master), master, limit_ns, count));
+        return;
+      end
+      core_cycles(8);
+    end
+  endtask
+
+  // While the partner holds its confirmations nothing is released, so a
+  // master's records stop at its share of the log. They go on once
+  // releases return space.
+  task automatic fill_share(int master);
+    west_burst list[$];
+    int        base;
+    int        sent;
+    base = records_sent(master);
+    u_partner.conf_hold   = 1;
+    u_partner.conf_budget = 0;
+    for (int i = 0; i < MASTER_RECORDS + 8; i++)
+      list.push_back(single(master, 8'(i % 4)));
+    send(list);
+    wait_sent(master, base + MASTER_RECORDS);
+    core_cycles(400);
+    sent = records_sent(master) - base;
+    note($sformatf("master %0d: %0d records sent with its confirmations held, %0d beats waiting",
+                   master, sent, u_master.w_queue.size()));
+    if (sent != MASTER_RECORDS)
+      fail($sformatf("master %0d sent %0d records with none released, its share of the log is %0d",
+                     master, sent, MASTER_RECORDS));
+    if (model.release_next[master] != base)
+      fail($sformatf("master %0d released a record while the partner held its confirmations", master));
+    if (s_axi_wready !== 1'b0)
+      fail($sformatf("s_axi_wready high with the beat of master %0d waiting for log space", master));
+    u_partner.conf_hold = 0;
+    wait_idle();
+  endtask
+
   // ------------------------------------------------------------
   // Run 1: sustained workload
   // ------------------------------------------------------------
@@ -902,6 +965,10 @@ module anchovy_wlb_tb #(
     foreach (items[i])
       partner_stream.push_back(items[i]);
     wait_idle();
+
+    note($sformatf("Master 3 fills its %0d records of the log while the partner holds its confirmations",
+                   MASTER_RECORDS));
+    fill_share(3);
     check_counts();
   endtask
 
@@ -1453,6 +1520,10 @@ module anchovy_wlb_tb #(
     bit          error;
     realtime     sent;
     partner_item item;
+    int          held_first;
+    logic [31:0] address;
+    record_t     kept;
+    record_t     data;
 
     unlisted = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h048,
                  12'h04C, 12'h05C, 12'h080, 12'h100, 12'h400, 12'hFFC};
@@ -1501,6 +1572,18 @@ module anchovy_wlb_tb #(
     wait_idle();
     check_counts();
 
+    // The held records start six before the first end of the master's
+    // share that lies past its 512th record, so they pass the wrap from
+    // the last bank to bank 0 and the return to the master's first row
+    held_first = (TAG_MODULO + MASTER_RECORDS - 1) / MASTER_RECORDS * MASTER_RECORDS - 6;
+    note($sformatf("Master 4 up to record %0d, then 16 records held unreleased", held_first));
+    master_records(4, held_first - model.records[4].size());
+    wait_idle();
+    u_partner.conf_hold   = 1;
+    u_partner.conf_budget = 0;
+    master_records(4, 16);
+    wait_sent(4, held_first + 16);
+
     note("Freeze, then read the log out");
     u_scoreboard.fault_allowed = 1;
     item          = new;
@@ -1514,8 +1597,27 @@ module anchovy_wlb_tb #(
       if (model.records[m].size() > 1)
         readout(m, 0);
     end
-    u_apb.expect_write(REG_LOG_ADDR, (8 << 8) | 3, 1);
-    u_apb.expect_write(REG_LOG_ADDR, (15 << 8) | 3, 1);
+    for (int i = held_first; i < held_first + 16; i++) begin
+      if (model.records[4][i].released)
+        fail($sformatf("record %0d of master 4 released while the partner held its confirmations", i));
+      readout(4, i);
+    end
+
+    note($sformatf("LOG_ADDR with bank numbers %0d to 15, rows of master 5 and the last row", LOG_BANKS));
+    address = log_address(4, held_first + 15);
+    readout_at(address);
+    read_log_data(kept);
+    for (int bank = LOG_BANKS; bank < 16; bank++) begin
+      u_apb.expect_write(REG_LOG_ADDR, (bank << 8) | 3, 1);
+      reg_expect(REG_LOG_ADDR, address);
+      reg_expect(REG_LOG_STATUS, 32'h1);
+    end
+    read_log_data(data);
+    if (data != kept)
+      fail($sformatf("LOG_DATA changed after refused LOG_ADDR writes\n  read     %h\n  expected %h", data, kept));
+    for (int bank = 0; bank < LOG_BANKS; bank++)
+      readout_at((bank << 8) | (5 * 32 + bank));
+    readout_at(((LOG_BANKS - 1) << 8) | 255);
     reg_write(REG_TIMEOUT, 5);
     reg_expect(REG_TIMEOUT, 5);
     reg_expect(REG_STATUS, 32'h1, 0, 32'h1);
