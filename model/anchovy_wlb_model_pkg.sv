@@ -1055,7 +1055,6 @@ package anchovy_wlb_model_pkg;
             kept.push_back(outcomes[i]);
             break;
           end
-        ranges = {ranges, $sformatf(" %0d to %0d with %s,", low % 128, high % 128, config_text(outcomes[i]))};
       end
       if (!known)
         return 1;
@@ -1064,6 +1063,10 @@ package anchovy_wlb_model_pkg;
       // A time base at the wrong rate fails every later record, so it is
       // reported once for each core reset
       if (kept.size() == 0) begin
+        foreach (outcomes[i]) begin
+          void'(epoch_bounds(outcomes[i], now, low, high));
+          ranges = {ranges, $sformatf(" %0d to %0d with %s,", low % 128, high % 128, config_text(outcomes[i]))};
+        end
         message   = $sformatf("epoch %0d, expected%s", epoch, ranges.substr(0, ranges.len() - 2));
         base_lost = 1;
         epoch_failed++;

@@ -746,6 +746,10 @@ module anchovy_wlb_tb #(
     return sent;
   endfunction
 
+  // Waits on the model are polled on the clock. The sign-off's simulator
+  // evaluates the condition of every wait statement at each time step,
+  // whether or not its task is running, and a condition that reads the
+  // model's queues costs more than the design in every run.
   task automatic wait_sent(int master, int count, real limit_ns = 20000.0);
     realtime start;
     start = $realtime;
@@ -1043,8 +1047,11 @@ module anchovy_wlb_tb #(
           first_partner = $realtime;
         end
         begin
-          wait (model.records_total() > 0);
-          first_local = $realtime;
+          // The scoreboard takes the beat on a rising edge
+          do
+            @(negedge clk_core);
+          while (model.records_total() == 0);
+          first_local = $realtime - period_ns / 2.0;
         end
       join
       start = first_partner < first_local ? first_partner : first_local;
@@ -1081,7 +1088,8 @@ module anchovy_wlb_tb #(
     end
     partner_stream.push_back(items[0]);
     previous = model.records[master].size();
-    wait (model.records[master].size() > previous && model.records[master][previous].sent);
+    while (!(model.records[master].size() > previous && model.records[master][previous].sent))
+      @(posedge clk_core);
     sent = model.records[master][previous].sent_time;
   endtask
 
@@ -1426,7 +1434,8 @@ module anchovy_wlb_tb #(
     u_partner.conf_budget      = 0;
     b = incr(1, 3);
     send_one(b);
-    wait (model.records[1].size() == 3 && model.records[1][2].sent);
+    while (!(model.records[1].size() == 3 && model.records[1][2].sent))
+      @(posedge clk_core);
     first = model.records[1][0].sent_time;
     fork
       begin
