@@ -5,8 +5,9 @@
 
 include tools/bench.mk
 
-BENCH_DIR     := build/bench
-BENCH_SOURCES := -f rtl/files.f -f sim/models.f -f tb/bench.f
+BENCH_DIR     := build/bench$(VARIANT)
+BENCH_BANKS   := $(BENCH_DIR)/log_banks.svh
+BENCH_SOURCES := $(BENCH_BANKS) -f rtl/files.f -f sim/models.f -f tb/bench.f
 BENCH_TOP     := --top anchovy_wlb_tb
 BENCH_PERIOD  ?= +period_ns=0.833
 BENCH_SEEDS   ?= 1 2 3 4
@@ -18,13 +19,25 @@ GATE_WORKLOAD_RUN := +test=workload +seed=1
 .PHONY: bench-gates bench-gates-fails bench-random-starts
 
 # --------------------------------------------------------------
+# Bank count
+# --------------------------------------------------------------
+
+# The design, the bench and the model take LOG_BANKS from the design
+# description of CONFIG, given here as the first source. The file is
+# rewritten only when the count changes.
+$(BENCH_BANKS): FORCE
+	@mkdir -p $(@D)
+	@echo '`define LOG_BANKS $(LOG_BANKS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# --------------------------------------------------------------
 # Open share of the regional clock gates
 # --------------------------------------------------------------
 
 # Only this build binds the gate monitor, which reads the enable and
 # test_enable pins of every clock_gate instance. A simulator that stops
 # early leaves no BENCH PASS, which the table script rejects.
-bench-gates:
+bench-gates: $(BENCH_BANKS)
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_SIM) $(BENCH_SOURCES) tb/gate_monitor.sv $(BENCH_TOP) $(GATE_IDLE_RUN) $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/gates_idle.log 2>&1 || true
@@ -43,7 +56,7 @@ bench-gates-fails:
 # --------------------------------------------------------------
 
 # Every reset order from every seed must end with BENCH PASS
-bench-random-starts:
+bench-random-starts: $(BENCH_BANKS)
 	@mkdir -p $(BENCH_DIR)/random
 	@failed=0; \
 	for order in $(BENCH_ORDERS); do \
