@@ -748,8 +748,8 @@ module anchovy_wlb_tb #(
 
   // Waits on the model are polled on the clock. The sign-off's simulator
   // evaluates the condition of every wait statement at each time step,
-  // whether or not its task is running, and a condition that reads the
-  // model's queues costs more than the design in every run.
+  // whether or not its task is running, and one that reads the model's
+  // queues costs a third of the workload run.
   task automatic wait_sent(int master, int count, real limit_ns = 20000.0);
     realtime start;
     start = $realtime;
