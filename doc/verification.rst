@@ -73,7 +73,10 @@ in the order that it must send them. It keeps the partner's records and
 confirmations as they cross the PHY, decides a match the way the design
 must (both copies corrected, bits 199 to 0 equal), and from these gives
 the only writes that may be released and the west B response that each
-burst must receive. The encoder and the CRC were checked against an
+burst must receive. It takes the bank count from the define
+``LOG_BANKS``, which the design's top reads for its own default, and
+places each record by the master's capture count since the core reset
+(section 3.10). The encoder and the CRC were checked against an
 independent computation, and every single-bit error of a record was seen
 to correct and every double error to be caught.
 
@@ -125,6 +128,8 @@ Section    Rule
            beat has no address, high while the holding register is empty
 4.1        ``s_axi_awready`` low with four bursts queued, high with fewer
 4.1        A beat that left the holding register is sent within 6 cycles
+4.1, 9.1   A record only while fewer than 32 x ``LOG_BANKS`` records of its
+           master are unreleased
 4.5        Release only of the next write of a master in tag order, after the
            local match and the partner's confirmation, with the record's fields
 2.3        ``m_axi_awvalid`` and ``m_axi_wvalid`` rise together, hold until
@@ -161,7 +166,7 @@ in which the gate passes the clock in function, that is with
 ``enable`` high and ``test_enable`` low before the rising edge. It is
 counted by ``tb/gate_monitor.sv``, which is bound to the ``clock_gate``
 module and reads only those two pins of each instance (``u_capture_gate``,
-``g_bank_gate[0]`` to ``g_bank_gate[3]``, ``u_link_gate`` and
+one ``g_bank_gate`` for each pair of banks, ``u_link_gate`` and
 ``u_retire_gate``). The sign-off's bench does not contain it, because
 the bench must stay outside the design, so its logs print that the
 share was not measured. ``make bench-gates`` builds the bench with the
@@ -207,6 +212,7 @@ Run                            Checks
                                backpressure, pair gaps. Single-bit errors in partner records are
                                corrected. 400 single beats of one master at full rate. Two
                                masters interleaved here, one after the other at the partner.
+                               One master fills its share of the log (section 3.10).
 ``+test=order``                Master A writes n records, then master B, and the partner sees
                                B first. n = 63 completes with the partner ahead and behind.
                                n = 64 sends exactly 64 records, releases none and ends in the
@@ -234,9 +240,12 @@ Run                            Checks
 ``+test=apb``                  Reset value of every register, read-write fields, reserved bits,
                                ignored address bits, unlisted addresses, writes to read-only
                                registers, counts of every master, log readout while frozen,
-                               PSLVERR cases, APB reset while frozen, core state reads during a
-                               core reset. APB transfers set up on each of the first four PCLK
-                               edges after an APB reset, and one held across it (section 2.1).
+                               with 16 unreleased records across the last bank and the end of
+                               a master's share past its 512th record (section 3.10), refused
+                               bank numbers, rows of another master, PSLVERR cases, APB reset
+                               while frozen, core state reads during a core reset. APB
+                               transfers set up on each of the first four PCLK edges after an
+                               APB reset, and one held across it (section 2.1).
 ``+test=resets``               APB reset, link receive reset and core reset each alone in
                                mid-traffic, an access in the first cycle after each, all resets
                                together at 500 ns with one pair in the quiet time (not taken)
@@ -821,6 +830,116 @@ falling edge of its push cycle, when the write data already hold the
 pushed pair, which zero-delay simulation cannot tell from the rising
 edge. It is listed in ``tb/pending``. Mutant 106 survives as before.
 
+3.10 Six-bank derivative
+------------------------
+
+The derivative is the same RTL built with ``LOG_BANKS`` = 6. The
+design's top takes the default of its parameter from the define
+``LOG_BANKS``, and the model and the bench read the same define, with 8
+when it is not defined, so nothing overrides a parameter. The sign-off
+builds the bench once for each configuration with the defines of its
+design description: 8 in ``design.json`` and ``design_1200.json``, 6 in
+``design_log6.json`` and ``design_log6_1200.json``. The make targets of
+the bench write the count of ``CONFIG`` into ``log_banks.svh`` in their
+own build folder (``build/bench`` or ``build/bench_log6``) and give it
+as the first source. The twelve runs keep their plusargs at both counts.
+
+The changes to the bench are listed in the table below. At eight banks
+every run, plusarg and check of release 3.0 is kept, and the refused
+bank numbers of the apb run now run from 8 to 15 instead of 8 and 15
+alone.
+
+=========================  ===========  ===========================================================
+Change                     Run          Check
+=========================  ===========  ===========================================================
+Bank count                 all          ``LOG_BANKS`` from the define, 32 x ``LOG_BANKS`` records
+                                        for each master
+``HWCFG``                  apb,         0x00204000 with the bank count in bits 3 to 0
+                           powerup
+Place of a record          apb,         Bank (m + i) mod ``LOG_BANKS`` at row m x 32 + i div
+                           faults       ``LOG_BANKS``, with i the master's capture count since the
+                                        core reset modulo 32 x ``LOG_BANKS``, never the tag. A
+                                        readout is compared with the last record placed there
+Log space                  all          A record is sent only while fewer than 32 x ``LOG_BANKS``
+                                        records of its master are unreleased. An exclusive record
+                                        counts as released as soon as it could be
+Full share                 bursts       With the partner's confirmations held, master 3 sends
+                                        exactly 32 x ``LOG_BANKS`` records and then holds its beat
+                                        (``s_axi_wready`` low) with no release, until the
+                                        confirmations resume
+Held records               apb          Master 4 writes up to record 570 (506 at eight banks), then
+                                        16 records held unreleased, each read out at the freeze
+Refused banks              apb          ``LOG_ADDR`` with every bank number from ``LOG_BANKS`` to
+                                        15 after a completed readout: ``apb_pslverr``, and
+                                        ``LOG_ADDR``, ``LOG_STATUS`` (0x1) and ``LOG_DATA0`` to
+                                        ``LOG_DATA7`` keep their values
+Rows of another master     apb          Every valid bank at row 160 plus the bank (master 5) and
+                                        the last bank at row 255, each with data valid and
+                                        compared where the model placed a record
+Gate table                 bench-gates  One bank gate for each pair of banks
+Waits on the model         all          Polled on CLK_CORE edges
+=========================  ===========  ===========================================================
+
+The held records start six before the first end of a master's share that
+lies past its 512th record. At six banks records 570 to 585 of master 4
+are stored in banks 4, 5, 0, 1, 2 and 3 of row 159 and then from bank 4
+of row 128 on, so they cross both the wrap from bank 5 to bank 0 and the
+return to the master's first row, while their tags 58 to 73 would give
+other places. Section 9.2 of the interface specification also says that
+the row steps by one after bank 5, which holds only for masters 0 and 6,
+whose stripe starts at bank 0. The bench follows the formula of sections
+7.3 and 9.2, under which the row steps when the stripe returns to the
+master's first bank, and the design agrees with it.
+
+Each new check was seen to fail on a bad input in the project's
+simulator at 0.833 ns, as listed in the table below.
+
+=================================  ======  ======  ====================================================
+Bad input                          Run     Errors  First failure
+=================================  ======  ======  ====================================================
+Six-bank bench, eight-bank design  apb     38      ``HWCFG`` 0x00204008, then banks 6 and 7 accepted
+                                                   and readouts at other places
+Six-bank bench, eight-bank design  bursts  10      Record 192 of master 3 sent with 192 unreleased
+Eight-bank bench, six-bank design  apb     59      ``HWCFG`` 0x00204006, then banks 6 and 7 refused
+Eight-bank bench, six-bank design  bursts  2       192 records of master 3 sent, 256 expected
+Model stepping the row at bank 0   apb     10      Readout of master 4, bank 1 row 130
+Model placing by tag               apb     19      Readout of master 4, bank 5 row 140
+=================================  ======  ======  ====================================================
+
+The sign-off's simulator evaluates the condition of every ``wait``
+statement at each time step, whether or not its task is running. The
+waits that read the model's queues, one for each call of the one-write
+task, took about a third of the workload run's time in a profile, so
+they are now polled on the clock. The sign-off runs of the final bench
+are listed in the table below, with the time of the twelve runs together
+on a machine shared with other jobs. Before the waits were polled the
+six-bank runs at 0.833 ns took 47.7 s, of which the workload took 31.8
+s.
+
+==================  ===========  ==========  ===============  ===================  =================
+Configuration       Runs passed  Time        Lines, branches  Mutants, all         Mutants, control
+==================  ===========  ==========  ===============  ===================  =================
+Six banks,          12 of 12     28.9 s      98.8%, 98.9%     29 of 30, 28 by the  19 of 20, 18 by
+0.833 ns                                                      own bench            the own bench
+Six banks,          12 of 12     26.3 s      not run          not run              not run
+0.938 ns
+Eight banks,        12 of 12     22.2 s      98.6%, 98.6%     29 of 30, 28 by the  19 of 20, 18 by
+0.833 ns                                                      own bench            the own bench
+==================  ===========  ==========  ===============  ===================  =================
+
+The coverage figures are those of the design's own bench, which binds at
+a release. Both counts draw the same mutants. Mutants 21 and 99, of the
+test-mode clock mux and reset synchronizer, are caught only by the
+test-mode bench. At six banks mutant 20 (an address bit of bank 0
+inverted at every access) was set aside by the sign-off and redrawn.
+Mutants 18 and 106 survive at both counts for the reasons of sections
+3.9 and 3.2 and are listed in ``tb/pending``. Neither changes a port in
+zero-delay simulation. Mutant 18 loads slot 0 half a cycle early with
+the same word, before the write pointer shows it to the core, also when
+CLK_LRX stops or the link receive reset falls inside the push cycle. The
+idle pairs that mutant 106 writes never fill the receive FIFO within the
+clock offsets of the specification.
+
 4 Limits of the bench
 =====================
 
@@ -865,9 +984,10 @@ The bench does not cover the following.
 * A core reset later in a readout than its first CLK_CORE cycle. The
   ports do not show when a readout completes between two ``LOG_STATUS``
   reads, so such a reset has no single expected result.
-* Whether a refused ``LOG_ADDR`` write ends a completed readout or
-  changes ``LOG_ADDR``, which the interface specification does not
-  state. Every chain of section 2.4 starts with no readout.
+* Whether a ``LOG_ADDR`` write refused at the freeze ends a completed
+  readout. Every chain of section 2.4 starts with no readout. A write
+  refused for its bank number is checked against a completed readout
+  (section 3.10).
 * The APB-first power-up order from a random start in the sign-off's
   runs. It runs in ``make bench-random-starts`` only, because a bench
   has twelve runs at most.
@@ -880,6 +1000,10 @@ The bench does not cover the following.
   The bench follows the value that it writes, so a timeout at 0.89 of
   its time is not a failure of the bench (interface specification,
   section 7.2).
+* The open share of the clock gates at six banks. ``make
+  CONFIG=anchovy_wlb_log6 bench-gates`` runs and prints three bank gates,
+  but the table script expects the four of the eight-bank block and
+  refuses the logs.
 * Mutant 106 of commit e6ac621 (section 3.2), which only writes the
   idle pairs that the receive filter would drop. It changes no port
   beyond the latency that the specification leaves open, and shows
