@@ -30,7 +30,7 @@ module anchovy_wlb_tb #(
   localparam logic [11:0] REG_LOG_STATUS = 12'h044;
   localparam logic [11:0] REG_LOG_DATA0  = 12'h060;
 
-  localparam logic [31:0] HWCFG_VALUE    = 32'h0020_4008;
+  localparam logic [31:0] HWCFG_VALUE    = 32'h0020_4000 | 32'(LOG_BANKS);
   localparam logic [31:0] STATUS_IDLE    = 32'h0000_4006;
   localparam logic [31:0] STATUS_RESET   = 32'h0000_0008;
 
@@ -638,10 +638,17 @@ module anchovy_wlb_tb #(
   // Open share of the regional clock gates
   // ------------------------------------------------------------
 
-  string gate_order[$] = '{"u_capture_gate", "g_bank_gate[0].u_bank_gate", "g_bank_gate[1].u_bank_gate",
-                           "g_bank_gate[2].u_bank_gate", "g_bank_gate[3].u_bank_gate", "u_link_gate",
-                           "u_retire_gate"};
+  // One bank gate for each pair of banks
+  string gate_order[$];
   string gate_lines[$];
+
+  initial begin
+    gate_order.push_back("u_capture_gate");
+    for (int pair = 0; pair < (LOG_BANKS + 1) / 2; pair++)
+      gate_order.push_back($sformatf("g_bank_gate[%0d].u_bank_gate", pair));
+    gate_order.push_back("u_link_gate");
+    gate_order.push_back("u_retire_gate");
+  end
 
   // The window opens and closes between edges, so it holds whole cycles
   task automatic gate_share_begin();
@@ -716,6 +723,73 @@ module anchovy_wlb_tb #(
     for (int i = 0; i < bursts; i++)
       list.push_back(random_burst($urandom_range(0, MASTERS - 1), 0, max_beats));
     send(list, shuffle);
+  endtask
+
+  // Records of one master in INCR bursts of up to 16 beats
+  task automatic master_records(int master, int count);
+    west_burst list[$];
+    int        beats;
+    while (count > 0) begin
+      beats = count > 16 ? 16 : count;
+      list.push_back(incr(master, beats));
+      count -= beats;
+    end
+    send(list);
+  endtask
+
+  function automatic int records_sent(int master);
+    int sent;
+    sent = 0;
+    foreach (model.records[master][i])
+      if (model.records[master][i].sent)
+        sent++;
+    return sent;
+  endfunction
+
+  // Waits on the model are polled on the clock. The sign-off's simulator
+  // evaluates the condition of every wait statement at each time step,
+  // whether or not its task is running, and one that reads the model's
+  // queues costs a third of the workload run.
+  task automatic wait_sent(int master, int count, real limit_ns = 20000.0);
+    realtime start;
+    start = $realtime;
+    while (records_sent(master) < count) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%0d records of master %0d sent after %0.0f ns, %0d expected",
+                       records_sent(master), master, limit_ns, count));
+        return;
+      end
+      core_cycles(8);
+    end
+  endtask
+
+  // While the partner holds its confirmations nothing is released, so a
+  // master's records stop at its share of the log. They go on once
+  // releases return space.
+  task automatic fill_share(int master);
+    west_burst list[$];
+    int        base;
+    int        sent;
+    base = records_sent(master);
+    u_partner.conf_hold   = 1;
+    u_partner.conf_budget = 0;
+    for (int i = 0; i < MASTER_RECORDS + 8; i++)
+      list.push_back(single(master, 8'(i % 4)));
+    send(list);
+    wait_sent(master, base + MASTER_RECORDS);
+    core_cycles(400);
+    sent = records_sent(master) - base;
+    note($sformatf("master %0d: %0d records sent with its confirmations held, %0d beats waiting",
+                   master, sent, u_master.w_queue.size()));
+    if (sent != MASTER_RECORDS)
+      fail($sformatf("master %0d sent %0d records with none released, its share of the log is %0d",
+                     master, sent, MASTER_RECORDS));
+    if (model.release_next[master] != base)
+      fail($sformatf("master %0d released a record while the partner held its confirmations", master));
+    if (s_axi_wready !== 1'b0)
+      fail($sformatf("s_axi_wready high with the beat of master %0d waiting for log space", master));
+    u_partner.conf_hold = 0;
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------
@@ -895,6 +969,10 @@ module anchovy_wlb_tb #(
     foreach (items[i])
       partner_stream.push_back(items[i]);
     wait_idle();
+
+    note($sformatf("Master 3 fills its %0d records of the log while the partner holds its confirmations",
+                   MASTER_RECORDS));
+    fill_share(3);
     check_counts();
   endtask
 
@@ -969,8 +1047,11 @@ module anchovy_wlb_tb #(
           first_partner = $realtime;
         end
         begin
-          wait (model.records_total() > 0);
-          first_local = $realtime;
+          // The scoreboard takes the beat on a rising edge
+          do
+            @(negedge clk_core);
+          while (model.records_total() == 0);
+          first_local = $realtime - period_ns / 2.0;
         end
       join
       start = first_partner < first_local ? first_partner : first_local;
@@ -1007,7 +1088,8 @@ module anchovy_wlb_tb #(
     end
     partner_stream.push_back(items[0]);
     previous = model.records[master].size();
-    wait (model.records[master].size() > previous && model.records[master][previous].sent);
+    while (!(model.records[master].size() > previous && model.records[master][previous].sent))
+      @(posedge clk_core);
     sent = model.records[master][previous].sent_time;
   endtask
 
@@ -1352,7 +1434,8 @@ module anchovy_wlb_tb #(
     u_partner.conf_budget      = 0;
     b = incr(1, 3);
     send_one(b);
-    wait (model.records[1].size() == 3 && model.records[1][2].sent);
+    while (!(model.records[1].size() == 3 && model.records[1][2].sent))
+      @(posedge clk_core);
     first = model.records[1][0].sent_time;
     fork
       begin
@@ -1388,10 +1471,6 @@ module anchovy_wlb_tb #(
       reg_expect(REG_LOG_DATA0 + 12'(4 * i), 0);
   endtask
 
-  function automatic logic [31:0] log_address(int master, int index);
-    return 32'((log_bank(master, index % MASTER_RECORDS) << 8) | log_row(master, index % MASTER_RECORDS));
-  endfunction
-
   task automatic read_log_data(output record_t data);
     logic [31:0] value;
     for (int i = 0; i < 8; i++) begin
@@ -1400,15 +1479,18 @@ module anchovy_wlb_tb #(
     end
   endtask
 
-  // Waits for data valid after a LOG_ADDR write and compares the record
-  task automatic finish_readout(int master, int index);
+  // Waits for data valid after a LOG_ADDR write and compares the data
+  // with the last record that the model placed at that bank and row. A
+  // place with nothing written since the core reset may hold anything.
+  task automatic finish_readout_at(logic [31:0] address);
     logic [31:0] value;
-    logic [31:0] address;
     record_t     stored;
     record_t     expected;
+    record_t     mask;
+    bit          exact;
+    int          index;
     int          polls;
-    address = log_address(master, index);
-    polls   = 0;
+    polls = 0;
     do begin
       reg_read(REG_LOG_STATUS, value);
       if (value[31:2] != 0)
@@ -1418,17 +1500,28 @@ module anchovy_wlb_tb #(
     if (value != 32'h1)
       fail($sformatf("readout of bank %0d row %0d: LOG_STATUS 0x%08h", address[11:8], address[7:0], value));
     read_log_data(stored);
-    expected = model.records[master][index].seen;
-    if (stored != expected)
+    if (!model.record_at(int'(address[11:8]), int'(address[7:0]), index, expected, exact))
+      return;
+    mask = exact ? '1 : ~(EPOCH_MASK | CODE_MASK);
+    if ((stored & mask) != (expected & mask))
       fail($sformatf("log bank %0d row %0d (master %0d tag %0d)\n  read     %h\n  expected %h",
-                     address[11:8], address[7:0], master, index % TAG_MODULO, stored, expected));
+                     address[11:8], address[7:0], address[7:0] / 32, index % TAG_MODULO,
+                     stored & mask, expected & mask));
   endtask
 
-  // Reads one stored record while frozen
+  task automatic finish_readout(int master, int index);
+    finish_readout_at(log_address(master, index));
+  endtask
+
+  // Reads one place of the log while frozen
+  task automatic readout_at(logic [31:0] address);
+    u_apb.expect_write(REG_LOG_ADDR, address, 0);
+    reg_expect(REG_LOG_ADDR, address);
+    finish_readout_at(address);
+  endtask
+
   task automatic readout(int master, int index);
-    u_apb.expect_write(REG_LOG_ADDR, log_address(master, index), 0);
-    reg_expect(REG_LOG_ADDR, log_address(master, index));
-    finish_readout(master, index);
+    readout_at(log_address(master, index));
   endtask
 
   task automatic test_apb();
@@ -1436,6 +1529,10 @@ module anchovy_wlb_tb #(
     bit          error;
     realtime     sent;
     partner_item item;
+    int          held_first;
+    logic [31:0] address;
+    record_t     kept;
+    record_t     data;
 
     unlisted = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h048,
                  12'h04C, 12'h05C, 12'h080, 12'h100, 12'h400, 12'hFFC};
@@ -1484,6 +1581,18 @@ module anchovy_wlb_tb #(
     wait_idle();
     check_counts();
 
+    // The held records start six before the first end of the master's
+    // share that lies past its 512th record, so they pass the wrap from
+    // the last bank to bank 0 and the return to the master's first row
+    held_first = (TAG_MODULO + MASTER_RECORDS - 1) / MASTER_RECORDS * MASTER_RECORDS - 6;
+    note($sformatf("Master 4 up to record %0d, then 16 records held unreleased", held_first));
+    master_records(4, held_first - model.records[4].size());
+    wait_idle();
+    u_partner.conf_hold   = 1;
+    u_partner.conf_budget = 0;
+    master_records(4, 16);
+    wait_sent(4, held_first + 16);
+
     note("Freeze, then read the log out");
     u_scoreboard.fault_allowed = 1;
     item          = new;
@@ -1497,8 +1606,27 @@ module anchovy_wlb_tb #(
       if (model.records[m].size() > 1)
         readout(m, 0);
     end
-    u_apb.expect_write(REG_LOG_ADDR, (8 << 8) | 3, 1);
-    u_apb.expect_write(REG_LOG_ADDR, (15 << 8) | 3, 1);
+    for (int i = held_first; i < held_first + 16; i++) begin
+      if (model.records[4][i].released)
+        fail($sformatf("record %0d of master 4 released while the partner held its confirmations", i));
+      readout(4, i);
+    end
+
+    note($sformatf("LOG_ADDR with bank numbers %0d to 15, rows of master 5 and the last row", LOG_BANKS));
+    address = log_address(4, held_first + 15);
+    readout_at(address);
+    read_log_data(kept);
+    for (int bank = LOG_BANKS; bank < 16; bank++) begin
+      u_apb.expect_write(REG_LOG_ADDR, (bank << 8) | 3, 1);
+      reg_expect(REG_LOG_ADDR, address);
+      reg_expect(REG_LOG_STATUS, 32'h1);
+    end
+    read_log_data(data);
+    if (data != kept)
+      fail($sformatf("LOG_DATA changed after refused LOG_ADDR writes\n  read     %h\n  expected %h", data, kept));
+    for (int bank = 0; bank < LOG_BANKS; bank++)
+      readout_at((bank << 8) | (5 * 32 + bank));
+    readout_at(((LOG_BANKS - 1) << 8) | 255);
     reg_write(REG_TIMEOUT, 5);
     reg_expect(REG_TIMEOUT, 5);
     reg_expect(REG_STATUS, 32'h1, 0, 32'h1);
