@@ -476,3 +476,76 @@ D27    note      The 135 mW budget had no source.             It is the SoC's po
                                                               block at 1,200 MHz in the sign-off's
                                                               workload, TT, mode func (plan 14).
 =====  ========  ===========================================  ========================================  ================================
+
+1.9 Review of the six-bank derivative
+-------------------------------------
+
+The six-bank derivative (interface specification, section 9, and
+implementation plan, section 15) was reviewed by a reader who had only
+those two documents and the macros' LEF views, and who worked five
+cases through them with numbers: area and pins against the outline,
+the bus wiring over and between the macros, the record's path at
+0.833 ns, the stripe wrap and the readout, and the clock and the drop.
+The review was made after the derivative's first layouts (runs 35 and
+36), not before them, so its findings on the layout were checked
+against run 36. The findings are listed in the table below with their
+fixes and the tests or runs that cover them.
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+F1     note      The rounding of the derived core to the      The floorplan rounds the width to the     ``make check-floorplan``
+                 site and row grid is not stated.             site (0.054 um) and the height to the     (outline, utilization, aspect)
+                                                              row (0.270 um).
+F2     note      The 48,400 um2 and 2.5% bounds are not in    They are the sign-off limits of the       Sign-off ``size`` and ``ir``
+                 the interface specification.                 derivative's configurations.
+F3     note      The pair gaps of "6 um" read as each or      Two gaps of 3 um, 6 um in all.            ``make check-floorplan`` (pair)
+                 both.
+F4     gap       The fences do not keep their sizes above     Open: the capture fence is 45 x 83 um     Run 36 picture; sign-off
+                 one row, and the framer fence overlaps the   and the link fence overlaps the hold      ``placement``
+                 hold buffer.                                 buffer in both designs.
+F5     gap       The hold buffer's place and the east pins    The hold buffer stands 10 um from the     Run 36 picture
+                 beside it are not given.                     east edge and 12 um below the north edge
+                                                              (x = 230 to 263 um, y = 113 to 159 um).
+F6     gap       The congestion of the chosen orientation is  Run 36: 169 overflowed edges before       Run 36 record
+                 not given.                                   repair, none left after detailed route.
+F7     gap       The read buses and their register lose the   They run up the channels into the strip;  Sign-off ``slack``
+                 central channel.                             run 36 meets setup after repair.
+F8     gap       The write bus's driver is not named.         Open in the plan; the write paths meet    Sign-off ``slack``
+                                                              setup in run 36.
+F9     question  The hold buffer may cover the top of the     It stands at x >= 230 um, east of         Run 36 picture
+                 third channel.                               channel 3 (x = 218 to 240 um) above
+                                                              y = 113 um, clear of its mouth.
+F10    error     The transit register is placed in a          Plan 15.4 gives its place in run 36.      Bench ``latency``; sign-off
+                 central channel that no longer exists.                                                 ``slack``
+F11    error     "After bank 5 the row steps" holds only for  Corrected: the row steps when the stripe  Bench ``apb`` (held records
+                 masters 0 and 6.                             comes back to bank m mod 6.               across the wrap)
+F12    error     Section 7.3 places a record by its tag,      Corrected to the capture count modulo     Bench ``apb``; model placement
+                 true only at eight banks.                    32 x LOG_BANKS.
+F13    error     ``COUNT_A`` counts modulo 512 too, so it     Corrected: software reads the master's    Bench ``apb`` (readout of the
+                 cannot locate a record.                      192 places and takes each tag from the    held records)
+                                                              record.
+F14    question  The rule for a refused write is stated only  Moved to section 7.3 for both designs.     Bench ``apb`` (banks 6 to 15)
+                 at six banks.
+F15    gap       The release loop of 384 cycles is missing.   Added to section 9.2.                     Bench ``bursts`` (master fills
+                                                                                                        its 192 records)
+F16    error     Equal-count masters share banks at six       Plan 2 corrected; the outcome rule of     Bench ``order`` and ``stress``
+                 banks.                                       section 5.2 decides.
+F17    gap       The gate positions and the trunk over the    Plan 15.5 gives the gates of run 36, all  ``make trunk-report``
+                 hold buffer are not given.                   west of the hold buffer.
+F18    gap       The lead reached and the cost to the         Plan 15.7 gives the clock stage's         Clock stage report;
+                 pairs' registers are not given.              arrivals and the final count of held      ``scripts/macro_hold.tcl``
+                                                              inputs (157 of 1,860).
+F19    gap       The lead is taken at SS against the pair's   Open: plan 15.7 says so, and hold repair  Sign-off ``slack`` (hold, FF)
+                 registers, not at FF against the capture     closes the rest.
+                 region.
+F20    error     The drop argument used total power, not      Plan 15.6 corrected to density, expected  Sign-off ``ir``
+                 density.                                     1.9 to 2.0%.
+F21    gap       The leakage goal equals the estimate.        Run 36's final database reads 0.952 mW    Sign-off ``goals``
+                                                              at TT in the layout tool, 18 uW under
+                                                              the goal.
+F22    note      29 fewer registers are not all bank          Plan 15.9 corrected; 7 are not traced.    Synthesis report
+                 control.
+F23    question  What release 4.0 holds for the eight-bank    Plan 15 states it: release 3.0's          Release run (checksum)
+                 block is not said.                           database, checked by checksum.
+=====  ========  ===========================================  ========================================  ================================

@@ -555,9 +555,11 @@ by up to 4 ``pclk`` cycles, so a write in those cycles gets
 ``apb_pslverr``. A core reset during a readout ends it: ``LOG_STATUS``
 then reads 0 and ``LOG_DATA0`` to ``LOG_DATA7`` read 0. A readout that
 has completed stays valid over a core reset, until the next write to
-``LOG_ADDR`` or an APB reset. The record of master m with capture index i (the tag
-modulo ``LOG_BANKS`` x 32) is stored in bank ``(m + i) mod LOG_BANKS``
-at row ``m x 32 + i div LOG_BANKS``.
+``LOG_ADDR`` or an APB reset. A refused write leaves ``LOG_ADDR``,
+``LOG_STATUS`` and ``LOG_DATA0`` to ``LOG_DATA7`` as they were. The
+record of master m with capture index i (the master's count of captured
+records since the core reset, modulo ``LOG_BANKS`` x 32) is stored in
+bank ``(m + i) mod LOG_BANKS`` at row ``m x 32 + i div LOG_BANKS``.
 
 7.4 Reload after a core reset
 -----------------------------
@@ -752,17 +754,26 @@ credits and outstanding releases keep their sizes.
 ----------------
 
 The records of master m go to the banks in turn, starting at bank
-``m mod 6``, so masters 6 and 7 start at banks 0 and 1. After bank 5 the
-stripe wraps to bank 0 and the row steps by one. The record with capture
-index i, where i is the master's count of captured records since the
-core reset modulo 192, is stored in bank ``(m + i) mod 6`` at row
-``m x 32 + i div 6``. After index 191 the row returns to ``m x 32``.
+``m mod 6``, so masters 6 and 7 start at banks 0 and 1 and share the
+banks of masters 0 and 1 at equal counts. After bank 5 the stripe
+wraps to bank 0, and the row steps by one each time the stripe comes
+back to bank ``m mod 6``. The record with capture index i, where i is
+the master's count of captured records since the core reset modulo 192,
+is stored in bank ``(m + i) mod 6`` at row ``m x 32 + i div 6``. After
+index 191 the row returns to ``m x 32``. For master 5, indexes 0, 1 and
+6 are stored in bank 5 row 160, bank 0 row 160 and bank 5 row 161.
 
-The tag of section 3.1 counts modulo 512 and the index modulo 192, so
-the two no longer agree after the first 512 records of a master. The
-tag alone does not give a record's place in the log. Software that
-reads out the log after a freeze takes the place from the master's
-captured count (``COUNT_A``), counting back from the last capture.
+The tag of section 3.1 and the counts of ``COUNT_A`` count modulo 512
+and the index modulo 192, so neither gives a record's place after the
+first 512 records of a master. Software that reads out the log after a
+freeze reads the master's 192 places and takes each record's tag from
+its bits 208 to 200. Once a master has captured 192 records, each place
+holds one of its last 192 records, whose tags are all different.
+
+With 192 records a master, one master at the full rate of one record
+every two cycles must see each record released within 384 ``clk_core``
+cycles of its capture (320 ns at 1,200 MHz, 360 ns at 1,066 MHz), or it
+waits for log space (512 cycles with eight banks).
 
 9.3 Register values
 -------------------
@@ -777,7 +788,7 @@ log size reads it from ``HWCFG``, which is the field meant for it.
 
 A write to ``LOG_ADDR`` with a bank number of 0 to 5 and any row from 0
 to 255, while ``fault`` is high, starts a readout as in section 7.3.
-Rows outside a master's 32 are valid addresses and return whatever the
-bank holds there. A write with a bank number from 6 to 15 returns
+A row that its master has not yet written returns whatever the bank
+holds there. A write with a bank number from 6 to 15 returns
 ``apb_pslverr`` and starts nothing: ``LOG_ADDR``, ``LOG_STATUS`` and
 ``LOG_DATA0`` to ``LOG_DATA7`` keep what they held before the write.

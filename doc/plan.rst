@@ -69,8 +69,11 @@ Wrappers               any       ``sram_log_bank``, ``sram_hold``,
 =====================  ========  ==============================================
 
 Each master owns ``LOG_BANKS`` x 32 records of the log, striped over all
-banks. The stripe of master m starts at bank m, so masters with equal
-counts do not write one bank in consecutive records.
+banks. The stripe of master m starts at bank ``m mod LOG_BANKS``. At
+eight banks masters with equal counts therefore never write one bank in
+consecutive records; at six, masters 0 and 6 and masters 1 and 7 share
+banks at equal counts, and the outcome rule of the interface
+specification, section 5.2, decides between them.
 
 3 Pipelines and memory ports
 ============================
@@ -1224,7 +1227,8 @@ Figure                      1,200 MHz  1,066 MHz
 15 Six-bank derivative of release 4.0
 =====================================
 
-The SoC's cost-down derivative takes the block with ``LOG_BANKS`` = 6:
+Release 4.0 holds two designs: the eight-bank block, whose database is
+release 3.0's, and the six-bank derivative below. The SoC's cost-down derivative takes the block with ``LOG_BANKS`` = 6:
 1,536 records, 192 for each master, striped over six banks. Function,
 ports, clocks, modes, port budgets, the local gates of release 3.0 and
 both grades (1,200 and 1,066 MHz on one database) carry over. The RTL is
@@ -1307,7 +1311,10 @@ strip, as before.
 The record leaves capture at the west edge (E1), passes the transit
 register (E2) and reaches the framer at the east edge (E3), about
 230 um in all, against about 260 um along the central channel of the
-eight-bank block. The pipeline of section 3.1 is unchanged, so the
+eight-bank block. The transit register has no fence and stands in the
+middle of the strip, where placement puts its 256 bits between x = 58
+and 181 um (median 151 um) and y = 114 and 142 um in the final layout
+(run 36), so each stage spans about half the distance. The pipeline of section 3.1 is unchanged, so the
 latency stays at 4 or 5 cycles against the bound of 6, and the bench's
 latency run checks it at both periods.
 
@@ -1316,9 +1323,14 @@ latency run checks it at both periods.
 
 The trunk runs along the middle of the logic strip, halfway between the
 bank row and the north edge. The regional gates stand beside it as
-before: capture, link, retire, the ungated tap and one gate for each of
-the three bank pairs. At the clock stage the gates lie within a window
-of 7.0 ps, with the insertion at 296 ps against the project's 330 ps.
+before, at the middle of the x extent of their sinks: capture, link,
+retire, the ungated tap and one gate for each of the three bank pairs.
+In the final layout (run 36) the pair gates stand at x = 88, 137 and
+179 um, the capture gate at 109 um, the retire gate at 157 um and the
+link gate at 161 um, all west of the hold buffer (x = 230 to 263 um),
+so no gate falls on the macro. The trunk report of run 36 gives a
+window of 7.0 ps, an insertion of 274.0 ps against the project's 330 ps
+and a skew of 43.5 ps.
 
 15.6 Power grid and drop
 ------------------------
@@ -1328,10 +1340,14 @@ and M7 above, and the M8 and M9 mesh. Each bank takes 10.2 mW at
 1,200 MHz in the limits' figures, so the row draws 61.2 mW along the
 south edge, against 81.6 mW in two rows in the eight-bank block, and
 the hold buffer 4.6 mW. The drop of the eight-bank block was 1.91% on
-each rail at 1,200 MHz (run 33), so the derivative, with less current
-on a smaller die and the same mesh, is expected at about the same
-figure or less against the 2.5% of the specification. The sign-off's
-figures are given in the run record.
+each rail at 1,200 MHz (run 33). The drop follows the current density,
+not the total: the derivative's estimate of 110.1 mW on 47,812 um2 is
+2.30 mW for each 1,000 um2 against 2.21 for the eight-bank block, and
+the bank row carries slightly more for each unit of area than the two
+rows did. The drop is therefore expected at about 1.9 to 2.0%, against
+the 2.5% of the specification; a drop above 2.4% would be met by
+denser M5 straps over the bank pins. The sign-off's figures are given
+in the run record.
 
 15.7 Hold at the SRAM inputs
 ----------------------------
@@ -1347,10 +1363,19 @@ above the pads and the subtree of the pair's registers. The hold
 buffer's macro has no gate of its own and keeps the trial of each
 level: on the gate's output its wire slowed the whole link region by
 45 ps, and a buffer beside the gate brought it no earlier. At the clock
-stage this left 106 of 1,860 macro input pins behind hold buffers, 104
-of them on the hold buffer's macro, against 209 of 2,392 in release
-3.0 (``scripts/macro_hold.tcl``). The figures of the final layout are
-given in the run record.
+stage the banks' clocks came 220 to 248 ps from the port against aims
+of 244 to 247 ps (four of six banks within the aim, two within 4 ps),
+and this left 106 of 1,860 macro input pins (266 for each bank and 264
+for the hold buffer, clock pins not counted) behind hold buffers, 104
+of them on the hold buffer's macro. In the final layout (run 36) the
+count is 157 of 1,860, 133 of them on the hold buffer's macro, against
+209 of 2,392 in release 3.0 (``scripts/macro_hold.tcl``). The bank
+gates' wires of up to 126 um made the pairs' latest registers later by
+up to 22 ps at the clock stage, within the insertion limit. The lead is
+taken at SS against the earliest register of the pair's branch, while
+the write data come from the capture region, so the lead against each
+launching region at FF is not planned, and hold repair closes what
+remains.
 
 15.8 Spare cells
 ----------------
@@ -1362,8 +1387,9 @@ registers lie mostly inside a fence joins that fence.
 15.9 Scan chains
 ----------------
 
-The 16 chains are stitched by domain and by gate as before. The
-derivative has 29 fewer registers, all in the log's bank control.
+The 16 chains are stitched by domain and by gate as before. Synthesis
+gives the derivative 29 fewer registers than the eight-bank block. One
+bank pair's control holds 22 of them; the other 7 were not traced.
 
 15.10 Power estimate
 --------------------

@@ -43,7 +43,7 @@ bench-gates: $(BENCH_BANKS)
 	    > $(BENCH_DIR)/gates_idle.log 2>&1 || true
 	$(BENCH_SIM) $(BENCH_SOURCES) tb/gate_monitor.sv $(BENCH_TOP) $(GATE_WORKLOAD_RUN) $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/gates_workload.log 2>&1 || true
-	tclsh scripts/gate_share.tcl $(BENCH_DIR)/gate_share.txt \
+	GATE_BANK_PAIRS=$$(( ($(LOG_BANKS) + 1) / 2 )) tclsh scripts/gate_share.tcl $(BENCH_DIR)/gate_share.txt \
 	    idle=$(BENCH_DIR)/gates_idle.log workload=$(BENCH_DIR)/gates_workload.log
 
 # The table must refuse a log that lacks a gate

@@ -11,8 +11,13 @@ if {[llength $argv] < 2} {
     exit 2
 }
 set report [lindex $argv 0]
-set gates {u_capture_gate g_bank_gate[0].u_bank_gate g_bank_gate[1].u_bank_gate
-           g_bank_gate[2].u_bank_gate g_bank_gate[3].u_bank_gate u_link_gate u_retire_gate}
+# GATE_BANK_PAIRS gives the design's bank pairs, one gate each (4 by default).
+set pairs [expr {[info exists ::env(GATE_BANK_PAIRS)] ? $::env(GATE_BANK_PAIRS) : 4}]
+set gates [list u_capture_gate]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend gates "g_bank_gate\[$pair\].u_bank_gate"
+}
+lappend gates u_link_gate u_retire_gate
 
 # --------------------------------------------------------------
 # Read the logs
