@@ -158,6 +158,11 @@ SIGNOFF_THREADS ?= 7
 RELEASE_3_0_SUMS := release/3.0.md5
 DERIVATIVE       := anchovy_wlb_log6
 
+# The derivative's first release also records its figures into
+# runs/signoff.csv, since no earlier sign-off of its layout holds them;
+# a later release compares with them.
+DERIVATIVE_OPTIONS ?= --release --record
+
 signoff:
 	@mkdir -p build/release
 	status=0; \
@@ -172,7 +177,7 @@ signoff:
 	fi; \
 	$(MAKE) CONFIG=$(DERIVATIVE) final || status=1; \
 	$(MAKE) CONFIG=$(DERIVATIVE) handoff model-check || status=1; \
-	$(MAKE) CONFIG=$(DERIVATIVE) signoff-both || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) signoff-both SIGNOFF_OPTIONS="$(DERIVATIVE_OPTIONS)" || status=1; \
 	for config in $(DESIGN) $(DERIVATIVE); do \
 	    $(MAKE) CONFIG=$$config trunk-report || status=1; \
 	    $(MAKE) CONFIG=$$config checks CHECK_STAGE=final || status=1; \
