@@ -6,14 +6,14 @@ anchovy_wlb,core_area_um2,56959.8
 anchovy_wlb,die_area_um2,59097.6
 anchovy_wlb,excepted_endpoints,746
 anchovy_wlb,exceptions,18
-anchovy_wlb,hold_slack_ns,0.006014
+anchovy_wlb,hold_slack_ns,0.004007
 anchovy_wlb,max_delays_ns,10.938
 anchovy_wlb,period_ns,0.938
-anchovy_wlb,power_mw,115.748
-anchovy_wlb,setup_slack_ns,0.065499
+anchovy_wlb,power_mw,115.533
+anchovy_wlb,setup_slack_ns,0.06249
 anchovy_wlb,synth_cells,40030
 anchovy_wlb,timed_endpoints,46703
-anchovy_wlb,wire_length_um,944545
+anchovy_wlb,wire_length_um,944543
 anchovy_wlb_1200,bench_beat_to_flit_cycles,5
 anchovy_wlb_1200,bench_cycles_per_beat,2
 anchovy_wlb_1200,cell_area_um2,7559.88
@@ -21,14 +21,14 @@ anchovy_wlb_1200,core_area_um2,56959.8
 anchovy_wlb_1200,die_area_um2,59097.6
 anchovy_wlb_1200,excepted_endpoints,746
 anchovy_wlb_1200,exceptions,18
-anchovy_wlb_1200,hold_slack_ns,0.006014
+anchovy_wlb_1200,hold_slack_ns,0.004007
 anchovy_wlb_1200,max_delays_ns,10.833
 anchovy_wlb_1200,period_ns,0.833
-anchovy_wlb_1200,power_mw,130.772
-anchovy_wlb_1200,setup_slack_ns,0.017
+anchovy_wlb_1200,power_mw,130.533
+anchovy_wlb_1200,setup_slack_ns,0.01399
 anchovy_wlb_1200,synth_cells,40030
 anchovy_wlb_1200,timed_endpoints,46703
-anchovy_wlb_1200,wire_length_um,944545
+anchovy_wlb_1200,wire_length_um,944543
 anchovy_wlb_2_1,bench_beat_to_flit_cycles,5
 anchovy_wlb_2_1,bench_cycles_per_beat,2
 anchovy_wlb_2_1,cell_area_um2,7841.61
