@@ -21,7 +21,7 @@ HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN
                       $(HANDOFF)/$(DESIGN).func.$(corner).sdc $(HANDOFF)/$(DESIGN).func_1066.$(corner).sdc \
                       $(HANDOFF)/$(DESIGN).shift.$(corner).sdc)
 
-.PHONY: handoff model-check model-check-fails integration-tables
+.PHONY: handoff handoff-fails model-check model-check-fails integration-tables
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/func.$(corner).sdc $(HANDOFF)/work/func_1066.$(corner).sdc)
 
 # --------------------------------------------------------------
@@ -30,7 +30,7 @@ HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN
 
 SETTINGS_handoff := HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_BUILD=$(HANDOFF_BUILD)
 $(FLOW)/handoff.inputs: $(HANDOFF_FINAL)/$(DESIGN).gds $(FLOW_TCL) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_liberty.tcl \
-                        scripts/trunk_report.tcl $(SDC_FILES)
+                        flow/handoff_gds.py scripts/trunk_report.tcl $(SDC_FILES)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -56,9 +56,16 @@ $(HANDOFF)/$(DESIGN).%.spef: $(FLOW)/handoff.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FINAL)/$(DESIGN).spef $@
 
+# The stream is read back and compared with the database's, cell by
+# cell and layer by layer.
+GDS_VIEW = klayout -zz -r flow/handoff_gds.py -rd source=$(HANDOFF_FINAL)/$(DESIGN).gds
+
 $(HANDOFF)/$(DESIGN).gds: $(FLOW)/handoff.inputs
-	@mkdir -p $(@D)
+	@mkdir -p $(HANDOFF_LOGS)
 	cp $(HANDOFF_FINAL)/$(DESIGN).gds $@
+	$(GDS_VIEW) -rd gds=$@ -rd top=$(DESIGN) -rd mode=check > $(HANDOFF_LOGS)/gds.log 2>&1 || \
+	    { tail -20 $(HANDOFF_LOGS)/gds.log; rm -f $@; false; }
+	@tail -1 $(HANDOFF_LOGS)/gds.log
 
 # A missed target still leaves its report, whose last line says so, and
 # the views go on. Any other failure stops them.
@@ -72,6 +79,14 @@ $(HANDOFF)/$(DESIGN).trunk.txt: $(FLOW)/handoff.inputs
 $(HANDOFF)/README.rst: $(FLOW)/handoff.inputs doc/handoff.rst
 	@mkdir -p $(@D)
 	sed 's/^\.\. |run| replace:: .*$$/.. |run| replace:: run $(HANDOFF_RUN)/' doc/handoff.rst > $@
+
+# The view check must find a stream that lost one shape of its top cell.
+handoff-fails: $(HANDOFF)/$(DESIGN).gds
+	@mkdir -p $(HANDOFF)/work/cases
+	klayout -zz -r tests/cases/drop_gds_shape.py -rd gds=$(HANDOFF)/$(DESIGN).gds -rd out=$(HANDOFF)/work/cases/$(DESIGN).gds
+	$(call expect_failure,gds_view,$(HANDOFF)/work/cases/dropped_shape.log,^gds_view .*: cell $(DESIGN) [0-9]+/[0-9]+: ,\
+	    $(GDS_VIEW) -rd gds=$(HANDOFF)/work/cases/$(DESIGN).gds -rd top=$(DESIGN) -rd mode=check)
+	rm -f $(HANDOFF)/work/cases/$(DESIGN).gds
 
 # --------------------------------------------------------------
 # Model check
