@@ -14,37 +14,51 @@ These are the views of ``anchovy_wlb``, the lockstep write-log bridge,
 for integration at the top level. They are written by ``make handoff``
 from the routed and extracted layout of |run| and are not edited by
 hand. The block and its use are described in the Anchovy-WLB integration
-notes. The files are listed in the table below.
+notes.
 
-==================================  ============================================
-File                                Content
-==================================  ============================================
-``anchovy_wlb.gds``                 Layout as streamed for sign-off, cell
-                                    layouts merged, SRAMs as empty cells
-``anchovy_wlb.lef``                 Abstract: outline, signal and supply pins,
-                                    obstructions
-``anchovy_wlb.slow.lib``            Timing model, func mode, SS, 0.63 V, 100 C
-``anchovy_wlb.fast.lib``            Timing model, func mode, FF, 0.77 V, 0 C
-``anchovy_wlb.v``                   Netlist without supply pins or physical
-                                    cells
-``anchovy_wlb.pg.v``                Netlist with supply pins and every cell,
-                                    taps, decaps and fill included
-``anchovy_wlb.slow.spef``           Extracted parasitics for the SS corner
-``anchovy_wlb.fast.spef``           Extracted parasitics for the FF corner
-``anchovy_wlb.func.slow.sdc``       Functional mode constraints, 1,200 MHz
-                                    grade, at SS
-``anchovy_wlb.func.fast.sdc``       Functional mode constraints, 1,200 MHz
-                                    grade, at FF
-``anchovy_wlb.func_1066.slow.sdc``  Functional mode constraints, 1,066 MHz
-                                    grade, at SS
-``anchovy_wlb.func_1066.fast.sdc``  Functional mode constraints, 1,066 MHz
-                                    grade, at FF
-``anchovy_wlb.shift.slow.sdc``      Scan shift mode constraints at SS
-``anchovy_wlb.shift.fast.sdc``      Scan shift mode constraints at FF
-``anchovy_wlb.trunk.txt``           CLK_CORE trunk latency at each regional
-                                    gate and leaf skew per region, CLK_LRX
-                                    insertion and skew, at SS
-==================================  ============================================
+The block is built in two designs from one RTL and one flow, the
+eight-bank block and its six-bank derivative (``CONFIG=anchovy_wlb_log6``).
+Each design's views are written into a folder of their own,
+``build/handoff`` and ``build/handoff_log6``. The derivative's views are
+named ``anchovy_wlb_log6`` so that both blocks can stand in one library.
+The name is carried by the LEF macro and its foreign cell, the Liberty
+library and cell, the module of the netlists, the top cell of the GDS,
+the design of the SPEF and every file name. The derivative's database
+keeps the block name of the RTL, and its trunk report names that
+database. Its GDS is the sign-off stream with the top cell renamed,
+read back and checked to hold every cell and shape of the stream.
+
+The files are listed in the table below.
+
+=======================================  ============================================
+File                                     Content
+=======================================  ============================================
+``anchovy_wlb.gds``                      Layout as streamed for sign-off, cell
+                                         layouts merged, SRAMs as empty cells
+``anchovy_wlb.lef``                      Abstract: outline, signal and supply pins,
+                                         obstructions
+``anchovy_wlb.slow.lib``                 Timing model, func mode, SS, 0.63 V, 100 C
+``anchovy_wlb.fast.lib``                 Timing model, func mode, FF, 0.77 V, 0 C
+``anchovy_wlb.v``                        Netlist without supply pins or physical
+                                         cells
+``anchovy_wlb.pg.v``                     Netlist with supply pins and every cell,
+                                         taps, decaps and fill included
+``anchovy_wlb.slow.spef``                Extracted parasitics for the SS corner
+``anchovy_wlb.fast.spef``                Extracted parasitics for the FF corner
+``anchovy_wlb.func.slow.sdc``            Functional mode constraints, 1,200 MHz
+                                         grade, at SS
+``anchovy_wlb.func.fast.sdc``            Functional mode constraints, 1,200 MHz
+                                         grade, at FF
+``anchovy_wlb.func_1066.slow.sdc``       Functional mode constraints, 1,066 MHz
+                                         grade, at SS
+``anchovy_wlb.func_1066.fast.sdc``       Functional mode constraints, 1,066 MHz
+                                         grade, at FF
+``anchovy_wlb.shift.slow.sdc``           Scan shift mode constraints at SS
+``anchovy_wlb.shift.fast.sdc``           Scan shift mode constraints at FF
+``anchovy_wlb.trunk.txt``                CLK_CORE trunk latency at each regional
+                                         gate and leaf skew per region, CLK_LRX
+                                         insertion and skew, at SS
+=======================================  ============================================
 
 2 Abstract
 ==========

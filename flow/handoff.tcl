@@ -5,8 +5,15 @@
 
 source flow/setup.tcl
 
-set handoff build/handoff
 set run     $::env(HANDOFF_RUN)
+set handoff build/handoff
+set view    $design
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff $::env(HANDOFF_DIR)
+}
+if {[info exists ::env(HANDOFF_VIEW)]} {
+    set view $::env(HANDOFF_VIEW)
+}
 file mkdir $handoff/work
 
 read_db $build_dir/final/$design.odb
@@ -18,9 +25,26 @@ set dbu   [$block getDbUnitsPerMicron]
 # Netlists
 # --------------------------------------------------------------
 
+# write_verilog names the module after the database's block. The
+# derivative's database keeps the RTL's top name, so its netlists are
+# renamed after writing.
+proc write_netlist {file args} {
+    write_verilog {*}$args $file
+    if {$::view eq $::design} return
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    if {[regsub -all -line "^module $::design \\(" $text "module $::view (" text] != 1} {
+        error "handoff: $file holds no single module $::design"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 set physical [concat $fill_cells [list $tap_master]]
-write_verilog -remove_cells $physical $handoff/$design.v
-write_verilog -include_pwr_gnd $handoff/$design.pg.v
+write_netlist $handoff/$view.v -remove_cells $physical
+write_netlist $handoff/$view.pg.v -include_pwr_gnd
 
 # --------------------------------------------------------------
 # Abstract
@@ -49,12 +73,19 @@ close $handle
 set header {}
 set signal_pins {}
 set pin ""
+set named 0
 foreach line $abstract {
     if {[regexp {^  PIN (\S+)$} $line -> pin]} {
         set text {}
     }
     if {$pin eq ""} {
         if {[regexp {^  OBS} $line]} break
+        if {$line eq "MACRO $design"} {
+            set line "MACRO $view"
+            incr named
+        } elseif {[regsub "^  FOREIGN $design " $line "  FOREIGN $view " line]} {
+            incr named
+        }
         lappend header $line
         continue
     }
@@ -68,6 +99,9 @@ foreach line $abstract {
 }
 if {[llength $signal_pins] == 0} {
     error "handoff: $handoff/work/abstract.lef holds no signal pin"
+}
+if {$named != 2} {
+    error "handoff: $handoff/work/abstract.lef names no MACRO and FOREIGN $design"
 }
 
 set supply_level [[$tech findLayer [lindex $supply_layers 0]] getRoutingLevel]
@@ -109,7 +143,7 @@ foreach layer $closed_layers {
 }
 lappend obstructions "  END"
 
-set handle [open $handoff/$design.lef w]
-puts $handle "# Abstract of $design, routed layout of run $run"
-puts $handle [join [concat $header $signal_pins $supply_pins $obstructions [list "END $design" "END LIBRARY"]] \n]
+set handle [open $handoff/$view.lef w]
+puts $handle "# Abstract of $view, routed layout of run $run"
+puts $handle [join [concat $header $signal_pins $supply_pins $obstructions [list "END $view" "END LIBRARY"]] \n]
 close $handle

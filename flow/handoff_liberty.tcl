@@ -11,8 +11,15 @@ set corner [dict keys $lib_corners]
 if {[llength $corner] != 1} {
     error "handoff: load one corner with FLOW_CORNER, not $corner"
 }
-set handoff build/handoff
 set run     $::env(HANDOFF_RUN)
+set handoff build/handoff
+set view    $design
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff $::env(HANDOFF_DIR)
+}
+if {[info exists ::env(HANDOFF_VIEW)]} {
+    set view $::env(HANDOFF_VIEW)
+}
 
 read_db $build_dir/final/$design.odb
 source $platform/setRC.tcl
@@ -20,7 +27,7 @@ read_spef $build_dir/final/$design.spef
 set ::clock_tree_built 1
 read_constraints $handoff/work/func.$corner.sdc -mode func
 
-write_timing_model -library_name ${design}_$corner $handoff/work/$design.$corner.lib
+write_timing_model -library_name ${view}_$corner -cell_name $view $handoff/work/$view.$corner.lib
 
 # --------------------------------------------------------------
 # Header, area and leakage
@@ -28,7 +35,7 @@ write_timing_model -library_name ${design}_$corner $handoff/work/$design.$corner
 
 source $handoff/work/figures.$corner.tcl
 
-set handle [open $handoff/work/$design.$corner.lib r]
+set handle [open $handoff/work/$view.$corner.lib r]
 set text [read $handle]
 close $handle
 
@@ -48,7 +55,7 @@ set leakage [format %.3f [expr {$leakage_watts * 1e6}]]
 
 set edits [list \
     {leakage_power_unit : 1pW;} {leakage_power_unit : 1uW;} \
-    {comment : "";} "comment : \"$design, func, [dict get $corners $corner], run $run\";"]
+    {comment : "";} "comment : \"$view, func, [dict get $corners $corner], run $run\";"]
 foreach {old new} $edits {
     if {[string first $old $text] < 0} {
         error "handoff: '$old' is not in the model of $corner"
@@ -60,7 +67,7 @@ if {[regsub {(\n    )area : [0-9.]+;} $text "\\1area : $outline;\\1cell_leakage_
 }
 
 set notes [list \
-    "Timing model of $design in the func mode at [dict get $corners $corner]," \
+    "Timing model of $view in the func mode at [dict get $corners $corner]," \
     "[format %g $voltage] V and [format %g $temperature] C, from the routed layout of run $run" \
     "with its extracted parasitics and propagated clocks." \
     "" \
@@ -77,6 +84,6 @@ set notes [list \
 set comment "/*\n[join [lmap line $notes {string trimright " * $line"}] \n]\n */\n"
 regsub {\nlibrary \(} $text "\n$comment&" text
 
-set handle [open $handoff/$design.$corner.lib w]
+set handle [open $handoff/$view.$corner.lib w]
 puts -nonewline $handle $text
 close $handle

@@ -9,8 +9,15 @@ set corner [dict keys $lib_corners]
 if {[llength $corner] != 1} {
     error "handoff: load one corner with FLOW_CORNER, not $corner"
 }
-set handoff build/handoff
 set run     $::env(HANDOFF_RUN)
+set handoff build/handoff
+set view    $design
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff $::env(HANDOFF_DIR)
+}
+if {[info exists ::env(HANDOFF_VIEW)]} {
+    set view $::env(HANDOFF_VIEW)
+}
 file mkdir $handoff/work
 
 read_db $build_dir/final/$design.odb
@@ -183,7 +190,7 @@ foreach {name mode title} {
     shift     shift "Scan shift mode"
 } {
     set text [standalone_sdc constraints/$name.sdc [dict get $arrivals $mode]]
-    write_file $handoff/$design.$name.$corner.sdc "$title at $process, for integration" constraints/$name.sdc $text
+    write_file $handoff/$view.$name.$corner.sdc "$title at $process, for integration" constraints/$name.sdc $text
 
     # The timing view and its model check read the functional constraints
     # without input drivers, whose delay would otherwise count into every

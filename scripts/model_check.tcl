@@ -4,10 +4,11 @@
 # Timing models and abstract against the routed block
 # ==============================================================
 
-# MODEL_LAYOUT="LAYOUT COMMAND" [MODEL_MODE=func_1066] tclsh scripts/model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT
+# MODEL_LAYOUT="LAYOUT COMMAND" [MODEL_MODE=func_1066] [MODEL_VIEW=NAME] tclsh scripts/model_check.tcl HANDOFF SLOW_LIB FAST_LIB OUTPUT
 #
 # MODEL_MODE names the functional constraints of the speed grade: func
-# (1,200 MHz, the default) or func_1066.
+# (1,200 MHz, the default) or func_1066. MODEL_VIEW is the name of the
+# views, anchovy_wlb (the default) or anchovy_wlb_log6.
 
 proc cannot_run {reason} {
     puts "FAIL model_check: $reason"
@@ -22,14 +23,19 @@ if {![info exists ::env(MODEL_LAYOUT)]} {
     cannot_run "MODEL_LAYOUT names no layout tool"
 }
 set design  anchovy_wlb
+set view    $design
 set mode    func
+if {[info exists ::env(MODEL_VIEW)]} {
+    set view $::env(MODEL_VIEW)
+}
 if {[info exists ::env(MODEL_MODE)]} {
     set mode $::env(MODEL_MODE)
 }
 set libs    [dict create slow $slow_lib fast $fast_lib]
-set lef     $handoff/$design.lef
-set netlist $handoff/$design.v
-foreach file [list $lef $netlist $slow_lib $fast_lib] {
+set lef     $handoff/$view.lef
+set netlist $handoff/$view.v
+set spefs   [dict create slow $handoff/$view.slow.spef fast $handoff/$view.fast.spef]
+foreach file [list $lef $netlist $slow_lib $fast_lib {*}[dict values $spefs]] {
     if {![file readable $file]} {
         cannot_run "$file is missing"
     }
@@ -41,20 +47,52 @@ set limit_ps  5.0
 set limit_pct 1.0
 
 # --------------------------------------------------------------
+# Names
+# --------------------------------------------------------------
+
+proc head_of {file size} {
+    set handle [open $file r]
+    set text [read $handle $size]
+    close $handle
+    return $text
+}
+
+# Every view must carry the view's name, so that a top can hold both
+# blocks in one library.
+set expected [list $lef "MACRO $view\n" $lef "FOREIGN $view " $netlist "module $view ("]
+dict for {corner lib} $libs {
+    lappend expected $lib "library (${view}_$corner)" $lib "cell (\"$view\")"
+}
+dict for {corner spef} $spefs {
+    lappend expected $spef "*DESIGN \"$view\"\n"
+}
+set findings {}
+foreach {file name} $expected {
+    set size [expr {[file extension $file] eq ".spef" ? 1000 : 10000000}]
+    if {[string first $name [head_of $file $size]] < 0} {
+        lappend findings "name $file: no [string trim $name]"
+    }
+}
+if {[llength $findings]} {
+    puts [join $findings \n]
+    puts "FAIL model_check [llength $findings] of [expr {[llength $expected] / 2}] view names differ from $view"
+    exit 1
+}
+
+# --------------------------------------------------------------
 # Wrapper
 # --------------------------------------------------------------
 
 # The wrapper has the block's ports and one instance of it, so that the
-# model is timed at the top as the chip will time it.
-set handle [open $netlist r]
-set text [read $handle 200000]
-close $handle
-set start [string first "module $design (" $text]
+# model is timed at the top as the chip will time it. The timing session
+# links it by the database's name whatever the view's name.
+set text [head_of $netlist 200000]
+set start [string first "module $view (" $text]
 set end   [string first ");" $text $start]
 if {$start < 0 || $end < 0} {
-    cannot_run "$netlist has no module $design"
+    cannot_run "$netlist has no module $view"
 }
-set ports [lmap name [split [string range $text [expr {$start + [string length "module $design ("]}] [expr {$end - 1}]] ,] {
+set ports [lmap name [split [string range $text [expr {$start + [string length "module $view ("]}] [expr {$end - 1}]] ,] {
     string trim $name
 }]
 set declared {}
@@ -72,7 +110,7 @@ set wrapper $output/wrapper.v
 set handle [open $wrapper w]
 puts $handle "module ${design}_wrapper ([join $ports {, }]);"
 puts $handle [join $declared \n]
-puts $handle "  $design u_block ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
+puts $handle "  $view u_block ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
 puts $handle "endmodule"
 close $handle
 
@@ -116,7 +154,7 @@ proc figures {file} {
 
 set rows {}
 dict for {corner lib} $libs {
-    session block $corner [list MODEL_SPEF=$handoff/$design.$corner.spef]
+    session block $corner [list MODEL_SPEF=[dict get $spefs $corner]]
     session model $corner [list MODEL_LEF=$lef MODEL_LIB=$lib MODEL_WRAPPER=$wrapper \
                                MODEL_PORTS=$output/block_$corner.txt]
     set block [figures $output/block_$corner.txt]
