@@ -145,7 +145,16 @@ model-check-fails: handoff
 # Integration notes
 # --------------------------------------------------------------
 
-# Rewrites the generated tables of doc/integration.rst from the views,
-# the model check and the last sign-off report under build/.
+# Rewrites the generated tables of each design's integration notes from
+# the views, the model check and the sign-off. The eight-bank block's
+# notes take the last sign-off report under build/. The derivative's
+# datasheet takes both grades of the sign-off in INTEGRATION_SIGNOFF and
+# its 1,200 MHz twin.
+INTEGRATION_DOC      := doc/integration$(VARIANT).rst
+INTEGRATION_SIGNOFF  ?= $(if $(VARIANT),$(SIGNOFF))
+INTEGRATION_ENV      := HANDOFF_VIEW=$(VIEW) HANDOFF_DEF=$(HANDOFF_FINAL)/$(DESIGN).def \
+                        HANDOFF_CHAINS=$(HANDOFF_BUILD)/place/reports/scan_chains.txt \
+                        $(if $(INTEGRATION_SIGNOFF),INTEGRATION_SIGNOFF=$(INTEGRATION_SIGNOFF))
+
 integration-tables: handoff
-	HANDOFF_DEF=$(HANDOFF_FINAL)/$(DESIGN).def tclsh scripts/integration_tables.tcl $(HANDOFF) $(MODEL_CHECK)/model_check.txt doc/integration.rst
+	$(INTEGRATION_ENV) tclsh scripts/integration_tables.tcl $(HANDOFF) $(MODEL_CHECK)/model_check.txt $(INTEGRATION_DOC)
