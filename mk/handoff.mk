@@ -6,7 +6,7 @@
 # The layout run that each design's views are labelled with, as
 # runs/runs.rst numbers it. Set it for every new routed database.
 HANDOFF_RUN_anchovy_wlb      := 33
-HANDOFF_RUN_anchovy_wlb_log6 := 35
+HANDOFF_RUN_anchovy_wlb_log6 := 37
 HANDOFF_RUN ?= $(HANDOFF_RUN_$(CONFIG))
 
 # Each design's views carry a name of their own, so that both blocks can

@@ -59,3 +59,18 @@ anchovy_wlb_2_1_1200,setup_slack_ns,0.01428
 anchovy_wlb_2_1_1200,synth_cells,42256
 anchovy_wlb_2_1_1200,timed_endpoints,46671
 anchovy_wlb_2_1_1200,wire_length_um,961757
+anchovy_wlb_log6_1200,bench_beat_to_flit_cycles,5
+anchovy_wlb_log6_1200,bench_cycles_per_beat,2
+anchovy_wlb_log6_1200,cell_area_um2,7285.48
+anchovy_wlb_log6_1200,core_area_um2,45891.1
+anchovy_wlb_log6_1200,die_area_um2,47812.2
+anchovy_wlb_log6_1200,excepted_endpoints,746
+anchovy_wlb_log6_1200,exceptions,18
+anchovy_wlb_log6_1200,hold_slack_ns,0.010387
+anchovy_wlb_log6_1200,max_delays_ns,10.833
+anchovy_wlb_log6_1200,period_ns,0.833
+anchovy_wlb_log6_1200,power_mw,107.239
+anchovy_wlb_log6_1200,setup_slack_ns,0.022218
+anchovy_wlb_log6_1200,synth_cells,39989
+anchovy_wlb_log6_1200,timed_endpoints,45517
+anchovy_wlb_log6_1200,wire_length_um,733070
