@@ -408,10 +408,19 @@ if {![file readable $layout]} {
 }
 set digest [lindex [exec sha256sum $layout] 0]
 
-# A report judged this layout when its design's final DEF has the DEF's
-# checksum, whatever folder the views were written from.
+# A report judged this layout when a final DEF among its inputs has the
+# DEF's checksum, whatever folder the views were written from, and its
+# die is the outline of the views. The derivative's sign-off also reads
+# the eight-bank block's final DEF for its frozen slot, so the checksum
+# alone does not tell the designs apart.
 proc judged {content} {
-    if {![dict exists $content inputs]} {
+    foreach key {inputs {figures die_width_um} {figures die_height_um}} {
+        if {![dict exists $content {*}$key]} {
+            return 0
+        }
+    }
+    if {abs([dict get $content figures die_width_um] - $::width) > 0.0005 ||
+        abs([dict get $content figures die_height_um] - $::height) > 0.0005} {
         return 0
     }
     dict for {file value} [dict get $content inputs] {
@@ -549,13 +558,16 @@ if {!$datasheet} {
             if {![judged $content]} {
                 lappend notes "The sign-off report of the $grade grade ($report) judged another layout, so its figures are not yet measured on $run."
             } else {
+                if {![dict exists $content verdict]} {
+                    fail "$report gives no verdict"
+                }
                 set period [dict get $content figures period_ns]
                 if {round(1000.0 / $period) != $megahertz} {
                     fail "$report signs off a period of $period ns, not the $grade grade"
                 }
                 lassign [measured $report $content] values conditions
                 lassign $conditions workload mode corner
-                lappend runs "The $grade figures come from the run $workload of the testbench, mode $mode, corner $corner."
+                lappend runs "The $grade figures come from the run $workload of the testbench, mode $mode, corner $corner, in a sign-off whose verdict was [dict get $content verdict]."
             }
         }
         lappend columns $values
