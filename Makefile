@@ -158,10 +158,9 @@ SIGNOFF_THREADS ?= 7
 RELEASE_3_0_SUMS := release/3.0.md5
 DERIVATIVE       := anchovy_wlb_log6
 
-# The derivative's first release also records its figures into
-# runs/signoff.csv, since no earlier sign-off of its layout holds them;
-# a later release compares with them.
-DERIVATIVE_OPTIONS ?= --release --record
+# The sign-off refuses --record beside --release, so a derivative's
+# layout that moves its figures is recorded in a run of its own first.
+DERIVATIVE_OPTIONS ?= --release
 
 signoff:
 	@mkdir -p build/release
