@@ -193,28 +193,29 @@ are estimates to that extent. The SoC's budget for the derivative is
 
 .. generated table: grades
 
-The sign-off report of the 1,200 MHz grade
-(build/signoff/anchovy_wlb_log6_1200/report.json) does not exist yet, so
-its figures are not yet measured. The sign-off report of the 1,066 MHz
-grade (build/signoff/anchovy_wlb_log6/report.json) does not exist yet,
-so its figures are not yet measured. The leakage at SS and FF is that of
-the timing models and is the same at both grades. The figures are given
-in the table below.
+Power and drop come from the sign-off checks power and ir on the layout
+of run 35. The 1,200 MHz figures come from the run
+test=workload,seed=1,period_ns=0.833 of the testbench, mode func, corner
+TT, in a sign-off whose verdict was FAIL. The sign-off report of the
+1,066 MHz grade (build/signoff/anchovy_wlb_log6/report.json) does not
+exist yet, so its figures are not yet measured. The leakage at SS and FF
+is that of the timing models and is the same at both grades. The figures
+are given in the table below.
 
-==================  ================  ================
-Figure              1,200 MHz         1,066 MHz
-==================  ================  ================
-Power, VDD and VSS  not yet measured  not yet measured
-SRAM share          not yet measured  not yet measured
-Registers           not yet measured  not yet measured
-Clock network       not yet measured  not yet measured
-Other logic         not yet measured  not yet measured
-Leakage, TT         not yet measured  not yet measured
-Static drop, VDD    not yet measured  not yet measured
-Static drop, VSS    not yet measured  not yet measured
-Leakage, SS         1.28 mW           1.28 mW
-Leakage, FF         0.93 mW           0.93 mW
-==================  ================  ================
+==================  ============================  ================
+Figure              1,200 MHz                     1,066 MHz
+==================  ============================  ================
+Power, VDD and VSS  107.2 mW, 153.2 mA at 0.70 V  not yet measured
+SRAM share          75.3 mW, 70%                  not yet measured
+Registers           14.69 mW                      not yet measured
+Clock network       6.43 mW                       not yet measured
+Other logic         10.84 mW                      not yet measured
+Leakage, TT         0.95 mW                       not yet measured
+Static drop, VDD    1.95%, 13.6 mV                not yet measured
+Static drop, VSS    1.84%, 12.9 mV                not yet measured
+Leakage, SS         1.28 mW                       1.28 mW
+Leakage, FF         0.93 mW                       0.93 mW
+==================  ============================  ================
 
 .. end of generated table
 
