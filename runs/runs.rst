@@ -107,6 +107,29 @@ the recovery on the same route, passed every check and goal in both
 configurations (leakage 1.2283 mW), and release 3.0 is signed off on
 it.
 
+Run 34 signed off release 3.0's database again with ``--record``. The
+runs of release 4.0's six-bank derivative are listed in the table below
+in the same way. Run 35's trials stopped in routing (its third trial's
+figures are given), and runs 36 to 38 are one layout, whose final DEF
+run 37 rebuilt from a clean checkout with the same checksum. Slacks
+are the flow's own for runs 35 and 36 and the sign-off's at 1,200 MHz
+for run 38.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+34   Record sign-off   +14.0    0      +4.0    --        0    31,678  54,627
+35   Detailed route    0        0      --      169       2    --      --
+36   Sign-off, part    +24.8    0      +12.3   0         0    25,738  --
+37   Release, part     --       --     --      0         --   25,738  --
+38   RUN38ROW
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Run 36's sign-off was stopped after its bench, built for eight banks,
+had failed at six; run 37, the release run from a clean checkout, built
+both designs, the views and every own check, and its sign-offs were
+refused because ``--record`` may not stand beside ``--release``.
+
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
 and 23 failed only the record item, which asks for the figures of a new
@@ -181,6 +204,15 @@ The runs that decided something are recorded as follows:
   checkout, failed on the leakage goal.
 - ``33_release_3_0.rst``: the second leakage recovery and the release
   3.0 run from a clean checkout, SIGNOFF PASS.
+- ``34_record_3_0_database.rst``: the record sign-off of release 3.0's
+  database.
+- ``35_derivative_trials.rst``: the derivative's first layouts: the bank
+  row's orientation, bank gates on top of their branches and router
+  markers.
+- ``36_derivative_layout.rst``: the derivative's layout and its first,
+  stopped sign-off.
+- ``37_38_release_4_0.rst``: the release run of 4.0 from a clean
+  checkout, the derivative's record and the release sign-offs.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
