@@ -3,9 +3,9 @@
 .. First layouts of the six-bank derivative
 .. ==============================================================
 
-==============================================
+================================================
 Run 35: first layouts of the six-bank derivative
-==============================================
+================================================
 
 1 Run
 =====
