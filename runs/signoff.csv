@@ -59,6 +59,21 @@ anchovy_wlb_2_1_1200,setup_slack_ns,0.01428
 anchovy_wlb_2_1_1200,synth_cells,42256
 anchovy_wlb_2_1_1200,timed_endpoints,46671
 anchovy_wlb_2_1_1200,wire_length_um,961757
+anchovy_wlb_log6,bench_beat_to_flit_cycles,5
+anchovy_wlb_log6,bench_cycles_per_beat,2
+anchovy_wlb_log6,cell_area_um2,7285.48
+anchovy_wlb_log6,core_area_um2,45891.1
+anchovy_wlb_log6,die_area_um2,47812.2
+anchovy_wlb_log6,excepted_endpoints,746
+anchovy_wlb_log6,exceptions,18
+anchovy_wlb_log6,hold_slack_ns,0.010387
+anchovy_wlb_log6,max_delays_ns,10.938
+anchovy_wlb_log6,period_ns,0.938
+anchovy_wlb_log6,power_mw,94.9255
+anchovy_wlb_log6,setup_slack_ns,0.070718
+anchovy_wlb_log6,synth_cells,39989
+anchovy_wlb_log6,timed_endpoints,45517
+anchovy_wlb_log6,wire_length_um,733070
 anchovy_wlb_log6_1200,bench_beat_to_flit_cycles,5
 anchovy_wlb_log6_1200,bench_cycles_per_beat,2
 anchovy_wlb_log6_1200,cell_area_um2,7285.48
