@@ -48,7 +48,7 @@ plan, section 15.1).
 
 .. generated table: outline
 
-The outline of run 35 is given in the table below.
+The outline of run 37 is given in the table below.
 
 =============  ==========================
 Item           Value
@@ -80,7 +80,7 @@ and the scan pins at the west end of the south edge.
 
 .. generated table: pins
 
-The pins of run 35 are listed by edge in the table below, south or west
+The pins of run 37 are listed by edge in the table below, south or west
 first along each edge. Positions are pin centres in um from the lower
 left corner of the outline, along the edge, and the pitch is the least
 distance between neighbouring pins of the interface.
@@ -128,7 +128,7 @@ where its mesh runs on M8 at the block.
 
 .. generated table: supply
 
-The supply pins of run 35 are the straps in the table below. Widths,
+The supply pins of run 37 are the straps in the table below. Widths,
 pitches and the positions of the first and last strap, at its lower or
 left edge, are in um.
 
@@ -163,7 +163,7 @@ block's figure, the larger.
 
 .. generated table: model
 
-The model check of run 35 compared 124 figures with the constraints of
+The model check of run 37 compared 124 figures with the constraints of
 the 1,200 MHz grade and found 0 misses, and 124 figures with those of
 the 1,066 MHz grade and found 0 misses. The largest differences, model
 less block, are given in ps in the table below.
@@ -194,28 +194,28 @@ are estimates to that extent. The SoC's budget for the derivative is
 .. generated table: grades
 
 Power and drop come from the sign-off checks power and ir on the layout
-of run 35. The 1,200 MHz figures come from the run
+of run 37. The 1,200 MHz figures come from the run
 test=workload,seed=1,period_ns=0.833 of the testbench, mode func, corner
-TT, in a sign-off whose verdict was FAIL. The sign-off report of the
-1,066 MHz grade (build/signoff/anchovy_wlb_log6/report.json) does not
-exist yet, so its figures are not yet measured. The leakage at SS and FF
-is that of the timing models and is the same at both grades. The figures
+TT, in a sign-off whose verdict was PASS. The 1,066 MHz figures come
+from the run test=workload,seed=1 of the testbench, mode func, corner
+TT, in a sign-off whose verdict was PASS. The leakage at SS and FF is
+that of the timing models and is the same at both grades. The figures
 are given in the table below.
 
-==================  ============================  ================
+==================  ============================  ===========================
 Figure              1,200 MHz                     1,066 MHz
-==================  ============================  ================
-Power, VDD and VSS  107.2 mW, 153.2 mA at 0.70 V  not yet measured
-SRAM share          75.3 mW, 70%                  not yet measured
-Registers           14.69 mW                      not yet measured
-Clock network       6.43 mW                       not yet measured
-Other logic         10.84 mW                      not yet measured
-Leakage, TT         0.95 mW                       not yet measured
-Static drop, VDD    1.95%, 13.6 mV                not yet measured
-Static drop, VSS    1.84%, 12.9 mV                not yet measured
+==================  ============================  ===========================
+Power, VDD and VSS  107.2 mW, 153.2 mA at 0.70 V  94.9 mW, 135.6 mA at 0.70 V
+SRAM share          75.3 mW, 70%                  66.5 mW, 70%
+Registers           14.69 mW                      13.05 mW
+Clock network       6.43 mW                       5.72 mW
+Other logic         10.84 mW                      9.62 mW
+Leakage, TT         0.95 mW                       0.95 mW
+Static drop, VDD    1.95%, 13.6 mV                1.71%, 12.0 mV
+Static drop, VSS    1.84%, 12.9 mV                1.62%, 11.3 mV
 Leakage, SS         1.28 mW                       1.28 mW
 Leakage, FF         0.93 mW                       0.93 mW
-==================  ============================  ================
+==================  ============================  ===========================
 
 .. end of generated table
 
@@ -237,7 +237,7 @@ the RTL's block name, which its trunk report names.
 
 .. generated table: views
 
-The views of run 35 are written by ``make handoff`` into
+The views of run 37 are written by ``make handoff`` into
 ``build/handoff_log6`` and are listed in the table below with the names
 that they carry.
 

@@ -44,3 +44,52 @@ were as follows:
 The Makefile now signs off the derivative with ``--release`` alone
 (commit 316df6f), and the derivative's figures are recorded in a run of
 their own on run 37's build.
+
+2 Record of the derivative
+==========================
+
+The derivative's figures were recorded on run 37's build with
+``--record`` and ``--only design,bench,size,placement,routing,power,
+slack,exceptions,constrained``, both configurations side by side on 7
+threads (about 45 minutes). All nine checks passed in both, and the
+15 figures of each configuration were committed (commit 4afe402).
+
+3 Run 38
+========
+
+Run 38 is ``make signoff`` started at commit 3510787 in run 37's clone
+and build folder, with an empty HOME and neither ``FLOW_HOME`` nor
+``PDK_ROOT`` set; the record was committed in that checkout while its
+sign-offs ran. Every layout stage was up to date. It took 91 minutes
+and exited 0. The eight-bank RTL was proved equivalent to release 3.0's
+again, the eight-bank final DEF matched release 3.0's checksum, and the
+derivative's views passed the model check at both grades. Both
+sign-offs of the derivative passed with the release bars::
+
+    SIGNOFF PASS anchovy_wlb_log6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS anchovy_wlb_log6_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The trunk report, the own checks, the link gate check (12 runs at each
+bank count) and the final netlist's equivalence passed for both
+designs. The figures are given in the table below.
+
+==============================  ===========  ===========
+Figure                          1,200 MHz    1,066 MHz
+==============================  ===========  ===========
+Setup, worst (ps)               +22.2        +70.7
+Hold, worst (ps)                +10.4        +10.4
+Static drop, VDD and VSS        1.95, 1.84%  1.71, 1.62%
+``power_mw``                    107.24       94.93
+``macro_power_mw``              75.28        66.53
+``sequential_power_mw``         14.69        13.05
+``clock_power_mw``              6.43         5.72
+``combinational_power_mw``      10.84        9.62
+``leakage_power_mw``            0.9518       0.9518
+``cell_area_um2``               7,285.5      7,285.5
+Mutants, all and control        28 of 30,    28 of 30,
+                                18 of 20     18 of 20
+Lines and branches covered      98.8, 98.9%  98.6, 98.6%
+==============================  ===========  ===========
+
+The layout is run 36's (final DEF 77ba3a4fa10ab8d812850fe86cc56e1a),
+shown in that run's record.

@@ -122,14 +122,14 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 35   Detailed route    0        0      --      169       2    --      --
 36   Sign-off, part    +24.8    0      +12.3   0         0    25,738  --
 37   Release, part     --       --     --      0         --   25,738  --
-38   Release sign-off  --       --     --      0         --   25,738  --
+38   Release sign-off  +22.2    0      +10.4   0         0    25,738  50,848
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Run 36's sign-off was stopped after its bench, built for eight banks,
 had failed at six; run 37, the release run from a clean checkout, built
 both designs, the views and every own check, and its sign-offs were
 refused because ``--record`` may not stand beside ``--release``. Run
-38's figures are given in its record once its sign-offs end.
+38, after the derivative's record, passed both release sign-offs.
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
