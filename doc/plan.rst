@@ -1432,3 +1432,205 @@ Figure                      1,200 MHz  1,066 MHz
 ``cell_area_um2``           7,559.9    7,559.9
 ``leakage_power_mw``        0.9705     0.9705
 ==========================  =========  =========
+
+16 Area recovery of release 5.0
+===============================
+
+Release 5.0 keeps the slots of release 4.0 for both designs: outline,
+pins and pin order stay, and each configuration's ``[frozen]`` start
+is the same design's final DEF of release 4.0. The function, the RTL,
+the bench and the model do not change. Standard-cell area comes down by
+at least 5% in both designs without spending timing margin, power or
+leakage. The area freed goes to later ECOs and to routing, and the
+cells removed take their switching and leakage with them. One flow
+serves both designs, and the method that it kept by bank count so that
+release 3.0's DEF was rebuilt goes: both designs take the method of
+this section. Release 4.0 stays rebuildable from its commit
+(``make release-4.0``).
+
+16.1 Where the area goes
+------------------------
+
+The area of release 4.0 by stage is given in the table below, counted
+on each stage's DEF of the release run with the cell sizes of the kit's
+LEF; macros, fill, decap and tap cells are left out (run 39). The
+final figures equal the sign-off's ``cell_area_um2``.
+
+========================================  ===========  ===========
+Stage (um2)                               Eight banks  Six banks
+========================================  ===========  ===========
+Synthesis                                 5,583.1      5,566.0
+Scan flops (swap to SDFH)                 +764.6       +755.9
+Port buffers, spare cells, scan gates     +101.0       +98.6
+Timing-driven placement and its repair    +731.1       +471.8
+Clock tree, gates, pads and hold          +214.6       +260.4
+Route stage repair and hold               +165.5       +132.8
+ECO (threshold swaps only)                0.0          0.0
+Final                                     7,559.9      7,285.5
+========================================  ===========  ===========
+
+The final netlists hold the classes of the next table.
+
+========================================  ==================  ==================
+Class                                     Eight banks         Six banks
+========================================  ==================  ==================
+Flops (10,281 and 10,252)                 3,772.5             3,774.0
+Logic of synthesis, resized               2,615.2             2,614.9
+Repair buffers and inverters (rebuffer)   9,606 cells, 626.2  6,251 cells, 431.7
+Hold buffers (hold)                       2,604 cells, 212.2  2,506 cells, 203.2
+Clock tree buffers, gates and pads        162.9               122.3
+Slew and load repair buffers              67.6                38.5
+Port buffers                              59.0                59.0
+Spare cells                               39.2                36.7
+Scan gates                                5.1                 5.1
+========================================  ==================  ==================
+
+The hold cells are counted as the instances named ``hold*`` in the
+final DEF, which is where the repair inserts them. The eight-bank block
+took 2 at placement, 66 and 1,057 at the clock stage and 41 and 1,438
+at the route stage. The derivative took 5, then 78 and 1,193, then 33,
+14 and 1,183, which gives 2,506. The README of release 4.0 gave 1,803
+for the derivative, a figure that no count of the final DEF repeats.
+
+16.2 Causes
+-----------
+
+**Scan swap.** SDFHx1 is 0.0729 um2 larger than DFFHQNx1, which gives
+the 765 um2 of the swap. Every register is on a chain, so this share
+stays.
+
+**Placement.** Timing-driven placement adds 683 um2 (11.8%), which its
+own log puts on slew, load and fanout repair during placement, and the
+repair that follows starts from -405 ps at ``u_compare.r_equal``. That
+path runs through an INVxp67 and a NAND2xp5 that drive the syndrome's
+fanout over the compare region's width (162 and 199 ps), so the first
+sizing pass alone takes it to -104 ps. Synthesis itself estimates the
+block at -7 ps with its clock trees, so the netlist is near timing and
+the miss comes from undersized drivers of long nets. The repair then
+removes 2,284 buffers, inserts 2,208 and resizes 41,518 cells (11,034
+up, 26,561 threshold swaps). A trial at a lower price of area per
+period in timing-driven placement left its added area unchanged (run
+40), since that area is electrical repair, not timing. Synthesis at
+high effort gave 32 um2 less (5,551.1 um2) and the same start at
+placement (-413 ps, run 40).
+
+**Hold.** One margin of 15 ps applies to every endpoint at the clock
+stage and again at the route stage. It was set in run 22 for the west
+data inputs alone. The route stage's last repair starts at a worst hold
+of +1.9 ps with 25 endpoints under the margin and inserts 1,438 buffers
+and resizes 430 cells to lift them all to 15 ps. The endpoints behind
+hold cells in the eight-bank block are 723 register data pins, 138
+scan inputs, 241 macro input pins and about 480 gate inputs. In the
+shift mode the receive FIFO's slot registers (CLK_LRX) launch into the
+core's read registers about 47 ps earlier at FF than those capture
+(``u_rx_fifo.g_slot[5]`` at 251.8 ps against ``u_rx_fifo.out_data_q``
+at 298.7 ps), because SCAN_CLK is balanced on the mean latency of each
+domain and the slot gates lie early in CLK_LRX. The receive FIFO alone
+holds 331 of the padded data pins.
+
+**Views.** The difference between the flow's views and the sign-off's
+hold slack was measured on release 4.0's final layout at FF, over the
+endpoints within 25 ps in the flow's view (``scripts/hold_views.tcl``
+and ``scripts/hold_view_diff.py``, run 39). A positive figure is a view
+that reads better than the sign-off.
+
+==================  ============  ============  ===============
+Class               Placement     Global        Extracted (ECO)
+                    max / p99     max / p99     max / p99
+==================  ============  ============  ===============
+Scan input          15.0 / 3.0    9.0 / 3.3     8.4 / 1.8
+Register data       0.5 / 0.5     1.4 / 1.4     1.0 / 1.0
+Macro input         11.3 / 11.3   5.7 / 5.7     3.9 / 3.9
+West data input     4.9 / 3.8     -0.9 / -3.7   5.1 / 4.4
+Other input port    14.1 / -2.4   3.8 / 3.8     4.4 / 4.4
+==================  ============  ============  ===============
+
+The same layout timed by the flow on the sign-off's own parasitics
+still read scan inputs up to 7.9 ps better, so the difference lies in
+the timing of the two tools as well as in the extraction.
+
+**Clock tree.** The 143 um2 of tree buffers serve 10,281 registers at
+the insertion, skew and window of sections 14.3 and 15.5 and stay.
+
+16.3 Changes
+------------
+
+The changes below are made in the order of their expected gain. Each is
+judged on the eight-bank block at placement or global route before the
+full layout of both designs.
+
+========  ==========================================  ==================
+ID        Change                                      Expected gain
+========  ==========================================  ==================
+A1        Hold margin by class, from the views        1,500 to 2,000
+                                                      hold cells, 120 to
+                                                      160 um2
+A2        SCAN_CLK balanced on the receive path       300 hold cells
+A3        Scan chains stitched again by leaf          100 hold cells
+A4        SRAM clock lead for every macro             200 held pins
+A5        Area recovery after routing                 150 to 250 um2
+A6        Synthesis at high effort                    30 um2
+========  ==========================================  ==================
+
+**A1.** The clock stage repairs hold only where it fails (margin 0),
+since its placement view reads scan and macro inputs up to 15 and 11
+ps better than the sign-off. The route stage repairs on global routes
+to a margin by class: the goal of 4 ps at the sign-off plus the p99
+difference of the class, rounded up, which gives 8 ps for scan inputs,
+register data and input ports, and 10 ps for macro inputs. West data
+inputs read worse on global routes than at the sign-off and take the
+base margin. The class margins are set as a base margin for the
+repair with the added margins of the classes as hold uncertainty on
+the macros' clock pins, removed again once the repair ends. The ECO
+stage repairs on extracted wires every endpoint under 6 ps, the goal
+and the p99 difference of 1.8 ps, rounded up.
+
+**A2.** The SCAN_CLK branch of CLK_LRX is padded until the mean shift
+latency of the receive FIFO's slot registers meets that of the core
+registers that read them, instead of the mean of all core registers.
+In the functional mode the two clocks are asynchronous, so the pads
+change only the shift mode. The paths from the core into CLK_LRX in
+shift are the read pointer's synchronizer and nothing else, and they
+keep their own hold repair.
+
+**A3.** After the tree, each chain keeps its registers and its ends
+and is stitched again so that the registers of one leaf buffer follow
+each other, the leaves in the order of their first register on the
+chain. A hop then stays within a leaf, where the clock skew is a few
+ps, except at the change of leaf.
+
+**A4.** Both designs hang each bank's gate on its regional gate's
+output, as the derivative did in release 4.0. The hold buffer's macro
+keeps its branch. Hold at macro inputs is repaired with the macro
+class's margin of 10 ps rather than 15.
+
+**A5.** The ECO stage sizes down and takes out buffers on paths with
+slack before its hold repair and route, held to the view margins of
+section 15 (setup 5.5 ps, hold 5.0 ps) against its own worst slacks,
+and undoes a pass that breaks them. The leakage recovery follows as
+in release 4.0.
+
+**A6.** Synthesis runs at high effort, which its own estimate puts at
+109 ps faster at the layout's clock and 32 um2 smaller. Both netlists
+are proved equal to the RTL as before.
+
+16.4 Goals
+----------
+
+The goals of release 5.0 are listed in the table below. Power and
+leakage are those of release 4.0 in the same workload and settings,
+and the hold cells and held macro pins are counted by the project's
+script on the final DEF (``make cell-counts``).
+
+==========================  ==================  ==================
+Figure                      Eight banks         Six banks
+==========================  ==================  ==================
+``cell_area_um2``           7,180.0             6,920.0
+``power_mw`` 1,200 MHz      130.53              107.24
+``power_mw`` 1,066 MHz      115.53              94.93
+``leakage_power_mw``        1.2283              0.9518
+Setup at 1,200 MHz          at least +10 ps     at least +10 ps
+Hold                        at least +4.0 ps    at least +4.0 ps
+Hold cells                  1,302               1,253
+Macro pins behind hold      30                  30
+==========================  ==================  ==================
