@@ -64,7 +64,7 @@ SETTINGS_synth := LOG_BANKS=$(LOG_BANKS)
 $(FLOW)/synth.inputs:     $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 $(FLOW)/floorplan.inputs: $(NETLIST) $(FLOW_TCL) flow/floorplan.tcl $(SDC_FILES)
 $(FLOW)/place.inputs:     $(FLOORPLAN) $(FLOW_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES)
-$(FLOW)/clock.inputs:     $(PLACED) $(FLOW_TCL) flow/clock.tcl scripts/balance_clock.tcl $(SDC_FILES)
+$(FLOW)/clock.inputs:     $(PLACED) $(FLOW_TCL) flow/clock.tcl flow/scan.tcl scripts/balance_clock.tcl $(SDC_FILES)
 $(FLOW)/route.inputs:     $(CLOCKED) $(FLOW_TCL) flow/route.tcl $(SDC_FILES)
 $(FLOW)/eco.inputs:       $(ROUTED) $(FLOW_TCL) flow/eco.tcl $(SDC_FILES)
 $(FLOW)/final.inputs:     $(PATCHED) $(FLOW_TCL) flow/final.tcl flow/stream.py $(SDC_FILES)
@@ -137,49 +137,42 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run of release 4.0. The eight-bank RTL is first proved
-# equivalent to release 3.0's. Both designs are then built at this
-# commit, one after the other, since they share the machine's cores. The
-# eight-bank block whose final DEF keeps release 3.0's checksum is
-# release 3.0's database and is not signed off again; a block that does
-# not is signed off in both configurations with the release bars, from
-# release 2.1 rebuilt for its [frozen] start. The derivative gets its
-# views and their model check at both grades and the sign-off of both
-# configurations with the release bars, side by side on 7 threads each.
-# Each design then gets the trunk report, the project's own checks, the
-# link gate check and the equivalence of its final netlist. A release
-# compares its figures with runs/signoff.csv, so a layout that moves
-# them is first signed off with SIGNOFF_OPTIONS=--record, which writes
-# that file, and the file is committed before the release run.
-# Releases 2.1 and 1.1 are rebuilt by make release-2.1 and make
-# release-defs.
+# The release run of release 5.0, from a clean checkout. The eight-bank
+# RTL is first proved equivalent to release 3.0's, and release 4.0 is
+# rebuilt from its commit with the checksums of both final DEFs, which
+# are the [frozen] starts. Both designs are then built at this commit,
+# one after the other, since they share the machine's cores and the
+# router repeats itself only on a quiet machine. Each design gets its
+# views and their model check at both grades, and the sign-off of both
+# configurations with the release bars, two at a time on 7 threads each.
+# Each design then gets the trunk report, the project's own checks, its
+# cell counts against the hold limits, the link gate check and the
+# equivalence of its final netlist. A release compares its figures with
+# runs/signoff.csv, so a layout that moves them is first signed off
+# with SIGNOFF_OPTIONS=--record, which writes that file, and the file is
+# committed before the release run. Releases 2.1 and 1.1 are rebuilt by
+# make release-2.1 and make release-defs.
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_THREADS ?= 7
-RELEASE_3_0_SUMS := release/3.0.md5
 DERIVATIVE       := anchovy_wlb_log6
-
-# The sign-off refuses --record beside --release, so a derivative's
-# layout that moves its figures is recorded in a run of its own first.
-DERIVATIVE_OPTIONS ?= --release
+DESIGNS          := $(DESIGN) $(DERIVATIVE)
 
 signoff:
 	@mkdir -p build/release
 	status=0; \
 	$(MAKE) equivalence-rtl || status=1; \
-	$(MAKE) CONFIG=$(DESIGN) final || status=1; \
-	if md5sum -c $(RELEASE_3_0_SUMS); then \
-	    echo "the eight-bank block is release 3.0's database"; \
-	else \
-	    echo "the eight-bank block differs from release 3.0 and is signed off again"; \
-	    $(MAKE) release-2.1 || status=1; \
-	    $(MAKE) CONFIG=$(DESIGN) signoff-both || status=1; \
-	fi; \
-	$(MAKE) CONFIG=$(DERIVATIVE) final || status=1; \
-	$(MAKE) CONFIG=$(DERIVATIVE) handoff model-check || status=1; \
-	$(MAKE) CONFIG=$(DERIVATIVE) signoff-both SIGNOFF_OPTIONS="$(DERIVATIVE_OPTIONS)" || status=1; \
-	for config in $(DESIGN) $(DERIVATIVE); do \
+	$(MAKE) release-4.0 || status=1; \
+	for config in $(DESIGNS); do \
+	    $(MAKE) CONFIG=$$config final || status=1; \
+	done; \
+	for config in $(DESIGNS); do \
+	    $(MAKE) CONFIG=$$config handoff model-check || status=1; \
+	    $(MAKE) CONFIG=$$config signoff-both || status=1; \
+	done; \
+	for config in $(DESIGNS); do \
 	    $(MAKE) CONFIG=$$config trunk-report || status=1; \
 	    $(MAKE) CONFIG=$$config checks CHECK_STAGE=final || status=1; \
+	    $(MAKE) CONFIG=$$config cell-counts || status=1; \
 	    $(MAKE) CONFIG=$$config check-link-gate || status=1; \
 	    $(MAKE) CONFIG=$$config equivalence-final || status=1; \
 	done; \

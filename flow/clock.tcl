@@ -4,6 +4,7 @@
 # ==============================================================
 
 source flow/setup.tcl
+source flow/scan.tcl
 source scripts/balance_clock.tcl
 
 load_stage place
@@ -645,12 +646,10 @@ if {[llength $slot_gates]} {
 }
 
 # Every aim is taken before any pin moves, since a moved pin loads the
-# branch above it. In the derivative's single bank row, each macro gate
-# hangs on its regional gate's output, above the pads and the subtree of
-# the region's registers, since the best level of its branch left the
-# macros 20 to 40 ps behind their aim.
-set sram_gates_at_top [dict get $sram_gates_at_top_by_banks \
-    [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $bank_master]]]
+# branch above it. Each macro gate hangs on its regional gate's output,
+# above the pads and the subtree of the region's registers, since the
+# best level of its branch left the macros 20 to 40 ps behind their aim
+# (derivative, run 36).
 set aims {}
 foreach gate $local_gates {
     if {$gate in $slot_gates} continue
@@ -669,18 +668,14 @@ foreach gate $local_gates {
         error "local gate [$gate getName]: its branch starts at [$top getName], not at a gate or a clock mux"
     }
     set aim [dict get $aims $gate]
-    if {$sram_gates_at_top} {
-        set before [lindex [latency_range $leaves] 1]
-        if {[lindex $branch end] ne [$clock_pin getNet]} {
-            $clock_pin disconnect
-            $clock_pin connect [lindex $branch end]
-            estimate_parasitics -placement
-        }
-        set after  [lindex [latency_range $leaves] 1]
-        set levels [expr {[llength $branch] - 1}]
-    } else {
-        lassign [try_branch $clock_pin $leaves $aim [register_pins [lindex $branch end]]] before after levels
+    set before [lindex [latency_range $leaves] 1]
+    if {[lindex $branch end] ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $branch end]
+        estimate_parasitics -placement
     }
+    set after  [lindex [latency_range $leaves] 1]
+    set levels [expr {[llength $branch] - 1}]
     set driver [[net_driver [$clock_pin getNet]] getInst]
     lassign [location_of $driver] tap_x tap_y
     lassign [location_of $gate] gate_x gate_y
@@ -688,22 +683,33 @@ foreach gate $local_gates {
         [string map {\\ {}} [$gate getName]] $aim $before $after $levels [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
 }
 
-# A macro without a gate of its own (the hold buffer) takes the level of
-# its branch nearest the aim. On the top net its long wire made the whole
-# region 45 ps later, and a buffer beside the gate did not reach the aim.
-if {$sram_gates_at_top} {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set clock_pin [$inst findITerm clk]
-        set driver [[net_driver [$clock_pin getNet]] getInst]
-        if {[string match ICG* [[$driver getMaster] getName]]} continue
-        set branch [branch_nets [$clock_pin getNet]]
-        set guard [lsearch -all -inline -not -exact [register_pins [lindex $branch end]] $clock_pin]
-        set aim [expr {[lindex [latency_range $guard] 0] - $sram_clock_lead}]
-        lassign [try_branch $clock_pin [list $clock_pin] $aim $guard] before after levels
-        lappend local_report [format "%-48s aim %6.1f  before %6.1f  after %6.1f  levels up %d" \
-            [string map {\\ {}} [$inst getName]] $aim $before $after $levels]
-    }
+# A macro without a gate of its own (the hold buffer) gets a clock
+# buffer of its own beside its clock pin, fed from the level of its
+# branch that brings it nearest the aim. On a tree level itself the
+# macro's clock pin loaded the level and made the region's registers
+# later, so it stayed on its leaf 40 ps behind the aim (run 41).
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    set driver [[net_driver [$clock_pin getNet]] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} continue
+    set branch [branch_nets [$clock_pin getNet]]
+    set guard [lsearch -all -inline -not -exact [register_pins [lindex $branch end]] $clock_pin]
+    set aim [expr {[lindex [latency_range $guard] 0] - $sram_clock_lead}]
+    set before [lindex [latency_range [list $clock_pin]] 1]
+    lassign [center_of [$clock_pin getBBox]] px py
+    lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] {microns $value}] left right
+    set bx [expr {$px - $left < $right - $px ? $left - $macro_keepout - 1.0 : $right + $macro_keepout + 1.0}]
+    set buffer [new_buffer [[ord::get_db] findMaster $trunk_buffer] clock_macro_[llength $macro_buffers] \
+        $bx $py [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect [output_net $buffer]
+    estimate_parasitics -placement
+    lappend macro_buffers $buffer
+    lassign [try_branch [$buffer findITerm A] [list $clock_pin] $aim $guard] - after levels
+    lappend local_report [format "%-48s aim %6.1f  before %6.1f  after %6.1f  levels up %d  own buffer" \
+        [string map {\\ {}} [$inst getName]] $aim $before $after $levels]
 }
 estimate_parasitics -placement
 
@@ -867,11 +873,19 @@ dict for {clock entries} $scan_pads {
 close $handle
 
 # --------------------------------------------------------------
+# Scan chains by leaf
+# --------------------------------------------------------------
+
+lassign [stitch_by_leaves $build_dir/place/reports/scan_chains.txt $dir/reports/scan_chains.txt] chains leaves removed
+puts "stitched $chains scan chains again over $leaves leaves, $removed repeaters removed"
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
 
 # The clock structure stays where it stands through later repairs.
-set structure [concat [dict values $muxes] $trunk_cells [dict values $gates] $scan_cells]
+set structure [concat [dict values $muxes] $trunk_cells [dict values $gates] $scan_cells $macro_buffers]
 foreach inst [$block getInsts] {
     if {[string match clock_pad_* [$inst getName]] || [$inst getName] eq "clock_lrx_gate_tap"} {
         lappend structure $inst
@@ -895,7 +909,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $clock_hold_margin
 set_dont_use $hold_cells
 join_regions
 detailed_placement

@@ -170,80 +170,238 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remo
     $setup_before $hold_before [llength $removed] $electrical_before]
 
 # --------------------------------------------------------------
-# Repair
+# Area recovery
 # --------------------------------------------------------------
 
-# Only a routed database with pads to remove, a miss of setup, hold under
-# its floor or a slew or load miss is changed. Fill leaves the rows first and returns after the repair, and
-# the changed nets are routed again around the wires that stay.
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+# Placement repair sized cells up on estimated wires, and many of them
+# keep slack to spare after routing. A cell takes the next smaller cell
+# of its family and threshold voltage, with the same pins, where every
+# signal pin keeps more than area_setup_floor of setup slack, in batches
+# from the most slack down. A batch is undone and split down to
+# area_least cells when it lowers a worst slack under what it may reach,
+# leaves a pin of its cells under area_batch_floor or adds a slew or load
+# miss. Run 41 checked the worst slacks alone, and a downsized AND4 and
+# its buffer on long nets came to -61 ps after the ECO route. Registers,
+# clock cells, hold buffers and held cells keep their size. The router
+# mends the wires at the pins that moved, since routing the changed nets
+# anew in run 41 took detours that the timing of the recovery had not
+# seen.
+set area_setup_floor 30.0
+set area_batch_floor 20.0
+set area_batch       500
+set area_least       8
+set area_passes      3
 
-if {[llength $removed] || $setup_before < 0 || $hold_before < $eco_hold_floor || $electrical_before > 0} {
-    remove_fillers
-    global_route -start_incremental
-    if {$electrical_before > 0} {
-        repair_static_nets
-        read_shift_mode
+proc cell_families {} {
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive vt]} continue
+            set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+            dict lappend families [list $base $vt $pins] [list [expr {[$master getWidth]}] $master]
+        }
     }
-
-    # A removed pad's loads move to its input net, which is routed anew.
-    # The clock structure is held against repair, so the cells and nets
-    # of each edit are released for it alone.
-    foreach pad $removed {
-        set input  [[$pad findITerm A] getNet]
-        set output [[$pad findITerm Y] getNet]
-        set loads  [lmap iterm [$output getITerms] {
-            if {[$iterm getInst] ne $pad} { set iterm } else continue
-        }]
-        set held [lmap object [concat [list $input $output $pad] [lmap iterm $loads {$iterm getInst}]] {
-            if {[$object isDoNotTouch]} { set object } else continue
-        }]
-        foreach object $held {
-            $object setDoNotTouch 0
-        }
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $output
-        foreach object $held {
-            if {$object ne $pad && $object ne $output} {
-                $object setDoNotTouch 1
+    set smaller {}
+    dict for {key entries} $families {
+        set sorted [lsort -integer -index 0 $entries]
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            lassign [lindex $sorted $index] width master
+            lassign [lindex $sorted [expr {$index - 1}]] smaller_width smaller_master
+            if {$smaller_width < $width} {
+                dict set smaller [$master getName] $smaller_master
             }
         }
-        if {[$input getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input getWire]
+    }
+    return $smaller
+}
+
+proc area_candidates {smaller floor refused_name} {
+    upvar #0 $refused_name refused
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $smaller [$master getName]] || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {[string match hold* [$inst getName]] || [string match ICG* [$master getName]]} continue
+        if {[info exists refused([$inst getName])]} continue
+        set least 1e9
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+                set least -1
+                break
+            }
+            set setup [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {$setup eq ""} {
+                set least -1
+                break
+            }
+            set least [expr {min($least, $setup)}]
+        }
+        if {$least > $floor} {
+            lappend candidates [list $inst $master [dict get $smaller [$master getName]] $least]
         }
     }
-    # Without new wires the repair keeps the extracted parasitics, since
-    # hold into the SRAMs read 15 ps on global routes and 0.1 ps extracted
-    # (run 23).
-    if {[llength $removed] || $electrical_before > 0} {
-        estimate_parasitics -global_routing
-    }
+    lsort -real -decreasing -index 3 $candidates
+}
 
-    lassign [worst_slacks] setup_now hold_now
-    if {$setup_now < 0} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
-    join_regions
-    detailed_placement
-    global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $dir/reports/route_drc.rpt \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-    set violations [repair_route_violations $dir/reports/route_drc.rpt $route_repair_rounds]
-    if {$violations > 0} {
-        error "the ECO route left $violations violations"
+proc area_swap {batch smaller} {
+    foreach entry $batch {
+        lassign $entry inst master small
+        $inst swapMaster [expr {$smaller ? $small : $master}]
     }
 }
 
+# Least setup slack over the pins of a batch's cells
+proc batch_slack {batch} {
+    set least 1e9
+    foreach entry $batch {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {$slack ne ""} {
+                set least [expr {min($least, $slack)}]
+            }
+        }
+    }
+    return $least
+}
+
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+proc recover_area {setup_least hold_least} {
+    set electrical_before [electrical_misses]
+    set smaller [cell_families]
+    array set ::area_refused {}
+    set swapped {}
+    set tried 0
+    set undone 0
+    for {set pass 1} {$pass <= $::area_passes} {incr pass} {
+        set candidates [area_candidates $smaller $::area_setup_floor ::area_refused]
+        set kept_in_pass 0
+        set queue {}
+        for {set first 0} {$first < [llength $candidates]} {incr first $::area_batch} {
+            lappend queue [lrange $candidates $first [expr {$first + $::area_batch - 1}]]
+        }
+        while {[llength $queue]} {
+            set batch [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            incr tried
+            area_swap $batch 1
+            lassign [worst_slacks] setup_now hold_now
+            if {$setup_now >= $setup_least && $hold_now >= $hold_least
+                && [batch_slack $batch] >= $::area_batch_floor && [electrical_misses] <= $electrical_before} {
+                lappend swapped {*}$batch
+                incr kept_in_pass [llength $batch]
+                continue
+            }
+            area_swap $batch 0
+            incr undone
+            if {[llength $batch] > $::area_least} {
+                set half [expr {[llength $batch] / 2}]
+                set queue [linsert $queue 0 [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]]
+            } else {
+                foreach entry $batch {
+                    set ::area_refused([[lindex $entry 0] getName]) 1
+                }
+            }
+        }
+        puts [format "area recovery pass %d: %d of %d candidates sized down" $pass $kept_in_pass [llength $candidates]]
+        if {$kept_in_pass == 0} break
+    }
+    set saved 0.0
+    foreach entry $swapped {
+        lassign $entry inst master small
+        set saved [expr {$saved + ([$master getWidth] - [$small getWidth]) * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [worst_slacks] setup_now hold_now
+    puts [format "area recovery: %d cells sized down in %d batches (%d undone), %.1f um2 saved, setup %.1f ps, hold %.1f ps" \
+        [llength $swapped] $tried $undone [expr {$saved / $dbu / $dbu}] $setup_now $hold_now]
+}
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# Fill leaves the rows first and returns after the repair, and the
+# changed nets are routed again around the wires that stay. Hold is
+# repaired only under its floor.
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+# Area recovery may take the worst setup down to the goal of 10 ps at
+# the sign-off plus the view margin, and never lowers a worst slack that
+# starts under that line.
+set area_setup_line [expr {$area_setup_goal + $eco_view_setup_margin}]
+set area_hold_line  [expr {$area_hold_goal + $eco_view_hold_margin}]
+
+remove_fillers
+global_route -start_incremental
+
+# Setup under the line is repaired to it first, since the sign-off reads
+# setup up to the view margin lower than this view.
+if {$setup_before < $area_setup_line} {
+    repair_timing -setup -setup_margin $area_setup_line
+}
+lassign [worst_slacks] setup_repaired hold_repaired
+set area_setup_least [expr {min($setup_repaired, max($setup_repaired - 0.1, $area_setup_line))}]
+set area_hold_least  [expr {min($hold_repaired, max($hold_repaired - 0.1, $area_hold_line))}]
+recover_area $area_setup_least $area_hold_least
+if {$electrical_before > 0} {
+    repair_static_nets
+    read_shift_mode
+}
+
+# A removed pad's loads move to its input net, which is routed anew.
+# The clock structure is held against repair, so the cells and nets
+# of each edit are released for it alone.
+foreach pad $removed {
+    set input  [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set loads  [lmap iterm [$output getITerms] {
+        if {[$iterm getInst] ne $pad} { set iterm } else continue
+    }]
+    set held [lmap object [concat [list $input $output $pad] [lmap iterm $loads {$iterm getInst}]] {
+        if {[$object isDoNotTouch]} { set object } else continue
+    }]
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    foreach object $held {
+        if {$object ne $pad && $object ne $output} {
+            $object setDoNotTouch 1
+        }
+    }
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+}
+# Without new wires the repair keeps the extracted parasitics, since
+# hold into the SRAMs read 15 ps on global routes and 0.1 ps extracted
+# (run 23).
+if {[llength $removed] || $electrical_before > 0} {
+    estimate_parasitics -global_routing
+}
+
+lassign [worst_slacks] setup_now hold_now
+if {$setup_now < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_now < $eco_hold_floor} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+}
 # --------------------------------------------------------------
 # Leakage recovery
 # --------------------------------------------------------------
@@ -392,6 +550,18 @@ set leakage_after [leakage_total]
 puts [format "leakage recovery: %d cells from SLVT to LVT in %d batches (%d undone), %d refused, leakage %.4f to %.4f mW at the loaded corner (%.1f%%), setup %.1f ps, hold %.1f ps" \
     $swapped $tried $undone [array size vt_refused] [expr {1e3 * $leakage_before}] [expr {1e3 * $leakage_after}] \
     [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}] $setup_now $hold_now]
+
+join_regions
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $dir/reports/route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+set violations [repair_route_violations $dir/reports/route_drc.rpt $route_repair_rounds]
+if {$violations > 0} {
+    error "the ECO route left $violations violations"
+}
 
 # --------------------------------------------------------------
 # Checks and results

@@ -234,3 +234,149 @@ proc stitch_scan_chains {report} {
     close $handle
     return $chain
 }
+
+# --------------------------------------------------------------
+# Stitching by clock leaf
+# --------------------------------------------------------------
+
+# The registers of a chain in shift order, from its scan_in gate to its
+# scan_out gate. Placement repair may have put buffers or inverter pairs
+# on the hops, which are returned as well.
+proc chain_flops {chain} {
+    set block  [ord::get_db_block]
+    set net    [[[$block findInst scan_in_gate_$chain] findITerm Y] getNet]
+    set out    [$block findInst scan_out_gate_$chain]
+    set flops  {}
+    set repeaters {}
+    while {1} {
+        set front [list $net]
+        set next ""
+        set seen {}
+        while {[llength $front] && $next eq ""} {
+            set further {}
+            foreach candidate $front {
+                foreach iterm [$candidate getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI" || $inst eq $out} {
+                        set next $iterm
+                        break
+                    }
+                    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+                        && [lsearch -exact $seen $inst] < 0} {
+                        lappend seen $inst
+                        lappend further [[$inst findITerm Y] getNet]
+                    }
+                }
+                if {$next ne ""} break
+            }
+            set front $further
+        }
+        if {$next eq ""} {
+            error "scan chain $chain ends at [$net getName] without reaching scan_out_gate_$chain"
+        }
+        foreach inst $seen {
+            if {[lsearch -exact $repeaters $inst] < 0} {
+                lappend repeaters $inst
+            }
+        }
+        if {[$next getInst] eq $out} break
+        if {[llength $flops] > 100000} {
+            error "scan chain $chain does not end"
+        }
+        lappend flops [$next getInst]
+        set net [[[$next getInst] findITerm QN] getNet]
+    }
+    list $flops $repeaters
+}
+
+# Removes repeaters that drive nothing, and those behind them that are
+# left without loads in turn.
+proc remove_idle_repeaters {repeaters} {
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $repeaters {
+            if {[lsearch -exact $::removed_repeaters $inst] >= 0} continue
+            set output [[$inst findITerm Y] getNet]
+            set loads 0
+            if {$output ne "NULL"} {
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                incr loads [llength [$output getBTerms]]
+            }
+            if {$loads} continue
+            lappend ::removed_repeaters $inst
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set changed 1
+        }
+    }
+    return $removed
+}
+
+# After the clock tree, each chain keeps its registers and both ends and
+# is stitched again leaf by leaf, the leaves in falling order of their
+# mean clock arrival, so that every hop launches on the same leaf or a
+# later one than it captures on. Hops then need no hold cells for clock
+# skew, at the cost of longer scan wires, which shift timing can afford.
+proc stitch_by_leaves {placed_report report} {
+    set block [ord::get_db_block]
+    set clocks {}
+    set handle [open $placed_report r]
+    foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+        dict set clocks [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    set handle [open $report w]
+    puts $handle [format "%-6s %-9s %6s  %s" chain clock flops "first / last"]
+    set hops 0
+    set all_repeaters {}
+    for {set chain 0} {[$block findInst scan_in_gate_$chain] ne "NULL"} {incr chain} {
+        lassign [chain_flops $chain] flops repeaters
+        lappend all_repeaters {*}$repeaters
+        set last  [lindex $flops end]
+        set leaves {}
+        foreach inst [lrange $flops 0 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set keyed {}
+        dict for {leaf insts} $leaves {
+            set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]
+            lappend keyed [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $insts]
+        }
+        set ordered {}
+        foreach entry [lsort -real -decreasing -index 0 $keyed] {
+            lappend ordered {*}[lindex $entry 1]
+        }
+        lappend ordered $last
+        incr hops [llength $keyed]
+
+        set previous [[[$block findInst scan_in_gate_$chain] findITerm Y] getNet]
+        foreach inst $ordered {
+            set pin [$inst findITerm SI]
+            $pin disconnect
+            $pin connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set out_gate [$block findInst scan_out_gate_$chain]
+        $out_gate setDoNotTouch 0
+        [$out_gate findITerm A] disconnect
+        [$out_gate findITerm A] connect $previous
+        $out_gate setDoNotTouch 1
+
+        puts $handle [format "%-6d %-9s %6d  %s / %s" $chain [dict get $clocks $chain] \
+            [llength $ordered] [[lindex $ordered 0] getName] [$last getName]]
+    }
+    close $handle
+    set ::removed_repeaters {}
+    set removed [remove_idle_repeaters $all_repeaters]
+    return [list $chain $hops $removed]
+}

@@ -167,11 +167,6 @@ set tree_cluster_span      40.0
 # one pin gets a subtree of its own.
 set sram_clock_lead        25.0
 
-# By bank count: whether the macro gates hang at the top of their branch
-# (the derivative's single bank row) or take the level nearest the aim
-# (release 3.0's two rows, kept so that its database is rebuilt as released).
-set sram_gates_at_top_by_banks {8 0 6 1}
-
 # Clock buffers stay between the outermost straps of this layer.
 set strap_edge_layer       M5
 
@@ -187,19 +182,26 @@ set lrx_insertion_limit    350.0
 set skew_limit             80.0
 set gating_share           90.0
 
-# Repair after the tree, at both corners and in both modes. Hold on the
-# west data inputs lost about 10 ps from global to detailed routes (run
-# 22), so hold is repaired to 15 ps. The nets of the static test ports
-# are repaired on estimates, which came out 2% short of the routed slew,
-# so they aim 10% below the limit.
-set hold_margin            15
-
-# The ECO on the routed database repairs hold again on extracted wires
-# when it is under this floor, so that the block keeps a few ps for the
-# top's flat timing.
-set eco_hold_floor         5
+# Hold margins by stage (implementation plan, section 16.3). The
+# placement view reads scan and macro inputs up to 15 and 11 ps better
+# than the sign-off, so the clock stage repairs only what fails there.
+# Near the margin the global route and extracted views read every class
+# within 3 ps of the sign-off (run 39), so the route stage repairs to
+# 8 ps and the ECO stage lifts ends under 6 ps to 7 ps on extracted
+# wires, for the 4 ps hold goal. The west data inputs read worse on
+# global routes than at the sign-off and need no margin of their own.
+# The nets of the static test ports are repaired on estimates, which
+# came out 2% short of the routed slew, so they aim 10% below the limit.
+set clock_hold_margin      0
+set hold_margin            8
+set eco_hold_floor         6
+set eco_hold_margin        7
 set static_slew_margin     10
-set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Hold cells in RVT give about a fifth more delay per cell than in LVT
+# (HB4xp67 36.4 against 30.6 ps at FF), so fewer of them are needed,
+# and they leak less.
+set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                            HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 # The ECO stage times on the layout tool's extraction and takes one
 # reference register for the port budgets over both corners, while the
@@ -211,6 +213,11 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 # margins, so that the sign-off's stay at or above zero.
 set eco_view_hold_margin   5.0
 set eco_view_setup_margin  5.5
+
+# Area recovery in the ECO keeps the worst slacks at these goals of the
+# sign-off plus the view margins above.
+set area_setup_goal        10.0
+set area_hold_goal         4.0
 
 # --------------------------------------------------------------
 # Routing
