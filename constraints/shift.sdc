@@ -51,3 +51,16 @@ set_input_delay  {*}$outside -max [expr {0.40 * $scan_period}] $inputs
 set_input_delay  {*}$outside -min 0                            $inputs
 set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] $outputs
 set_output_delay {*}$outside -min 0                            $outputs
+
+# --------------------------------------------------------------
+# Receive FIFO read
+# --------------------------------------------------------------
+
+# The slots (CLK_LRX) and the FIFO's read register (CLK_CORE) are clocked
+# apart in the functional mode, where the crossing keeps its own bound.
+# In shift both take SCAN_CLK, and scan_en holds every read register on
+# its scan input, so the slots' data never load into it and the hold
+# check of that path guards nothing. Left in, it took about 480 hold
+# cells (run 42). make check-shift-exception proves on the netlist that
+# every read register is a scan flop on scan_en.
+set_false_path -hold -from [get_cells u_rx_fifo.g_slot*.slot_q*] -to [get_pins u_rx_fifo.out_data_q*/D]

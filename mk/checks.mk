@@ -6,17 +6,18 @@
 include tools/checks.mk
 
 # A check reads exactly the stage that it is given and fails when its
-# input is missing. The scan chains are stitched in placement, so the
-# chain report of that stage holds for every later netlist.
+# input is missing. The scan chains are stitched in placement and again
+# by clock leaf after the tree, so the clock stage's chain report holds
+# for every later netlist.
 CHECK_STAGE   ?= place
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(DESIGN).v
-CHECK_CHAINS  ?= $(FLOW)/place/reports/scan_chains.txt
+CHECK_CHAINS  ?= $(if $(filter floorplan place,$(CHECK_STAGE)),$(FLOW)/place/reports/scan_chains.txt,$(FLOW)/clock/reports/scan_chains.txt)
 BENCH_ROOT    ?= .
 CHECKS_DIR    := build/checks$(VARIANT)
 CASES_DIR     := $(CHECKS_DIR)/cases
 
-.PHONY: checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
+.PHONY: check-shift-exception check-shift-exception-fails checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
         check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails \
         power-report power-report-fails check-local-gates check-local-gates-fails
@@ -25,7 +26,7 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 # Checks
 # --------------------------------------------------------------
 
-checks: check-gating check-slvt check-scan check-reset-x check-enable-depth
+checks: check-gating check-slvt check-scan check-reset-x check-enable-depth check-shift-exception
 
 check-gating:
 	GATING_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_gating.tcl
@@ -43,6 +44,13 @@ check-scan:
 
 check-reset-x:
 	GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+
+# The hold exception of the shift mode into the receive FIFO's read
+# register rests on scan_en reaching every read register's SE pin.
+SEQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+check-shift-exception:
+	python3 scripts/check_shift_exception.py $(CHECK_NETLIST) constraints/shift.sdc $(SEQ_LIBERTY)
 
 # Events into the link region against its gate, on the RTL
 # The simulation takes the design's bank count from a define ahead of the
@@ -85,7 +93,8 @@ define expect_failure
 	fi
 endef
 
-checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails
+checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
+             check-shift-exception-fails
 
 check-gating-fails:
 	$(call expect_failure,gating_share,$(CASES_DIR)/ungated_flops.log,^note: no gate at u_capture,\
@@ -193,3 +202,17 @@ check-local-gates-fails:
 	sed -e 's:^rtl/log_store.sv:$(CASES_DIR)/macro_gate/rtl/log_store.sv:' $(RTL_LIST) > $(CASES_DIR)/macro_gate/rtl.f
 	$(call expect_failure,local_gates,$(CASES_DIR)/macro_gate.log,macro gate of bank 0 passed 0 of 16,\
 	    $(MAKE) --no-print-directory check-local-gates RTL_LIST=$(CASES_DIR)/macro_gate/rtl.f CHECKS_DIR=$(CASES_DIR)/macro_gate)
+
+# The proof must refuse a netlist in which one read register's SE pin is
+# on a data net.
+check-shift-exception-fails:
+	@mkdir -p $(CASES_DIR)
+	@python3 tests/cases/detach_scan_enable.py $(CHECK_NETLIST) $(CASES_DIR)/shift_exception.v
+	@if python3 scripts/check_shift_exception.py $(CASES_DIR)/shift_exception.v constraints/shift.sdc $(SEQ_LIBERTY) \
+	        > $(CASES_DIR)/shift_exception.log 2>&1; then \
+	    cat $(CASES_DIR)/shift_exception.log; echo "the shift exception proof passed a read register off scan_en"; false; \
+	elif grep -q "out_data_q\[0\].*not scan_en" $(CASES_DIR)/shift_exception.log; then \
+	    cat $(CASES_DIR)/shift_exception.log; echo "the shift exception proof rejects a read register off scan_en"; \
+	else \
+	    cat $(CASES_DIR)/shift_exception.log; false; \
+	fi

@@ -5,8 +5,8 @@
 
 # The layout run that each design's views are labelled with, as
 # runs/runs.rst numbers it. Set it for every new routed database.
-HANDOFF_RUN_anchovy_wlb      := 33
-HANDOFF_RUN_anchovy_wlb_log6 := 37
+HANDOFF_RUN_anchovy_wlb      := 44
+HANDOFF_RUN_anchovy_wlb_log6 := 44
 HANDOFF_RUN ?= $(HANDOFF_RUN_$(CONFIG))
 
 # Each design's views carry a name of their own, so that both blocks can
@@ -153,7 +153,7 @@ model-check-fails: handoff
 INTEGRATION_DOC      := doc/integration$(VARIANT).rst
 INTEGRATION_SIGNOFF  ?= $(if $(VARIANT),$(SIGNOFF))
 INTEGRATION_ENV      := HANDOFF_VIEW=$(VIEW) HANDOFF_DEF=$(HANDOFF_FINAL)/$(DESIGN).def \
-                        HANDOFF_CHAINS=$(HANDOFF_BUILD)/place/reports/scan_chains.txt \
+                        HANDOFF_CHAINS=$(HANDOFF_BUILD)/clock/reports/scan_chains.txt \
                         $(if $(INTEGRATION_SIGNOFF),INTEGRATION_SIGNOFF=$(INTEGRATION_SIGNOFF))
 
 integration-tables: handoff

@@ -27,7 +27,7 @@ if {[llength $argv] != 3} {
 lassign $argv handoff model_table document
 set design anchovy_wlb
 set view   $design
-set chains build/flow/place/reports/scan_chains.txt
+set chains build/flow/clock/reports/scan_chains.txt
 set layout build/flow/final/$design.def
 if {[info exists ::env(HANDOFF_VIEW)]} {
     set view $::env(HANDOFF_VIEW)
