@@ -16,7 +16,7 @@ HOLD_LIMIT     ?= 1253
 HELD_PIN_LIMIT ?= 30
 endif
 
-.PHONY: cell-counts cell-counts-fails area-stages
+.PHONY: cell-counts cell-counts-fails area-stages hold-view-diff-fails
 
 # --------------------------------------------------------------
 # Counts
@@ -60,3 +60,16 @@ cell-counts-fails:
 	$(call expect_counts,no_nets,$(COUNTS_DIR)/cases/no_nets.log,2,\
 	    ^FAIL cell counts: .*has no NETS section,1,\
 	    python3 scripts/cell_counts.py tests/cases/no_nets.def)
+
+# The comparison of hold views must refuse an endpoint that the sign-off
+# did not time.
+hold-view-diff-fails:
+	@mkdir -p $(COUNTS_DIR)
+	@if python3 scripts/hold_view_diff.py tests/cases/hold_views.tsv tests/cases/hold_facts.tsv \
+	        > $(COUNTS_DIR)/hold_view_diff.log 2>&1; then \
+	    cat $(COUNTS_DIR)/hold_view_diff.log; echo "the view comparison passed an endpoint without a sign-off slack"; false; \
+	elif grep -q "did not time u_missing.reg/D" $(COUNTS_DIR)/hold_view_diff.log; then \
+	    cat $(COUNTS_DIR)/hold_view_diff.log; echo "the view comparison rejects an endpoint without a sign-off slack"; \
+	else \
+	    cat $(COUNTS_DIR)/hold_view_diff.log; false; \
+	fi
