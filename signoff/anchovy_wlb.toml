@@ -3,8 +3,8 @@
 # Sign-off configuration of the 1,066 MHz speed grade
 # ==============================================================
 
-# The routed database of release 3.0, built at 1,200 MHz and signed off
-# against the limits of the 1,066 MHz grade.
+# The routed database of the eight-bank block, built at 1,200 MHz and
+# signed off against the limits of the 1,066 MHz grade.
 
 include = ["signoff/anchovy_wlb.limits.toml", "signoff/anchovy_wlb.checks.toml"]
 design  = "design.json"
@@ -40,43 +40,31 @@ sdc  = ["constraints/shift.sdc"]
 # Frozen slot
 # --------------------------------------------------------------
 
-# The final DEF of release 2.1, rebuilt from its commit by the release
-# run (make release-2.1).
+# The final DEF of the eight-bank block in release 4.0, rebuilt from its commit
+# by the release run (make release-4.0).
 [frozen]
-start  = "build/release/2.1/build/eco21/final/anchovy_wlb.def"
+start  = "build/release/4.0/build/flow/final/anchovy_wlb.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = """release 3.0 drops into the slot of release 2.1 in the SoC floorplan, so the outline \
-and every port's pin, layer and order stay; macros and cells may move on the new base layer \
-(implementation plan, section 14)"""
+reason = """the SoC keeps the slots of both blocks of release 4.0, so the outline and every \
+port's pin, layer and order stay; cells may change on the new base layers \
+(implementation plan, section 16)"""
 
 # --------------------------------------------------------------
-# Goals of release 3.0 (implementation plan, section 14.8)
+# Goals of release 5.0 (implementation plan, section 16.4)
 # --------------------------------------------------------------
-
-[[goal]]
-figure = "power_mw"
-max    = 120.0
-
-[[goal]]
-figure = "macro_power_mw"
-max    = 86.0
-
-[[goal]]
-figure = "sequential_power_mw"
-max    = 13.8
-
-[[goal]]
-figure = "clock_power_mw"
-max    = 7.7
-
-[[goal]]
-figure = "combinational_power_mw"
-max    = 12.3
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 7841.6
+max    = 7180.0
+
+[[goal]]
+figure = "power_mw"
+max    = 115.53
 
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.24
+max    = 1.2283
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.004

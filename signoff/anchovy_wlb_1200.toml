@@ -37,43 +37,35 @@ sdc  = ["constraints/shift.sdc"]
 # Frozen slot
 # --------------------------------------------------------------
 
-# The final DEF of release 2.1, rebuilt from its commit by the release
-# run (make release-2.1).
+# The final DEF of the eight-bank block in release 4.0, rebuilt from its commit
+# by the release run (make release-4.0).
 [frozen]
-start  = "build/release/2.1/build/eco21/final/anchovy_wlb.def"
+start  = "build/release/4.0/build/flow/final/anchovy_wlb.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = """release 3.0 drops into the slot of release 2.1 in the SoC floorplan, so the outline \
-and every port's pin, layer and order stay; macros and cells may move on the new base layer \
-(implementation plan, section 14)"""
+reason = """the SoC keeps the slots of both blocks of release 4.0, so the outline and every \
+port's pin, layer and order stay; cells may change on the new base layers \
+(implementation plan, section 16)"""
 
 # --------------------------------------------------------------
-# Goals of release 3.0 (implementation plan, section 14.8)
+# Goals of release 5.0 (implementation plan, section 16.4)
 # --------------------------------------------------------------
-
-[[goal]]
-figure = "power_mw"
-max    = 135.0
-
-[[goal]]
-figure = "macro_power_mw"
-max    = 97.0
-
-[[goal]]
-figure = "sequential_power_mw"
-max    = 15.5
-
-[[goal]]
-figure = "clock_power_mw"
-max    = 8.6
-
-[[goal]]
-figure = "combinational_power_mw"
-max    = 13.8
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 7841.6
+max    = 7180.0
+
+[[goal]]
+figure = "power_mw"
+max    = 130.53
 
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.24
+max    = 1.2283
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.004
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.01

@@ -37,25 +37,35 @@ sdc  = ["constraints/shift.sdc"]
 # Frozen slot
 # --------------------------------------------------------------
 
-# The final DEF of the eight-bank block of the same release run
+# The final DEF of the derivative in release 4.0, rebuilt from its commit
+# by the release run (make release-4.0).
 [frozen]
-start  = "build/flow/final/anchovy_wlb.def"
-keep   = ["ports", "pin_order"]
-reason = """the derivative's SoC keeps each port's edge and order, so the top level's channels \
-and the link's pin order serve both dies (implementation plan, section 15)"""
+start  = "build/release/4.0/build/flow_log6/final/anchovy_wlb.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = """the SoC keeps the slots of both blocks of release 4.0, so the outline and every \
+port's pin, layer and order stay; cells may change on the new base layers \
+(implementation plan, section 16)"""
 
 # --------------------------------------------------------------
-# Goals of the derivative (implementation plan, section 15.11)
+# Goals of release 5.0 (implementation plan, section 16.4)
 # --------------------------------------------------------------
-
-[[goal]]
-figure = "power_mw"
-max    = 115.0
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 7559.9
+max    = 6920.0
+
+[[goal]]
+figure = "power_mw"
+max    = 107.24
 
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.9705
+max    = 0.9518
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.004
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.01
