@@ -683,6 +683,33 @@ foreach gate $local_gates {
         [string map {\\ {}} [$gate getName]] $aim $before $after $levels [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
 }
 
+# At the top of its branch a macro gate brought the eight-bank block's
+# macros up to 104 ps ahead of the latest register of their pair, over
+# the skew limit, which counts the macros (run 44). Pads after the gate
+# hold each macro to at most macro_lead_limit ahead of that register,
+# and leave the lead as large as the skew allows.
+proc macro_clock_arrival {name} {
+    lindex [latency_range [leaf_pins [output_net [$::block findInst $name]]]] 1
+}
+
+proc pad_macro_gate {name cell} {
+    set gate [$::block findInst $name]
+    set pin  [lindex [leaf_pins [output_net $gate]] 0]
+    pad_before $pin $cell [location_of $gate]
+}
+
+set lead_targets {}
+foreach gate $local_gates {
+    if {$gate in $slot_gates} continue
+    set latest [lindex [latency_range [register_pins [[$gate findITerm CLK] getNet]]] 1]
+    dict set lead_targets [$gate getName] [expr {$latest - $macro_lead_limit}]
+}
+set lead_pads [pad_to_targets $lead_targets macro_clock_arrival pad_macro_gate \
+    $region_pad_cells $region_aim $pad_limit]
+dict for {name entries} $lead_pads {
+    lappend local_report [format "%-48s pads %s" [string map {\\ {}} $name] [join $entries {, }]]
+}
+
 # A macro without a gate of its own (the hold buffer) gets a clock
 # buffer of its own beside its clock pin, fed from the level of its
 # branch that brings it nearest the aim. On a tree level itself the
@@ -692,9 +719,11 @@ set macro_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
-    set driver [[net_driver [$clock_pin getNet]] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} continue
     set branch [branch_nets [$clock_pin getNet]]
+    set driver [[net_driver [lindex $branch 0]] getInst]
+    set top [[net_driver [lindex $branch end]] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] ||
+        ([string match ICG* [[$top getMaster] getName]] && [llength [leaf_pins [lindex $branch end]]] == 1)} continue
     set guard [lsearch -all -inline -not -exact [register_pins [lindex $branch end]] $clock_pin]
     set aim [expr {[lindex [latency_range $guard] 0] - $sram_clock_lead}]
     set before [lindex [latency_range [list $clock_pin]] 1]

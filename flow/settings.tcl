@@ -167,6 +167,11 @@ set tree_cluster_span      40.0
 # one pin gets a subtree of its own.
 set sram_clock_lead        25.0
 
+# A macro's clock leads the latest register of its region by at most
+# this much, so that the region's skew, macros counted, stays under the
+# limit of 80 ps with room for the routed tree.
+set macro_lead_limit       55.0
+
 # Clock buffers stay between the outermost straps of this layer.
 set strap_edge_layer       M5
 
