@@ -549,3 +549,75 @@ F22    note      29 fewer registers are not all bank          Plan 15.9 correcte
 F23    question  What release 4.0 holds for the eight-bank    Plan 15 states it: release 3.0's          Release run (checksum)
                  block is not said.                           database, checked by checksum.
 =====  ========  ===========================================  ========================================  ================================
+
+1.10 Review of the area recovery
+--------------------------------
+
+The area recovery of release 5.0 (implementation plan, section 16) was
+reviewed by a reader who had only the interface specification and the
+plan, before the layout work of runs 41 to 43. Three cases were worked
+through with numbers: the hold of a scan hop between two leaf groups
+at FF, the SRAM clock lead against each launching region at FF, and a
+path that the area recovery sizes down against the sign-off's view.
+The findings are listed in the table below with their fixes and the
+tests or runs that cover them.
+
+=====  ========  ===========================================  ========================================  ================================
+ID     Severity  Failing case                                 Fix                                       Covered by
+=====  ========  ===========================================  ========================================  ================================
+G1     error     Leaves taken in the order of their first     Leaves in falling order of clock          Run 43: no scan input behind
+                 register put the later leaf on the capture   arrival, so every hop launches late       hold cells (``make
+                 side in half of the leaf changes.            (plan 16.3, A3).                          cell-counts``)
+G2     gap       Changes of regional gate keep 26 to 48 ps    The same order covers gate changes.       Run 43, sign-off ``slack``
+                 of skew.
+G3     gap       Scan class margins came from the p99, not    The margins are taken from the            Sign-off hold of the record
+                 the maximum.                                 differences near the margin, where        (run 44)
+                                                              every class reads within 2.8 ps
+                                                              (plan 16.3, A1).
+G4     gap       Padding CLK_LRX in shift also costs the      A2 pads nothing; the read register's      ``make check-shift-exception``
+                 ``link_up_q`` synchronizer and the CLK_LRX   hold check in shift is false, with a
+                 chains' scan inputs.                         proof on the netlist.
+G5     gap       The capture region drives 256 of 266 bank    Banks' gates at the top bring their       Run 43: 6 and 48 held macro
+                 pins and has no planned lead.                clocks 40 to 60 ps ahead of their aims.   pins
+G6     error     The 25 ps lead is set at SS, hold is at      As G5; the remaining pins are repaired    Run 43, sign-off ``slack``
+                 FF.                                          with the ECO floor.
+G7     gap       The write data's bus delay is given          Open: not stated in the plan.             Run 43 (held pin count)
+                 nowhere.
+G8     error     The goal of 30 held pins is out of reach     The hold buffer's macro gets its own      Run 43: 6 held pins (eight
+                 with the hold buffer's macro unchanged.      clock buffer (A4).                        banks), 48 (six banks, missed)
+G9     error     Two counts of held macro pins, 241 and       ``scripts/cell_counts.py`` is the count   ``make cell-counts``,
+                 209, for one DEF.                            of the goal: pins driven by any cell      ``cell-counts-fails``
+                                                              named hold*. ``scripts/macro_hold.tcl``
+                                                              passed over hold cells that a later
+                                                              repair had resized out of the hold list.
+G10    gap       A4 may take the eight-bank insertion over    Trunk report of every run.                ``make trunk-report`` (run 44)
+                 330 ps.
+G11    gap       ECO floor of 6 ps from the scan p99 alone.   As G3.                                    Run 44 sign-off ``slack``
+G12    error     The recovery's setup floor of 5.5 ps is      The ECO repairs setup to 15.5 ps first,   Run 44 sign-off at 1,200 MHz
+                 under the 10 ps goal.                        and the recovery keeps that line.
+G13    gap       Changed nets are timed on old wires.         The router mends the moved pins and the   Run 43 ECO log, run 44
+                                                              stage times the result extracted.
+G14    error     Only the worst slacks were guarded.          Each batch keeps every pin of its cells   Run 43 ECO log
+                                                              over 20 ps.
+G15    error     The view margins cited from section 15 do    They come from run 33's final layout      Plan 16.3 (A5)
+                 not stand there.                             (flow settings); stated in A5.
+G16    gap       A5 was checked against slacks alone.         A batch that adds a slew or load miss is  Sign-off ``electrical``
+                                                              undone.
+G17    gap       The setup goal lets the eight-bank block     Release 4.0's sign-off slacks are in the  README target table
+                 drop from +14.0 ps.                          README beside 5.0's.
+G18    question  Runs 32 and 33 gave 7.3 and 4.0 ps hold on   Open: one database signed off twice was   --
+                 the same wires.                              not run.
+G19    error     A1's rule gives 6 ps for register data;      The margins are restated from the near    Plan 16.3 (A1)
+                 the base margin had no value.                differences.
+G20    gap       No class for gate inputs or output ports,    Counts given in A1; gate inputs lie on    Run 39
+                 and no counts.                               the register paths they serve.
+G21    question  1,438 buffers for 25 endpoints.              The 25 are those under 0; the repair      Run 39
+                                                              lifted thousands under 15 ps.
+G22    error     Not every register is on a chain; 749.5      Plan 16.2 corrected: the swap keeps       ``make area-stages``
+                 against 764.6 um2.                           drives.
+G23    gap       A6's estimate has no run.                    Synthesis at high effort left out (run    Run 40
+                                                              40).
+G24    gap       The expected gains may not reach the area    Measured in runs 41 to 43; the goal is    Runs 41 to 43
+                 goal.                                        missed and listed.
+G25    gap       The derivative's goals name no run.          Run 38 (release 4.0's sign-off).          Plan 16.5
+=====  ========  ===========================================  ========================================  ================================

@@ -1495,9 +1495,10 @@ for the derivative, a figure that no count of the final DEF repeats.
 16.2 Causes
 -----------
 
-**Scan swap.** SDFHx1 is 0.0729 um2 larger than DFFHQNx1, which gives
-the 765 um2 of the swap. Every register is on a chain, so this share
-stays.
+**Scan swap.** SDFHx1 is 0.0729 um2 larger than DFFHQNx1, and the
+swap keeps each flop's drive, which gives the 765 um2 of the swap.
+Every register but the asynchronous-reset flops of section 5.3 is on a
+chain, so this share stays.
 
 **Placement.** Timing-driven placement adds 683 um2 (11.8%), which its
 own log puts on slew, load and fanout repair during placement, and the
@@ -1555,70 +1556,129 @@ the insertion, skew and window of sections 14.3 and 15.5 and stay.
 16.3 Changes
 ------------
 
-The changes below are made in the order of their expected gain. Each is
-judged on the eight-bank block at placement or global route before the
-full layout of both designs.
+The changes were judged on the eight-bank block at placement or at the
+clock stage before the full layout of both designs (runs 40 to 43). The
+table below lists them with the gains measured on the final layouts of
+run 43 against release 4.0.
 
-========  ==========================================  ==================
-ID        Change                                      Expected gain
-========  ==========================================  ==================
-A1        Hold margin by class, from the views        1,500 to 2,000
-                                                      hold cells, 120 to
-                                                      160 um2
-A2        SCAN_CLK balanced on the receive path       300 hold cells
-A3        Scan chains stitched again by leaf          100 hold cells
-A4        SRAM clock lead for every macro             200 held pins
-A5        Area recovery after routing                 150 to 250 um2
-A6        Synthesis at high effort                    30 um2
-========  ==========================================  ==================
+========  ============================================  ==============================
+ID        Change                                        Gain in run 43
+========  ============================================  ==============================
+A1        Hold margins by stage and class               With A2 to A4, hold cells
+                                                        2,604 to 1,856 and 2,506 to
+                                                        1,323
+A2        Shift mode without the hold check of the      About 480 hold cells (run 42
+          receive FIFO's slots into its read register   against run 43)
+A3        Scan chains stitched again by leaf            Scan inputs behind hold cells
+                                                        138 to 0 (eight banks)
+A4        SRAM clock lead for every macro               Macro pins behind hold 241 to
+                                                        6 and 174 to 48
+A5        Area recovery in the ECO                      75.7 and 60.5 um2
+A6        Hold cells in RVT as well as LVT              Hold cell area 212.2 to 114.2
+                                                        um2 (eight banks)
+========  ============================================  ==============================
 
-**A1.** The clock stage repairs hold only where it fails (margin 0),
-since its placement view reads scan and macro inputs up to 15 and 11
-ps better than the sign-off. The route stage repairs on global routes
-to a margin by class: the goal of 4 ps at the sign-off plus the p99
-difference of the class, rounded up, which gives 8 ps for scan inputs,
-register data and input ports, and 10 ps for macro inputs. West data
-inputs read worse on global routes than at the sign-off and take the
-base margin. The class margins are set as a base margin for the
-repair with the added margins of the classes as hold uncertainty on
-the macros' clock pins, removed again once the repair ends. The ECO
-stage repairs on extracted wires every endpoint under 6 ps, the goal
-and the p99 difference of 1.8 ps, rounded up.
+**A1.** The placement view reads scan and macro inputs up to 15 and
+11 ps better than the sign-off, so the clock stage repairs hold only
+where it fails (margin 0). Near the margin, over the endpoints within
+16 ps in the flow's view, every class read within 2.8 ps of the
+sign-off on global routes and within 2.5 ps on extracted wires (run 39,
+both designs at FF, 1 to 172 endpoints a class). The goal of 4 ps plus
+these differences gives 6.8 ps on global routes and 6.5 ps extracted,
+and the repair takes one margin a call, so the route stage repairs to
+8 ps and the ECO stage lifts every endpoint under 6 ps to 7 ps. The
+large differences of the table above belong to endpoints with 20 ps
+and more, whose paths are long. The west data inputs read worse on
+global routes than at the sign-off and need no margin of their own.
 
-**A2.** The SCAN_CLK branch of CLK_LRX is padded until the mean shift
-latency of the receive FIFO's slot registers meets that of the core
-registers that read them, instead of the mean of all core registers.
-In the functional mode the two clocks are asynchronous, so the pads
-change only the shift mode. The paths from the core into CLK_LRX in
-shift are the read pointer's synchronizer and nothing else, and they
-keep their own hold repair.
+**A2.** In the shift mode the receive FIFO's slots (CLK_LRX) launch
+about 47 ps earlier at FF than its read register (CLK_CORE) captures,
+because SCAN_CLK is balanced on the mean of each domain and the slot
+gates lie early in CLK_LRX. Padding the SCAN_CLK branch of CLK_LRX was
+examined and not taken: the PHY inputs are captured in CLK_LRX against
+the mean SCAN_CLK arrival, and they would lose the same hold, as would
+the ``link_up_q`` synchronizer and the scan inputs of the CLK_LRX
+chains. In the functional mode the two clocks are apart and the
+crossing keeps its own bound. In shift, ``scan_en`` holds every read
+register on its scan input, so the slots' data never load into it.
+The shift mode therefore carries ``set_false_path -hold`` from the slot
+registers to the read register's D pins, with its reason in the SDC,
+and ``make check-shift-exception`` proves on each netlist that every
+read register is an SDFH whose SE pin reaches ``scan_en`` through
+buffers and inverter pairs and whose Liberty next state ignores D while
+SE is 1. The PHY and AXI inputs keep their hold checks in shift, since
+the sign-off keeps the hold check of every clocked port.
 
-**A3.** After the tree, each chain keeps its registers and its ends
-and is stitched again so that the registers of one leaf buffer follow
-each other, the leaves in the order of their first register on the
-chain. A hop then stays within a leaf, where the clock skew is a few
-ps, except at the change of leaf.
+**A3.** After the tree each chain keeps its registers and its last
+register (never a synchronizer's first stage) and is stitched again
+leaf buffer by leaf buffer, the leaves in falling order of their mean
+clock arrival. Every hop then launches on the same leaf or a later one
+than it captures on, so no hop needs hold cells for clock skew, and
+setup in shift has 10 ns for the longer scan wires. Repeaters that
+placement had put on the old hops are removed. The chains' lengths are
+unchanged, and the clock stage writes the chain report that the scan
+check reads.
 
 **A4.** Both designs hang each bank's gate on its regional gate's
-output, as the derivative did in release 4.0. The hold buffer's macro
-keeps its branch. Hold at macro inputs is repaired with the macro
-class's margin of 10 ps rather than 15.
+output, which brings the banks' clocks 40 to 60 ps ahead of their aims.
+The trunk report counts the macros in their pair's leaf skew, and in
+run 43 the eight-bank pairs reached 103.7 ps against the limit of
+80 ps, so pads after each bank gate hold its macro to at most 55 ps
+(``macro_lead_limit``) ahead of the pair's latest register.
+The hold buffer's macro has no gate of its own. On a level of its
+branch its clock pin loaded the level and made the region's registers
+later, so release 4.0 left it on its leaf, 40 ps behind its aim (run
+41). It now gets a clock buffer of its own beside its clock pin, fed
+from the level of its branch nearest the aim: 276.0 ps against an aim
+of 273.8 ps in the eight-bank block and 235.4 against 245.2 ps in the
+derivative (run 42, SS).
 
-**A5.** The ECO stage sizes down and takes out buffers on paths with
-slack before its hold repair and route, held to the view margins of
-section 15 (setup 5.5 ps, hold 5.0 ps) against its own worst slacks,
-and undoes a pass that breaks them. The leakage recovery follows as
-in release 4.0.
+**A5.** The ECO stage first repairs setup to the goal of 10 ps plus
+the setup view margin (15.5 ps). It then takes each cell to the next
+smaller cell of its family and threshold voltage, with the same pins,
+where every signal pin keeps more than 30 ps of setup slack, in batches
+from the most slack down. A batch is undone and split when a worst
+slack falls under its line (10 ps plus 5.5 ps for setup, 4 ps plus
+5.0 ps for hold, or the starting figure if lower), when a pin of its
+cells falls under 20 ps, or when a slew or load limit is missed.
+Registers, clock cells and hold cells keep their size. The router
+mends the wires at the moved pins. In run 41 the changed nets were
+routed anew and the worst setup fell from 19.5 ps in the stage's view
+to -61.2 ps after the route, through a downsized AND4 and buffer on
+long nets, which the per-batch floor now prevents. The leakage
+recovery follows before the route.
 
-**A6.** Synthesis runs at high effort, which its own estimate puts at
-109 ps faster at the layout's clock and 32 um2 smaller. Both netlists
-are proved equal to the RTL as before.
+**A6.** The hold cells are taken in RVT as well as LVT. HB4xp67 gives
+36.4 ps at FF in RVT against 30.6 ps in LVT, so fewer cells are needed,
+and they leak less.
 
-16.4 Goals
+Synthesis at high effort was tried and left out: 32 um2 less at
+synthesis came out 15 um2 more at placement, with the same start at
+-413 ps (run 40). Placement with a lower price of area per period, with
+slack given for area, or without keeping the placer's buffers (-176 um2
+at placement) was tried in the same run. The first two moved the area
+by under 6 um2, and the third left setup at -22.5 ps on global routes,
+beyond the route stage's limit.
+
+16.4 Where the area stays
+-------------------------
+
+Scan flops (765 um2) and the placer's slew, load and fanout repair (683
+um2 during timing-driven placement) are the largest shares beyond
+synthesis, and neither is changed by this release. The sign-off holds
+every net to the Liberty slew limit, and the repair buffers the long
+nets of a block whose registers feed wide memories across the core. The
+hold cells that remain serve data paths in shift from the PHY and AXI
+inputs and between the receive FIFO's slots and the link register,
+whose hold checks stay.
+
+16.5 Goals
 ----------
 
 The goals of release 5.0 are listed in the table below. Power and
-leakage are those of release 4.0 in the same workload and settings,
+leakage are those of release 4.0 in the same workload and settings
+(release 3.0's database in run 34 for the eight-bank block, run 38 for
+the derivative),
 and the hold cells and held macro pins are counted by the project's
 script on the final DEF (``make cell-counts``).
 
