@@ -40,6 +40,12 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# An RVT hold cell on a long wire missed the slew limit on extracted
+# wires (hold36549, 369 ps against 320 ps in run 44's first ECO), so the
+# hold cells' nets are repaired for slew and load before routing.
+repair_static_nets
+read_constraints constraints/shift.sdc -mode shift
 join_regions
 detailed_placement
 global_connect

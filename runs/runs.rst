@@ -131,6 +131,25 @@ both designs, the views and every own check, and its sign-offs were
 refused because ``--record`` may not stand beside ``--release``. Run
 38, after the derivative's record, passed both release sign-offs.
 
+The runs of release 5.0, the area recovery of both designs in their
+slots, are listed in the table below in the same way, each with the
+eight-bank block first and the derivative second where both were
+built. Runs 39 and 40 measured release 4.0 and placement trials, and
+slacks of runs 41 to 43 are the ECO stage's own at 1,200 MHz. Area is
+the standard-cell area of ``scripts/cell_counts.py``.
+
+===  ================  =======  =====  ======  ========  ===  ======  ======
+Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
+===  ================  =======  =====  ======  ========  ===  ======  ======
+39   Counts, views     --       --     --      --        --   7,560   54,627
+40   Placement         --       --     --      --        --   --      --
+41   Final, flow       -61.2    --     +8.1    0         0    --      --
+42   Final, flow       +2.1     --     +9.9    0         0    7,562   54,972
+42   Final, flow       +25.7    --     +7.8    0         0    7,199   50,543
+43   Final, flow       +16.3    0      +8.2    0         0    7,468   54,278
+43   Final, flow       +40.6    0      +7.5    0         0    7,143   49,594
+===  ================  =======  =====  ======  ========  ===  ======  ======
+
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
 and 23 failed only the record item, which asks for the figures of a new
@@ -214,6 +233,9 @@ The runs that decided something are recorded as follows:
   stopped sign-off.
 - ``37_38_release_4_0.rst``: the release run of 4.0 from a clean
   checkout, the derivative's record and the release sign-offs.
+- ``39_43_area_recovery.rst``: release 4.0's area by stage and the
+  hold view differences, placement trials, and the first three layouts
+  of the area recovery.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
