@@ -182,7 +182,10 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d clock pads to remo
 # leaves a pin of its cells under area_batch_floor or adds a slew or load
 # miss. Run 41 checked the worst slacks alone, and a downsized AND4 and
 # its buffer on long nets came to -61 ps after the ECO route. Registers,
-# clock cells, hold buffers and held cells keep their size. The router
+# clock cells, hold buffers and held cells keep their size, and so do
+# cells with a pin that is not timed, such as the scan_en tree, which
+# case analysis holds still: downsized, it left 5,130 SE pins over the
+# slew limit at the sign-off (run 44's first record). The router
 # mends the wires at the pins that moved, since routing the changed nets
 # anew in run 41 took detours that the timing of the recovery had not
 # seen.
@@ -232,7 +235,7 @@ proc area_candidates {smaller floor refused_name} {
                 break
             }
             set setup [get_property [sta::db_to_sta_pin $iterm] slack_max]
-            if {$setup eq ""} {
+            if {$setup eq "" || $setup > 1e6} {
                 set least -1
                 break
             }
