@@ -193,6 +193,7 @@ set area_setup_floor 30.0
 set area_batch_floor 20.0
 set area_batch       500
 set area_least       8
+set slew_limit       320
 set area_passes      3
 
 proc cell_families {} {
@@ -350,6 +351,19 @@ global_route -start_incremental
 if {$setup_before < $area_setup_line} {
     repair_timing -setup -setup_margin $area_setup_line
 }
+# Both recoveries keep every slew static_slew_margin under the Liberty
+# limit, since the sign-off read 46 slews of the derivative's downsized
+# buffers up to 14% over the limit that this view still met (run 44's
+# first record).
+proc set_slew_limit {value} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $value [current_design]
+    }
+    set_mode func
+}
+set_slew_limit [expr {(1.0 - $static_slew_margin / 100.0) * $slew_limit}]
+
 lassign [worst_slacks] setup_repaired hold_repaired
 set area_setup_least [expr {min($setup_repaired, max($setup_repaired - 0.1, $area_setup_line))}]
 set area_hold_least  [expr {min($hold_repaired, max($hold_repaired - 0.1, $area_hold_line))}]
@@ -513,6 +527,7 @@ proc vt_swap {batch to_lvt} {
 }
 
 array set vt_refused {}
+set vt_electrical [electrical_misses]
 set swapped 0
 set tried 0
 set undone 0
@@ -529,7 +544,7 @@ for {set pass 1} {$pass <= $vt_passes} {incr pass} {
         incr tried
         vt_swap $batch 1
         lassign [worst_slacks] setup_now hold_now
-        if {$setup_now >= $setup_least && $hold_now >= $hold_least} {
+        if {$setup_now >= $setup_least && $hold_now >= $hold_least && [electrical_misses] <= $vt_electrical} {
             incr swapped [llength $batch]
             incr kept_in_pass [llength $batch]
             continue
@@ -554,6 +569,7 @@ puts [format "leakage recovery: %d cells from SLVT to LVT in %d batches (%d undo
     $swapped $tried $undone [array size vt_refused] [expr {1e3 * $leakage_before}] [expr {1e3 * $leakage_after}] \
     [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}] $setup_now $hold_now]
 
+set_slew_limit $slew_limit
 join_regions
 detailed_placement
 global_route -end_incremental
