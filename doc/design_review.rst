@@ -565,9 +565,9 @@ tests or runs that cover them.
 =====  ========  ===========================================  ========================================  ================================
 ID     Severity  Failing case                                 Fix                                       Covered by
 =====  ========  ===========================================  ========================================  ================================
-G1     error     Leaves taken in the order of their first     Leaves in falling order of clock          Run 43: no scan input behind
-                 register put the later leaf on the capture   arrival, so every hop launches late       hold cells (``make
-                 side in half of the leaf changes.            (plan 16.3, A3).                          cell-counts``)
+G1     error     Leaves taken in the order of their first     Leaves in falling order of clock          Run 44: 5 and 10 scan inputs
+                 register put the later leaf on the capture   arrival, so every hop launches late       behind hold cells (138 and 242
+                 side in half of the leaf changes.            (plan 16.3, A3).                          in release 4.0)
 G2     gap       Changes of regional gate keep 26 to 48 ps    The same order covers gate changes.       Run 43, sign-off ``slack``
                  of skew.
 G3     gap       Scan class margins came from the p99, not    The margins are taken from the            Sign-off hold of the record
@@ -577,21 +577,21 @@ G3     gap       Scan class margins came from the p99, not    The margins are ta
 G4     gap       Padding CLK_LRX in shift also costs the      A2 pads nothing; the read register's      ``make check-shift-exception``
                  ``link_up_q`` synchronizer and the CLK_LRX   hold check in shift is false, with a
                  chains' scan inputs.                         proof on the netlist.
-G5     gap       The capture region drives 256 of 266 bank    Banks' gates at the top bring their       Run 43: 6 and 48 held macro
-                 pins and has no planned lead.                clocks 40 to 60 ps ahead of their aims.   pins
+G5     gap       The capture region drives 256 of 266 bank    Banks' gates at the top, held to 55 ps    Run 44: 43 and 45 held macro
+                 pins and has no planned lead.                ahead of the pair's latest register.      pins
 G6     error     The 25 ps lead is set at SS, hold is at      As G5; the remaining pins are repaired    Run 43, sign-off ``slack``
                  FF.                                          with the ECO floor.
 G7     gap       The write data's bus delay is given          Open: not stated in the plan.             Run 43 (held pin count)
                  nowhere.
-G8     error     The goal of 30 held pins is out of reach     The hold buffer's macro gets its own      Run 43: 6 held pins (eight
-                 with the hold buffer's macro unchanged.      clock buffer (A4).                        banks), 48 (six banks, missed)
+G8     error     The goal of 30 held pins is out of reach     The hold buffer's macro gets its own      Run 44: 43 and 45 held pins,
+                 with the hold buffer's macro unchanged.      clock buffer (A4).                        goal missed
 G9     error     Two counts of held macro pins, 241 and       ``scripts/cell_counts.py`` is the count   ``make cell-counts``,
                  209, for one DEF.                            of the goal: pins driven by any cell      ``cell-counts-fails``
                                                               named hold*. ``scripts/macro_hold.tcl``
                                                               passed over hold cells that a later
                                                               repair had resized out of the hold list.
-G10    gap       A4 may take the eight-bank insertion over    Trunk report of every run.                ``make trunk-report`` (run 44)
-                 330 ps.
+G10    gap       A4 may take the eight-bank insertion over    Run 43 missed the skew (103.7 ps); pads   ``make trunk-report``: run 44
+                 330 ps.                                      after the bank gates (plan 16.3, A4).     327.6 ps and 69.1 ps
 G11    gap       ECO floor of 6 ps from the scan p99 alone.   As G3.                                    Run 44 sign-off ``slack``
 G12    error     The recovery's setup floor of 5.5 ps is      The ECO repairs setup to 15.5 ps first,   Run 44 sign-off at 1,200 MHz
                  under the 10 ps goal.                        and the recovery keeps that line.

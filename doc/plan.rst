@@ -1557,25 +1557,25 @@ the insertion, skew and window of sections 14.3 and 15.5 and stay.
 ------------
 
 The changes were judged on the eight-bank block at placement or at the
-clock stage before the full layout of both designs (runs 40 to 43). The
+clock stage before the full layout of both designs (runs 40 to 44). The
 table below lists them with the gains measured on the final layouts of
-run 43 against release 4.0.
+run 44 against release 4.0, eight banks first.
 
 ========  ============================================  ==============================
-ID        Change                                        Gain in run 43
+ID        Change                                        Gain in run 44
 ========  ============================================  ==============================
 A1        Hold margins by stage and class               With A2 to A4, hold cells
-                                                        2,604 to 1,856 and 2,506 to
-                                                        1,323
+                                                        2,604 to 1,803 and 2,506 to
+                                                        1,321
 A2        Shift mode without the hold check of the      About 480 hold cells (run 42
           receive FIFO's slots into its read register   against run 43)
 A3        Scan chains stitched again by leaf            Scan inputs behind hold cells
-                                                        138 to 0 (eight banks)
+                                                        138 to 5 and 242 to 10
 A4        SRAM clock lead for every macro               Macro pins behind hold 241 to
-                                                        6 and 174 to 48
-A5        Area recovery in the ECO                      75.7 and 60.5 um2
-A6        Hold cells in RVT as well as LVT              Hold cell area 212.2 to 114.2
-                                                        um2 (eight banks)
+                                                        43 and 174 to 45
+A5        Area recovery in the ECO                      34.8 and 35.5 um2
+A6        Hold cells in RVT as well as LVT              Hold cell area 212.2 to 111.9
+                                                        and 203.2 to 85.3 um2
 ========  ============================================  ==============================
 
 **A1.** The placement view reads scan and macro inputs up to 15 and
