@@ -40,12 +40,19 @@ Hold, shift, FF (ps)                 +8.1        +12.3
 CLK_CORE insertion (ps)              322.5       274.0
 CLK_CORE skew (ps)                   49.5        43.5
 Trunk window (ps)                    7.8         7.0
-Hold cells                           2,604       1,803
+Hold cells                           2,604       2,506
 Macro inputs behind hold buffers     209         157
 Gating share                         95.7%       95.7%
 SLVT share                           4.9%        4.4%
 Leakage at TT, layout tool (mW)      1.2284      0.9520
 ===================================  ==========  ==========
+
+Hold cells are the instances named ``hold*`` in each final DEF, which
+is where the repair inserts them (``scripts/cell_counts.py``, run 39);
+the figure of 1,803 first given here for run 36 repeated no such count.
+The macro inputs were counted by ``scripts/macro_hold.tcl``, which
+passes over hold cells that a later repair resized out of the hold
+list; the later count gives 241 and 174.
 
 The trunk report, the project's own checks (gating, SLVT, scan shift,
 reset X, enable depth), the link gate check at six banks (12 runs) and

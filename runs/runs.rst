@@ -148,7 +148,14 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 42   Final, flow       +25.7    --     +7.8    0         0    7,199   50,543
 43   Final, flow       +16.3    0      +8.2    0         0    7,468   54,278
 43   Final, flow       +40.6    0      +7.5    0         0    7,143   49,594
+44   Record sign-off   +9.5     0      +9.3    0         0    7,441   54,004
+44   Record sign-off   +42.6    0      +6.6    0         0    7,168   49,592
 ===  ================  =======  =====  ======  ========  ===  ======  ======
+
+Run 44's slacks are the sign-off's at 1,200 MHz. Its four record
+sign-offs failed only release 5.0's own goals, and the eight-bank
+routing check at 1,200 MHz, which ended for memory and passed when run
+again alone.
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
@@ -236,6 +243,8 @@ The runs that decided something are recorded as follows:
 - ``39_43_area_recovery.rst``: release 4.0's area by stage and the
   hold view differences, placement trials, and the first three layouts
   of the area recovery.
+- ``44_record_5_0.rst``: the layouts of release 5.0, their area by
+  stage and class and their record sign-offs.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
