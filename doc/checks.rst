@@ -265,6 +265,13 @@ release 2.0       A three-line DEF in place of release 2.0's final DEF  The chec
                   (``make release-2.0-fails``)
 change's proof    Release 2.0's final netlist against the patched RTL   NOT-EQUIVALENT, first difference at
                   of release 2.1 (``make eco21-equivalence-fails``)     ``apb_prdata[0]``
+cell counts       A DEF with three hold cells, one on a macro pin,      Exit 1 with both FAIL lines; exit 2
+                  against limits of 2 and 0, and a DEF without nets     (``make cell-counts-fails``)
+shift exception   The final netlist with one FIFO read register's SE    FAIL, ``out_data_q[0]`` not on
+                  pin moved to ``scan_in[0]``                           scan_en (``make
+                                                                        check-shift-exception-fails``)
+hold views        An endpoint that the sign-off did not time            Refused (``make
+                                                                        hold-view-diff-fails``)
 ================  ====================================================  ====================================
 
 The two netlist copies are written under ``build/checks/cases`` from the
@@ -272,6 +279,15 @@ netlist that ``CHECK_NETLIST`` names.
 
 9 Limits
 ========
+
+``make cell-counts`` counts the hold cells (instances named ``hold*``)
+and the macro input pins that a hold cell drives on the final DEF,
+against 1,302 and 30 for the eight-bank block and 1,253 and 30 for the
+derivative. ``make check-shift-exception`` proves on a netlist that
+every receive FIFO read register is an SDFH whose SE pin reaches
+``scan_en`` through buffers and inverter pairs, and whose Liberty next
+state ignores D while SE is 1, which the shift mode's hold exception
+rests on.
 
 Both simulations run without delays apart from the 10 ps above, so they
 check function and connection only. Shift timing at 100 MHz is judged by
