@@ -33,9 +33,9 @@ module secded_correct #(
     assign syndrome_set = |syndrome;
     assign single       = syndrome_set & parity_odd;
 
-    // A zero syndrome with odd parity counts as uncorrectable, as the
-    // record format defines it, although only bit 255 would be wrong.
-    assign uncorrectable = syndrome_set ^ parity_odd;
+    // A zero syndrome with odd parity is a single error in the overall
+    // parity bit, which leaves the data and check bits intact.
+    assign uncorrectable = syndrome_set & ~parity_odd;
 
     for (genvar j = 0; j < WIDTH; j++) begin : g_bit
         localparam logic [7:0] POSITION = position_of(OFFSET + j);
