@@ -101,19 +101,28 @@ module fault_monitor (
     assign local_age = epoch_q - scan_result_epoch;
     assign hold_age  = epoch_q - hold_scan_epoch;
 
-    // Local records
+    // Local records. A tick that comes while a scan runs is kept and
+    // starts the next scan once this one has read all eight masters, so
+    // ticks faster than a scan never starve the higher masters.
     logic [7:0] scan_request_q;
     logic [7:0] scan_clear;
+    logic       scan_due_q;
+    logic       scan_start;
 
     assign scan_clear = scan_take ? (8'd1 << scan_take_master) : 8'd0;
+    assign scan_start = (tick | scan_due_q) & ~(|scan_request_q);
 
     always_ff @(posedge clk) begin
-        if (!rst_n || frozen)
+        if (!rst_n || frozen) begin
             scan_request_q <= '0;
-        else if (tick)
-            scan_request_q <= '1;
-        else
-            scan_request_q <= scan_request_q & ~scan_clear;
+            scan_due_q     <= 1'b0;
+        end else begin
+            scan_due_q <= (scan_due_q | tick) & ~scan_start;
+            if (scan_start)
+                scan_request_q <= '1;
+            else
+                scan_request_q <= scan_request_q & ~scan_clear;
+        end
     end
 
     assign scan_request = scan_request_q;
@@ -122,22 +131,30 @@ module fault_monitor (
 
     assign local_late = scan_result_valid & (local_age >= age_limit);
 
-    // Partner records, one list head a cycle
+    // Partner records, one list head a cycle, with ticks kept as above
     logic        hold_scan_active;
     logic [2:0]  hold_scan_index;
+    logic        hold_due_q;
+    logic        hold_start;
     logic        hold_late;
+
+    assign hold_start = (tick | hold_due_q) & ~hold_scan_active;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hold_scan_active <= 1'b0;
             hold_scan_index  <= '0;
-        end else if (tick) begin
-            hold_scan_active <= 1'b1;
-            hold_scan_index  <= '0;
-        end else if (hold_scan_active) begin
-            hold_scan_index <= hold_scan_index + 3'd1;
-            if (hold_scan_index == 3'd7)
-                hold_scan_active <= 1'b0;
+            hold_due_q       <= 1'b0;
+        end else begin
+            hold_due_q <= (hold_due_q | tick) & ~hold_start;
+            if (hold_start) begin
+                hold_scan_active <= 1'b1;
+                hold_scan_index  <= '0;
+            end else if (hold_scan_active) begin
+                hold_scan_index <= hold_scan_index + 3'd1;
+                if (hold_scan_index == 3'd7)
+                    hold_scan_active <= 1'b0;
+            end
         end
     end
 
@@ -230,7 +247,7 @@ module fault_monitor (
     // Work for the link gate
     // ==========================================================
 
-    assign busy = tick_next | hold_scan_active | (|scan_request_q) |
+    assign busy = tick_next | hold_scan_active | hold_due_q | scan_due_q | (|scan_request_q) |
                   (receiver_running_q ^ receiver_running);
 
     assign frozen      = frozen_q;

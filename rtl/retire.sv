@@ -143,13 +143,17 @@ module retire (
 
     logic release_go;
     logic scan_go;
+    logic scan_wait;
+    logic scan_turn_q;
     logic readout_go;
     logic accept;
 
-    // Issue choice
+    // Issue choice. A timeout read that waited behind a release goes
+    // next, so that a run of releases never holds a scan back.
+    assign scan_wait  = ~frozen & (|scan_request) & scan_read;
     assign readout_go = frozen & readout_pending & slot;
-    assign release_go = ~frozen & any_wanted & slot & table_room;
-    assign scan_go    = ~frozen & ~release_go & (|scan_request) & scan_read;
+    assign release_go = ~frozen & any_wanted & slot & table_room & ~(scan_turn_q & scan_wait);
+    assign scan_go    = scan_wait & ~release_go;
 
     assign log_valid  = enable & (readout_go | release_go | scan_go);
     assign log_kind   = readout_go ? KIND_READOUT : (release_go ? KIND_RELEASE : KIND_SCAN);
@@ -166,6 +170,13 @@ module retire (
     assign scan_take        = enable & ~frozen & (|scan_request) &
                               (scan_read ? (accept & scan_go) : 1'b1);
     assign scan_take_master = scan_pick;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            scan_turn_q <= 1'b0;
+        else if (accept)
+            scan_turn_q <= release_go & scan_wait;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
