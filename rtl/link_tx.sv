@@ -51,6 +51,15 @@ module link_tx (
     // Pair slots
     // ----------------------------------------------------------
 
+    // The core reset falls at any point of a cycle and reaches the flops
+    // at different times. Every register of the framer takes it from this
+    // one copy, so the pair phase and the flit registers always see it at
+    // the same edge and a pair is never cut.
+    logic rst_q;
+
+    always_ff @(posedge clk_free)
+        rst_q <= rst_n;
+
     // The pair phase and the flit registers load in every cycle, so they
     // run on the ungated clock. Everything else is behind the link gate.
 
@@ -60,7 +69,7 @@ module link_tx (
     logic send_enable;
 
     always_ff @(posedge clk_free) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             running_q     <= 1'b0;
             flit_b_next_q <= 1'b0;
         end else begin
@@ -93,7 +102,7 @@ module link_tx (
     assign link_clear = partner_fall | restart;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             link_up_q      <= 1'b0;
             partner_up_q   <= 1'b0;
             partner_down_q <= 1'b0;
@@ -123,7 +132,7 @@ module link_tx (
     assign credit_full = credits_q == CREDIT_WINDOW;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             credits_q         <= '0;
             credit_overflow_q <= 1'b0;
         end else begin
@@ -154,7 +163,7 @@ module link_tx (
     assign send_credit = send_enable & grants_due & clock_open;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             grants_q <= CREDIT_WINDOW;
         else if (link_clear)
             grants_q <= CREDIT_WINDOW;
@@ -205,12 +214,12 @@ module link_tx (
     // A reset that arrives in the flit-A cycle still lets flit B out, so
     // that the partner never sees a pair cut short and reports a link fault.
     always_ff @(posedge clk_free) begin
-        if (!rst_n && !flit_b_next_q) begin
+        if (!rst_q && !flit_b_next_q) begin
             flit_q     <= '0;
             low_half_q <= '0;
             valid_q    <= 1'b0;
             sof_q      <= 1'b0;
-        end else if (!rst_n) begin
+        end else if (!rst_q) begin
             flit_q     <= {crc, low_half_q};
             sof_q      <= 1'b0;
         end else if (pair_start) begin
