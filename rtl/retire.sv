@@ -149,10 +149,11 @@ module retire (
     logic accept;
 
     // Issue choice. A timeout read that waited behind a release goes
-    // next, so that a run of releases never holds a scan back.
+    // next, so that a run of releases never holds a scan back. The turn
+    // is a register of its own to keep the scan pick off the release path.
     assign scan_wait  = ~frozen & (|scan_request) & scan_read;
     assign readout_go = frozen & readout_pending & slot;
-    assign release_go = ~frozen & any_wanted & slot & table_room & ~(scan_turn_q & scan_wait);
+    assign release_go = ~frozen & any_wanted & slot & table_room & ~scan_turn_q;
     assign scan_go    = scan_wait & ~release_go;
 
     assign log_valid  = enable & (readout_go | release_go | scan_go);
@@ -174,8 +175,10 @@ module retire (
     always_ff @(posedge clk) begin
         if (!rst_n)
             scan_turn_q <= 1'b0;
-        else if (accept)
-            scan_turn_q <= release_go & scan_wait;
+        else if (scan_turn_q)
+            scan_turn_q <= scan_wait & ~accept;
+        else
+            scan_turn_q <= accept & release_go & scan_wait;
     end
 
     always_ff @(posedge clk) begin
