@@ -366,9 +366,10 @@ No port accepts a transfer while the logic behind it is in reset. From
 a core reset until its synchronizer releases it, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_bready`` and ``phy_tx_valid`` are low, with
-one exception: a flit pair whose flit A has left when the reset is
-asserted is completed by its flit B, so ``phy_tx_valid`` can stay high
-for one cycle after the reset edge. During a link receive reset the
+one exception: the framer takes the reset through one register, so it
+can still start a flit pair at the first CLK_CORE edge after the reset
+is asserted, and completes every pair that has started, so
+``phy_tx_valid`` can stay high for two cycles after that edge. During a link receive reset the
 received flits are ignored. During an APB reset ``apb_pready`` is low.
 
 5.4 Software after each reset

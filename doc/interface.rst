@@ -229,8 +229,9 @@ and data bit 246 at position 255. Check bit ``k`` (record bit
 ``247 + k``) is the exclusive OR of the data bits whose position has bit
 ``k`` set. Record bit 255 is the exclusive OR of bits 254 to 0. A
 syndrome of zero with even overall parity is a good record. A non-zero
-syndrome with odd parity is a single error, which is corrected. Any
-other non-zero combination is an uncorrectable error.
+syndrome with odd parity is a single error, which is corrected. A zero
+syndrome with odd parity is a single error in bit 255, and the record is
+good. A non-zero syndrome with even parity is an uncorrectable error.
 
 3.2 Flit pair
 -------------
@@ -455,8 +456,11 @@ core takes the value again by itself (section 7.4).
 The timeout applies to the oldest unreleased local record of each master
 and to the oldest partner record of each master in the hold buffer. A
 record captured or received at time t raises the fault between t + T
-and t + T + 1 microseconds, unless it has been released (local) or
-matched (partner) by then.
+and t + T + 1 microseconds, and capture stops at most 22 ``clk_core``
+cycles later, unless it has been released (local) or matched (partner)
+by then. For a local record, each cycle in which a read of the release
+port loses its bank (section 5.2) while a timeout read waits adds one
+cycle to that bound. The bound holds at every ``PRESCALE``.
 
 6.2 Partner link up lost
 ------------------------
@@ -684,10 +688,12 @@ No port accepts a transfer while the logic behind it is in reset.
 During a core reset and until the reset synchronizer has released it,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready`` and
-``phy_tx_valid`` are low. A pair whose flit A has left when the core
-reset is asserted is completed by its flit B, so ``phy_tx_valid`` can
-stay high for one cycle after the reset edge. This keeps the partner's
-receiver from seeing a broken pair. During a link receive reset
+``phy_tx_valid`` are low. The framer takes the core reset through one
+register, so it can still start a pair at the first ``clk_core`` edge
+after the reset is asserted, and every pair that has started is
+completed by its flit B. ``phy_tx_valid`` can therefore stay high for
+two cycles after that edge. This keeps the partner's receiver from
+seeing a broken pair. During a link receive reset
 received flits are ignored, and after it a flit B that arrives before
 any flit A is dropped without an error. During an APB reset
 ``apb_pready`` is low.

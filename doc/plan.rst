@@ -129,9 +129,27 @@ write of that record.
 
 In slots that the release does not use, the release port reads the
 epoch of each master's oldest unreleased record once a microsecond, for
-the timeout. Each hold-buffer entry stores its own local arrival epoch,
-because the epoch in a partner record comes from the partner's time
-base.
+the timeout, and the fault monitor checks the head of each master's
+hold-buffer list, one master a cycle. Each hold-buffer entry stores its
+own local arrival epoch, because the epoch in a partner record comes
+from the partner's time base. A tick that comes while a scan runs
+starts the next scan once the running one has reached all eight
+masters, so that a short microsecond (small ``PRESCALE``) never leaves
+the higher masters unread. A timeout read that has waited behind a
+release is issued before the next release, so that a run of releases
+cannot hold a scan back.
+
+The freeze follows the tick that makes a record late within the 22
+cycles that the interface specification gives in section 6.1. The worst
+case is a local record of master 7 when that tick starts a scan: the
+retire region wakes one cycle later, each of the eight masters can take
+two cycles (a release, then its timeout read), and a read reaches
+``frozen`` six cycles after it is issued (request, bank, OR-bus
+register, result, cause). A scan that is already running reaches every
+master no later, because a tick that comes during it starts the next scan
+right after it. The hold-buffer scan needs at most nine cycles. Bank
+conflicts are not in the 22 cycles, since each lost bank cycle delays
+the read by one.
 
 4 Ordering, credits and release
 ===============================
@@ -278,7 +296,11 @@ receive-to-transmit path grows from 24 to 26 cycles.
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through ``reset_sync``. Domain flops use synchronous reset so
-that they can be scan flops. The receive FIFO's Gray pointers, the link
+that they can be scan flops. The framer's registers take the core reset
+from one register of their own on the ungated clock, because the
+synchronized reset falls at any point of a cycle and reaches the flops
+at different times. Its pair phase and flit register then see the reset
+at the same edge, and a pair is never cut. The receive FIFO's Gray pointers, the link
 receive valid flags, the synchronizer stages and the reset
 synchronizers use asynchronous-reset flops outside the scan chains, so
 that they are cleared even while CLK_LRX is stopped. A core reset also
