@@ -318,9 +318,8 @@ specification, section 8, and are repeated here for the top.
 5.1 Order and length
 --------------------
 
-Each reset must be held low for at least 500 ns, with its clock
-running, which covers at least 32 cycles of every clock that it must
-clear. CLK_LRX may be stopped during a reset, because the registers that
+Each reset must be held for at least 500 ns and for at least 32 cycles
+of every running clock that it must clear. CLK_LRX may be stopped during a reset, because the registers that
 must be cleared without it reset asynchronously. The resets need no
 order at power-up and may be released in any order. A core reset also
 holds the link receive side in reset, so ``rst_lrx_n`` need not follow
@@ -472,10 +471,13 @@ power-up and after every APB reset at  tick only at 1,066 MHz, and a timeout
 alone only up to release 2.0           7.2 and 7.4)
 ``phy_rx_valid`` high in both cycles   A gap inside a pair is a broken pair
 of a pair                              and a link fault
-Each reset held 500 ns with its clock  Section 5.1
-running
+Each reset held 500 ns and 32 cycles   Section 5.1
+of each running clock
 ``test_mode`` and ``scan_en`` low in   Either one changes the clocking or
 functional operation                   the flops' inputs
+The far ends of both AXI4 ports reset  It is the AXI4 reset of both
+with ``rst_core_n``                    interfaces, and a core reset drops
+                                       the transfers in progress
 B responses in order for each ID on    AXI4 order, which the release table
 ``m_axi_``                             relies on
 =====================================  ======================================

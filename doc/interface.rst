@@ -76,7 +76,8 @@ Port                   Dir   Width  Use
 ``s_axi_wvalid``       in    1
 ``s_axi_wready``       out   1      High while the beat holding register is free
 ``s_axi_bid``          out   8
-``s_axi_bresp``        out   2      OKAY (0) or SLVERR (2)
+``s_axi_bresp``        out   2      The memory's response (section 4.6), or
+                                         SLVERR (2) for an exclusive burst
 ``s_axi_bvalid``       out   1
 ``s_axi_bready``       in    1
 =====================  ====  =====  ============================================
@@ -145,7 +146,9 @@ otherwise only its header. In reset ``phy_tx_valid`` is low. The
 receiver takes a pair as flit A (``phy_rx_valid`` and ``phy_rx_sof``
 high) followed in the next ``clk_lrx`` cycle by flit B (``phy_rx_valid``
 high, ``phy_rx_sof`` low). Cycles with ``phy_rx_valid`` low are allowed
-between pairs, never inside one.
+between pairs, never inside one. A pair reaches the core three
+``clk_lrx`` edges after its flit B, so a pair received just before
+``clk_lrx`` stops waits until the clock runs again.
 
 2.5 APB and fault line
 ----------------------
@@ -327,7 +330,9 @@ masters in round-robin order. Both records are corrected by SEC-DED and
 bits 199 to 0 are compared. Equal records count as matched, the hold
 entry is freed, and a confirmation of that master and tag is sent to
 the partner in a later pair header. Unequal records are a mismatch
-(section 6).
+(section 6). A received record is placed and checked by its master and
+tag as received, before correction, so a single error in those fields
+is a link fault or a mismatch.
 
 4.5 Release
 -----------
@@ -337,18 +342,23 @@ partner has confirmed the same tag. Releases of one master follow tag
 order. Between masters the order is free. Each release is one
 single-beat write on ``m_axi_`` carrying the record's ID, address,
 size, data, strobes, cache, prot and QoS. At most 32 releases are
-outstanding (address sent, B not yet received). A record's log space
-is freed when its release is sent.
+outstanding. A release, or a discard record, stays outstanding until
+its memory B response and those of all earlier releases have arrived
+and, for the last record of a burst, the burst's west B response has
+been presented. A record's log space is freed once both the address and
+the data of its release have been accepted, or at its release for a
+discard record.
 
 4.6 West B responses
 --------------------
 
 When memory returns the B response of a release whose record has the
 last bit set, the west B response of that burst goes out with the
-burst's ID and the memory's response. Responses with one ID leave in
-the order in which their bursts were accepted. Between IDs the order is
-free. Only log space and credits limit capture. Outstanding releases
-limit release, never capture.
+burst's ID and the memory's response. West B responses of all IDs
+leave in release order, so a response held by ``s_axi_bready`` low
+stops release once 32 releases are outstanding, and a hold longer than
+the timeout ends in the timeout fault. Only log space and credits limit
+capture. Outstanding releases limit release, never capture.
 
 4.7 Cross-master order window
 -----------------------------
@@ -482,7 +492,7 @@ times.
 The registers are listed in the table below. Addresses not listed read
 zero with ``apb_pslverr`` high, and writes to them are ignored with
 ``apb_pslverr`` high. Writes to read-only registers are ignored without
-an error.
+an error. Bits not listed read zero, and writes to them are ignored.
 
 =======  ==============  ====  ==========  ==================================
 Offset   Name            Acc   Reset       Fields
@@ -586,17 +596,21 @@ time of the synchronizer may be taken one edge later.
   ``clk_core`` cycles, plus the synchronizer's setup time. With
   ``pclk`` at 100 MHz that is at most 44 ns at both grades, or 47
   ``clk_core`` cycles at 1,066 MHz and 53 at 1,200 MHz.
-- Until the copy lands the core runs on the reset values. No record
-  is captured inside the window, since capture needs a credit (section
-  4.1) and the partner's first credits come only after the quiet time
-  of 256 cycles (section 4.3). Beats may already be accepted into the
-  address queue and the holding register, and become records after the
-  copy. The time base starts at the end of the synchronized core reset
-  and ticks when its count reaches the ``PRESCALE`` that the core holds.
-  The count is below 53 when the copy lands, so with ``PRESCALE`` at 53
-  or more the first tick already uses the copied value, and every
-  record is aged against the copied ``TIMEOUT``. With a smaller
-  ``PRESCALE`` the first tick may come at once after the copy.
+- Until the copy lands the core runs on the reset values. With a
+  100 MHz ``pclk``, no record is captured inside the window, since
+  capture needs a credit (section 4.1) and the partner's first credits
+  come only after the quiet time of 256 cycles (section 4.3). Beats may
+  already be accepted into the address queue and the holding register,
+  and become records after the copy. The time base starts at the end of
+  the synchronized core reset and ticks when its count reaches the
+  ``PRESCALE`` that the core holds. With a 100 MHz ``pclk`` the count
+  is below 53 when the copy lands, so with ``PRESCALE`` at 53 or more
+  the first tick already uses the copied value, and every record is
+  aged against the copied ``TIMEOUT``. With a smaller ``PRESCALE`` the
+  first tick may come at once after the copy.
+- With a slower ``pclk`` records may be captured before the copy
+  lands, and the first tick after it comes at once where ``PRESCALE``
+  is below the count reached.
 
 The copy takes both registers directly, within 4 ``clk_core`` cycles of
 the ``pclk`` edge that requests it and so before the next edge at which
@@ -674,7 +688,9 @@ Reset             Effect
                   resets ``fault``. Log and hold-buffer contents are not
                   cleared and are never read before being written. From
                   release 2.1 the core then takes ``TIMEOUT`` and
-                  ``PRESCALE`` again from APB (section 7.4).
+                  ``PRESCALE`` again from APB (section 7.4). It is the
+                  AXI4 reset of both AXI ports, so the far end of each
+                  must be reset with it.
 ``rst_lrx_n``     Empties the receive FIFO and the receive pair assembly.
                   While the core runs, this raises a link fault.
 ``rst_apb_n``     Returns the registers to their reset values and ends any
@@ -701,8 +717,8 @@ any flit A is dropped without an error. During an APB reset
 8.3 Minimum reset length
 ------------------------
 
-Each reset must be held for at least 500 ns, which covers at least 32
-cycles of every running clock that it must clear, including the two
+Each reset must be held for at least 500 ns and for at least 32 cycles
+of every running clock that it must clear. The cycles include the two
 synchronizer stages of each reset and the clock edges that the gated
 regions need. The AXI and PHY ports may be used from the first cycle
 after the synchronized reset ends, which is at most 4 cycles of the

@@ -308,8 +308,9 @@ asserts the link receive reset.
 
 The effect of each reset alone, the minimum reset length of 500 ns and
 the port behaviour in reset are given in the Anchovy-WLB interface
-specification, section 8. The length of 500 ns covers 533 CLK_CORE,
-533 CLK_LRX and 5 PCLK cycles. The longest sequence it must clear is
+specification, section 8. The length of 500 ns covers 533 CLK_CORE and
+CLK_LRX cycles at 1,066 MHz (600 at 1,200 MHz) and 50 PCLK cycles at
+100 MHz. The longest sequence it must clear is
 the two-stage reset synchronizer followed by the synchronous reset of
 the gated regions, whose enable registers are set by the first reset
 edge and then pass the clock, about 6 cycles of the domain clock. The
