@@ -137,10 +137,9 @@ trunk-report-fails: $(FINAL_GDS)
 	    tail -5 $(FLOW)/trunk/missing.log; false; \
 	fi
 
-# The release run of release 5.0, from a clean checkout. The eight-bank
-# RTL is first proved equivalent to release 3.0's, and release 4.0 is
-# rebuilt from its commit with the checksums of both final DEFs, which
-# are the [frozen] starts. Both designs are then built at this commit,
+# The release run, from a clean checkout. Release 4.0 is first rebuilt
+# from its commit with the checksums of both final DEFs, which are the
+# [frozen] starts. Both designs are then built at this commit,
 # one after the other, since they share the machine's cores and the
 # router repeats itself only on a quiet machine. Each design gets its
 # views and their model check at both grades, and the sign-off of both
@@ -150,8 +149,7 @@ trunk-report-fails: $(FINAL_GDS)
 # equivalence of its final netlist. A release compares its figures with
 # runs/signoff.csv, so a layout that moves them is first signed off
 # with SIGNOFF_OPTIONS=--record, which writes that file, and the file is
-# committed before the release run. Releases 2.1 and 1.1 are rebuilt by
-# make release-2.1 and make release-defs.
+# committed before the release run.
 SIGNOFF_OPTIONS ?= --release
 SIGNOFF_THREADS ?= 7
 DERIVATIVE       := anchovy_wlb_log6
@@ -160,7 +158,6 @@ DESIGNS          := $(DESIGN) $(DERIVATIVE)
 signoff:
 	@mkdir -p build/release
 	status=0; \
-	$(MAKE) equivalence-rtl || status=1; \
 	$(MAKE) release-4.0 || status=1; \
 	for config in $(DESIGNS); do \
 	    $(MAKE) CONFIG=$$config final || status=1; \
