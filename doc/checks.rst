@@ -50,6 +50,10 @@ reload_window   The RTL's assertion that no record is       RTL, ``resets`` run 
 power_report    Power by class, unit and clock region       Sign-off instance    ``power-report``
                 matches the sign-off's class figures, from  table, netlist,
                 a workload run that passed at full rate     report
+reset_split     No broken pair or CRC error at              RTL of the framer    ``check-reset-``
+                ``phy_tx_*`` while the core reset reaches                        ``split``
+                the framer's blocks on either side of a
+                pair's edges
 ==============  ==========================================  ===================  =================
 
 ``make checks`` runs the first five on a layout stage and ``make
@@ -236,7 +240,77 @@ placement and repair add them on the port nets. Registers end a branch.
 On the final layout of run 23 the enable was one logic gate from
 either valid.
 
-8 Failure cases
+8 Core reset arrival in the framer
+==================================
+
+The core reset synchronizer clears asynchronously, so the synchronized
+core reset falls at any point of a CLK_CORE cycle and its net reaches
+the framer's flops at different times. A pair whose flit A has left
+must still be completed by its flit B (Anchovy-WLB interface
+specification, section 8.2).
+
+``scripts/check_reset_split.py`` writes a copy of the framer under
+``build/checks/reset_split`` in which every ``always_ff`` block that
+reads ``rst_n`` reads its own bit of an added input instead. A register
+loaded with ``rst_n`` alone is a copy of the reset, and the blocks that
+read a copy keep it, because they all take it at the same edge. A file
+without ``always_ff`` blocks, a block that reads neither the reset nor
+a copy, a simulator error and a run of more than 120 s stop the check.
+
+``tests/reset_split_tb.sv`` runs the copy with ``clk`` and
+``clk_free`` on one 1 ns clock. Its inputs change at random on the
+falling edge: a record on three of four pair starts, confirmations,
+credits and headers from the partner, and a freeze in one cycle of
+sixteen. The trials are given in the table below.
+
+============  ================================================================
+Item          Setting
+============  ================================================================
+Edges         The flit-A edge and the flit-B edge of a pair
+Arrival       5 ps before or 5 ps after the edge, for each block on its own
+Combinations  Every set of early and late blocks
+Pairs         Three for each edge and combination, a later pair each time
+Reset         8 cycles, released at a falling edge for every block at once
+============  ================================================================
+
+A monitor reads ``phy_tx_*`` in the middle of every cycle. It fails on a
+flit A that is not followed by a flit B, a flit B without a flit A, a
+CRC that does not match the pair (the testbench forms the CRC serially,
+as section 3.2 of the interface specification gives it),
+``phy_tx_sof`` without ``phy_tx_valid``, and ``phy_tx_valid`` high from
+the third edge after the last block has taken the reset. The check
+passes only when every trial has run and at least one reset has arrived
+between a flit A and its flit B, so that a completed pair was seen.
+``make checks`` and ``make checks-fail`` run the check and its bad input
+with the layout checks.
+
+The runs gave the results in the table below.
+
+========================  ======  ======  =========  =======================
+Framer                    Blocks  Trials  Completed  Result
+========================  ======  ======  =========  =======================
+Registered copy, bdff37a  1 of 6  12      6          Pass
+Direct reset, d6529b8     5 of 5  192     96         Fail, 24 trials
+========================  ======  ======  =========  =======================
+
+The 24 failing trials are the eight combinations of the other three
+blocks in each of the three pairs in which the pair phase
+(``running_q``, ``flit_b_next_q``) takes the reset before a flit-A edge
+and the flit register after it. Flit A then leaves with
+``flit_b_next_q`` cleared, and the flit register is cleared at the next
+edge. Each run takes less than a second. The testbench also runs in
+Verilator 5 (``--binary --timing``) with the same results.
+
+The arrival is split by block only. A split inside one block, such as
+between ``valid_q`` and ``sof_q`` or between bits of ``flit_q``, is not
+simulated. In the repaired framer only ``rst_q`` reads the reset input,
+so no finer split exists there. The metastability of ``rst_q`` when the
+reset falls within its setup and hold window is not modelled, and the
+release is taken at one edge for every block, as the synchronizer
+releases it. Reads of ``rst_n`` outside the ``always_ff`` blocks follow
+the port, which falls with the first arrival.
+
+9 Failure cases
 ===============
 
 Each check was seen to fail on the bad input in the table below, which
@@ -261,6 +335,8 @@ enable_depth      ``tests/cases/deep_enable.def``, ``s_axi_wvalid``     FAIL, 4 
 reset_x           Placed netlist with the port buffer of                FAIL, ``m_axi_awvalid`` unknown at
                   ``m_axi_awvalid`` moved to an open net                560 ns
                   (``undriven_output.tcl``)
+reset_split       The framer of commit d6529b8, every register on the   FAIL, 24 of 192 trials, flit A
+                  unregistered core reset (``direct_reset.sed``)        without flit B
 release 2.0       A three-line DEF in place of release 2.0's final DEF  The checksum is refused
                   (``make release-2.0-fails``)
 change's proof    Release 2.0's final netlist against the patched RTL   NOT-EQUIVALENT, first difference at
@@ -277,8 +353,8 @@ hold views        An endpoint that the sign-off did not time            Refused 
 The two netlist copies are written under ``build/checks/cases`` from the
 netlist that ``CHECK_NETLIST`` names.
 
-9 Limits
-========
+10 Limits
+=========
 
 ``make cell-counts`` counts the hold cells (instances named ``hold*``)
 and the macro input pins that a hold cell drives on the final DEF,

@@ -20,13 +20,14 @@ CASES_DIR     := $(CHECKS_DIR)/cases
 .PHONY: check-shift-exception check-shift-exception-fails checks check-gating check-slvt check-scan check-reset-x check-enable-depth \
         checks-fail check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
         check-link-gate check-link-gate-fails check-rst check-rst-fails check-reload-window-fails \
-        power-report power-report-fails check-local-gates check-local-gates-fails
+        power-report power-report-fails check-local-gates check-local-gates-fails \
+        check-reset-split check-reset-split-fails
 
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------
 
-checks: check-gating check-slvt check-scan check-reset-x check-enable-depth check-shift-exception
+checks: check-gating check-slvt check-scan check-reset-x check-enable-depth check-shift-exception check-reset-split
 
 check-gating:
 	GATING_DEF=$(CHECK_DEF) $(CHECK_LAYOUT) scripts/check_gating.tcl
@@ -44,6 +45,11 @@ check-scan:
 
 check-reset-x:
 	GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+
+# The framer's pairs with the core reset reaching each always_ff block on
+# either side of a pair's edges, on the RTL
+check-reset-split:
+	GATE_SIM=$(GATE_SIM) python3 scripts/check_reset_split.py rtl/link_tx.sv rtl/link_crc16.sv $(CHECKS_DIR)/reset_split
 
 # The hold exception of the shift mode into the receive FIFO's read
 # register rests on scan_en reaching every read register's SE pin.
@@ -94,7 +100,7 @@ define expect_failure
 endef
 
 checks-fail: check-gating-fails check-slvt-fails check-scan-fails check-reset-x-fails check-enable-depth-fails \
-             check-shift-exception-fails
+             check-shift-exception-fails check-reset-split-fails
 
 check-gating-fails:
 	$(call expect_failure,gating_share,$(CASES_DIR)/ungated_flops.log,^note: no gate at u_capture,\
@@ -121,6 +127,16 @@ check-reset-x-fails:
 	tclsh tests/cases/undriven_output.tcl $(CHECK_NETLIST) m_axi_awvalid $(CASES_DIR)/undriven_output.v
 	$(call expect_failure,reset_x,$(CASES_DIR)/undriven_output.log,^output m_axi_awvalid +unknown,\
 	    GATE_SIM=$(GATE_SIM) tclsh scripts/check_reset_x.tcl $(CASES_DIR)/undriven_output.v $(CASES_DIR)/undriven_output)
+
+# The bad input is the framer with every register on the unregistered
+# core reset, as it was before the registered copy.
+check-reset-split-fails:
+	@mkdir -p $(CASES_DIR)/direct_reset
+	sed -f tests/cases/direct_reset.sed rtl/link_tx.sv > $(CASES_DIR)/direct_reset/link_tx.sv
+	cmp -s rtl/link_tx.sv $(CASES_DIR)/direct_reset/link_tx.sv && { echo "direct_reset.sed changed nothing"; false; } || true
+	$(call expect_failure,reset_split,$(CASES_DIR)/direct_reset.log,broken pair.* flit A without flit B,\
+	    GATE_SIM=$(GATE_SIM) python3 scripts/check_reset_split.py $(CASES_DIR)/direct_reset/link_tx.sv rtl/link_crc16.sv \
+	    $(CASES_DIR)/direct_reset)
 
 # The bad input is the top without the retire region's wake term.
 check-link-gate-fails:
