@@ -574,18 +574,20 @@ module scoreboard #(
   task automatic tx_checks();
     bit after_first;
 
-    // A pair whose flit A left before the reset edge is completed by its
-    // flit B, so one more edge is allowed for that flit alone. Before the
-    // first reset has ended the state is unknown, so any flit B may close
-    // a pair that the power-up state opened.
+    // The framer takes the reset through a register of its own, so a pair
+    // may still start one edge after the reset falls, and every pair that
+    // has started is completed by its flit B. One more edge is allowed
+    // for that flit alone. Before the first reset has ended the state is
+    // unknown, so any flit B may close a pair that the power-up state
+    // opened.
     after_first   = tx_last_first || !core_ran;
     tx_last_first = phy_tx_valid === 1'b1 && phy_tx_sof === 1'b1;
-    if (held_in_reset() && fall_edges == RESET_GRACE && after_first) begin
+    if (!rst_core_n && fall_edges == RESET_GRACE + 1 && after_first) begin
       if (phy_tx_valid === 1'b1 && phy_tx_sof !== 1'b0)
         fail("phy_tx_sof high on the flit that completes a pair in core reset");
       return;
     end
-    if (held_in_reset()) begin
+    if (!rst_core_n && fall_edges > RESET_GRACE) begin
       if (phy_tx_valid !== 1'b0)
         fail($sformatf("phy_tx_valid high during core reset (edge %0d after it fell)", fall_edges));
       return;
