@@ -166,6 +166,8 @@ package anchovy_wlb_model_pkg;
     return hamming_bits(r) ^ r[F_CHECK +: 8];
   endfunction
 
+  // Odd parity marks a single error. With a zero syndrome that error is
+  // in the parity bit itself, and bits 254 to 0 are intact.
   function automatic code_status_t secded_status(record_t r);
     logic [7:0] s;
     logic       odd;
@@ -173,7 +175,7 @@ package anchovy_wlb_model_pkg;
     odd = ^r;
     if (s == 0 && !odd)
       return CODE_GOOD;
-    if (s != 0 && odd)
+    if (odd)
       return CODE_CORRECTED;
     return CODE_UNCORRECTABLE;
   endfunction
@@ -186,7 +188,9 @@ package anchovy_wlb_model_pkg;
     s     = syndrome(r);
     if (secded_status(r) != CODE_CORRECTED)
       return fixed;
-    if ((s & (s - 1)) == 0) begin
+    if (s == 0) begin
+      fixed[F_PARITY] = ~fixed[F_PARITY];
+    end else if ((s & (s - 1)) == 0) begin
       for (int k = 0; k < 8; k++)
         if (s == (8'd1 << k))
           fixed[F_CHECK + k] = ~fixed[F_CHECK + k];

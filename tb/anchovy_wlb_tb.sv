@@ -417,6 +417,9 @@ module anchovy_wlb_tb #(
     end
   endtask
 
+  // Faults that no test asked for, counted once their cause has been read
+  int unexpected_faults = 0;
+
   // Waits for the fault line, then reads the cause and its record
   task automatic expect_fault(int cause, realtime earliest, realtime latest,
                               int info_master = -1, int info_tag = -1,
@@ -1107,6 +1110,52 @@ module anchovy_wlb_tb #(
     check_after_freeze();
   endtask
 
+  // A partner record with only bit 255 inverted and a CRC over the
+  // altered record is a single error in the parity bit. It must be
+  // matched, confirmed and released like any other single error.
+  task automatic parity_bit_case();
+    west_burst   list[$];
+    partner_item items[$];
+    realtime     start;
+    logic [31:0] cause;
+    logic [31:0] info;
+    int          reported;
+
+    note("Partner record with only the overall parity bit inverted: matched and released");
+    reset_pair();
+    for (int i = 0; i < 10; i++)
+      list.push_back(single((i + 1) % MASTERS, 8'h0C));
+    foreach (list[i]) begin
+      u_master.push(list[i]);
+      partner_items(list[i], items);
+    end
+    items[5].flip_a = F_PARITY;
+    foreach (items[i])
+      partner_stream.push_back(items[i]);
+
+    reported = unexpected_faults;
+    start    = $realtime;
+    while (!all_done() && !u_scoreboard.frozen && $realtime < start + 20000.0)
+      core_cycles(8);
+
+    // Let the report of the unexpected fault finish its APB transfers
+    // before the reads and the next core reset
+    if (u_scoreboard.frozen) begin
+      while (unexpected_faults == reported && $realtime < start + 40000.0)
+        @(posedge pclk);
+      reg_read(REG_FAULT, cause);
+      reg_read(REG_FAULT_INFO, info);
+      fail($sformatf("partner record master 6 tag 0 with bit 255 inverted froze the block: FAULT 0x%02h FAULT_INFO 0x%08h, expected no fault",
+                     cause, info));
+      return;
+    end
+    wait_idle();
+    if (!model.records[6][0].released)
+      fail("record master 6 tag 0 not released after its partner copy with bit 255 inverted");
+    reg_expect(REG_FAULT, 0);
+    check_counts();
+  endtask
+
   // Setup edges counted from the rise of fault. The core freezes at most
   // four edges before it, so these are the first six edges after a freeze.
   localparam int FREEZE_FIRST = -4;
@@ -1249,9 +1298,7 @@ module anchovy_wlb_tb #(
     item.flip_b = 140;
     fault_case("double error in a partner record", CAUSE_DOUBLE, item, 6);
 
-    item        = new;
-    item.flip_a = 255;
-    fault_case("error in the overall parity bit only", CAUSE_DOUBLE, item, 1);
+    parity_bit_case();
 
     item          = new;
     item.tag_skip = 1;
@@ -1388,6 +1435,87 @@ module anchovy_wlb_tb #(
                  master, hold_counts[master], 1 << CAUSE_LINK);
   endtask
 
+  // Capture must stop within this many CLK_CORE cycles after the end of
+  // the timeout window
+  localparam int TIMEOUT_STOP_CYCLES = 22;
+
+  // Time of the last beat taken on the west port. A process forked in a
+  // task would keep Verilator from inlining the bench into its root, and
+  // the sign-off compiles only the root's long processes without
+  // optimisation, so the edge is watched here instead.
+  realtime beat_time = 0.0;
+
+  always @(posedge clk_core)
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      beat_time = $realtime;
+
+  // TIMEOUT of the cases with microseconds of 1 to 3 cycles
+  localparam int SHORT_TIMEOUT = 30;
+
+  // PRESCALE is set before a core reset, so that the reload starts the
+  // time base with it. A local record is captured between its beat's
+  // handshake (first) and its flit (last), and a partner record arrives
+  // with its flit B. On the idle block s_axi_awready falls only at the
+  // freeze, so its fall marks the stop of capture.
+  task automatic short_us_timeout(int prescale, bit local_record);
+    west_burst   b;
+    partner_item items[$];
+    realtime     first;
+    realtime     last;
+    realtime     stop;
+    realtime     early;
+    realtime     late;
+    real         us;
+    int          tag;
+    int          previous;
+
+    set_config(SHORT_TIMEOUT, prescale);
+    reset_pair(0);
+    us  = real'(prescale + 1) * period_ns;
+    tag = 0;
+    u_scoreboard.fault_allowed = 1;
+    if (local_record) begin
+      u_partner.conf_hold   = 1;
+      u_partner.conf_budget = 0;
+      one_write(7, null, last);
+      first = beat_time;
+      tag   = model.records[7].size() - 1;
+    end else begin
+      u_partner.lag_ns = -1.0;
+      previous = u_scoreboard.partner_records_given;
+      b = single(7, 8'h02);
+      partner_items(b, items);
+      partner_stream.push_back(items[0]);
+      wait (u_scoreboard.partner_records_given > previous);
+      first = $realtime;
+      last  = first;
+    end
+    early = first + real'(SHORT_TIMEOUT + 1) * us;
+    late  = last + real'(SHORT_TIMEOUT + 2) * us + TIMEOUT_STOP_CYCLES * period_ns;
+
+    // Stop of capture
+    stop = 0.0;
+    while (stop == 0.0 && $realtime < late + 20.0 * period_ns) begin
+      @(posedge clk_core);
+      if (s_axi_awready !== 1'b1)
+        stop = $realtime;
+    end
+    if (stop == 0.0) begin
+      fail($sformatf("PRESCALE %0d, %s record of master 7: capture still running %0.0f cycles after %s, timeout %0d us",
+                     prescale, local_record ? "local" : "partner", ($realtime - first) / period_ns,
+                     local_record ? "the beat" : "its arrival", SHORT_TIMEOUT + 1));
+      return;
+    end
+    note($sformatf("PRESCALE %0d, %s record of master 7: capture stopped %0.0f cycles after %s, %0.0f after the end of its window",
+                   prescale, local_record ? "local" : "partner", (stop - first) / period_ns,
+                   local_record ? "the beat" : "its arrival",
+                   (stop - first) / period_ns - real'((SHORT_TIMEOUT + 2) * (prescale + 1))));
+    if (stop < early || stop > late)
+      fail($sformatf("PRESCALE %0d, %s record of master 7: capture stopped at %0.1f ns, expected between %0.1f and %0.1f ns",
+                     prescale, local_record ? "local" : "partner", stop, early, late));
+    expect_fault(CAUSE_TIMEOUT, early, late + 5.0 * PCLK_NS, 7, tag, 1 << CAUSE_LINK);
+  endtask
+
   task automatic test_timeout();
     realtime     sent;
     realtime     first;
@@ -1453,6 +1581,12 @@ module anchovy_wlb_tb #(
     wait_ns(first + 9.5 * us_ns() - $realtime);
     if (model.records[1][1].released || model.records[1][2].released)
       fail("record released after the timeout fault");
+
+    note("PRESCALE 0, 1 and 2: a local record never confirmed and a partner record never matched, master 7");
+    for (int prescale = 0; prescale <= 2; prescale++) begin
+      short_us_timeout(prescale, 1);
+      short_us_timeout(prescale, 0);
+    end
   endtask
 
   // ------------------------------------------------------------
@@ -2858,6 +2992,7 @@ module anchovy_wlb_tb #(
           readout(m, t);
         end
       end
+      unexpected_faults++;
       wait (!u_scoreboard.frozen);
     end
   end
