@@ -300,11 +300,21 @@ that they can be scan flops. The framer's registers take the core reset
 from one register of their own on the ungated clock, because the
 synchronized reset falls at any point of a cycle and reaches the flops
 at different times. Its pair phase and flit register then see the reset
-at the same edge, and a pair is never cut. The receive FIFO's Gray pointers, the link
-receive valid flags, the synchronizer stages and the reset
-synchronizers use asynchronous-reset flops outside the scan chains, so
-that they are cleared even while CLK_LRX is stopped. A core reset also
-asserts the link receive reset.
+at the same edge, and a pair is never cut. The receive FIFO's Gray
+pointers, the link receive valid flags, the synchronizer stages and the
+reset synchronizers use asynchronous-reset flops outside the scan
+chains, so that they are cleared even while CLK_LRX is stopped. A core
+reset also asserts the link receive reset.
+
+No other register group has a stated behaviour at the reset edge that
+a split arrival can break. One split stays inside the block: the
+receiver-running synchronizer is cleared at once by ``rst_core_n``,
+while the fault monitor takes the synchronized reset, so in the first
+cycle of a core reset the monitor can record a receive reset as a link
+fault and freeze. The cause and the freeze clear at the next edge,
+``fault`` is held low by the core reset, and at most one pair with link
+up low can leave in that cycle, which the partner would see at the end
+of the reset in any case.
 
 The effect of each reset alone, the minimum reset length of 500 ns and
 the port behaviour in reset are given in the Anchovy-WLB interface

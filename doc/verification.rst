@@ -76,9 +76,12 @@ the only writes that may be released and the west B response that each
 burst must receive. It takes the bank count from the define
 ``LOG_BANKS``, which the design's top reads for its own default, and
 places each record by the master's capture count since the core reset
-(section 3.10). The encoder and the CRC were checked against an
-independent computation, and every single-bit error of a record was seen
-to correct and every double error to be caught.
+(section 3.10). A zero syndrome with odd parity is a single error in
+the overall parity bit (record bit 255), so the model counts that record
+as corrected and keeps bits 254 to 0. The encoder and the CRC were
+checked against an independent computation, and every single-bit error
+of a record, bit 255 included, was seen to correct and every double
+error to be caught.
 
 1.3 Partner SoC
 ---------------
@@ -220,13 +223,14 @@ Run                            Checks
 ``+test=faults``               Exclusive bursts among ordinary traffic, with SLVERR behind an
                                earlier write of the same ID. Then one case each, with FAULT,
                                FAULT_INFO, freeze and completion of sent releases: mismatch,
-                               CRC error, double error, parity bit error, record tag out of
-                               sequence, memory error response (its west B still goes out),
-                               confirmation out of sequence, broken pair, credit beyond 64,
-                               record without a free hold entry. The broken pair is repeated
-                               with LOG_ADDR writes set up on each PCLK edge near the rise of
-                               ``fault`` and with core resets after and during a readout
-                               (section 2.4).
+                               CRC error, double error, record tag out of sequence, memory
+                               error response (its west B still goes out), confirmation out of
+                               sequence, broken pair, credit beyond 64, record without a free
+                               hold entry. The broken pair is repeated with LOG_ADDR writes set
+                               up on each PCLK edge near the rise of ``fault`` and with core
+                               resets after and during a readout (section 2.4). A partner
+                               record with only its parity bit inverted must be released with
+                               no fault (section 3.11).
 ``+test=timeout``              1 us at the real PRESCALE (local record never confirmed), which
                                a TIMEOUT write after an APB reset copies into the core. For
                                each of the eight masters a partner record never captured here,
@@ -236,7 +240,9 @@ Run                            Checks
                                value of TIMEOUT, which a PRESCALE write after an APB reset
                                copies into the core, with a 32-cycle microsecond, and three
                                records captured together and released at 3, 6 and 9 us with a
-                               4 us timeout, which must fault between 4 and 5 us.
+                               4 us timeout, which must fault between 4 and 5 us. A local and
+                               a partner record of master 7 at PRESCALE 0, 1 and 2 with a
+                               31 us timeout, each after a core reset (section 3.11).
 ``+test=apb``                  Reset value of every register, read-write fields, reserved bits,
                                ignored address bits, unlisted addresses, writes to read-only
                                registers, counts of every master, log readout while frozen,
@@ -940,6 +946,69 @@ CLK_LRX stops or the link receive reset falls inside the push cycle. The
 idle pairs that mutant 106 writes never fill the receive FIFO within the
 clock offsets of the specification.
 
+3.11 Parity bit error and timeouts at short microseconds
+--------------------------------------------------------
+
+A zero syndrome with odd parity is a single error in bit 255, and the
+record is good (interface specification, section 3.1). The faults run
+writes ten single-beat records of masters 1 to 7, 0, 1 and 2 once the
+link is up. The partner's copy of the sixth (master 6, tag 0) has bit
+255 inverted and a CRC formed over the altered record, which is what a
+one-bit upset of that bit in the hold buffer leaves. Every record must
+be matched, confirmed and released with no fault, and ``FAULT`` must
+then read 0.
+
+A record captured or received at time t times out between t + T and
+t + T + 1 microseconds, and capture stops at most 22 CLK_CORE cycles
+later (interface specification, section 6.1), at every ``PRESCALE``.
+The timeout run writes ``TIMEOUT`` 30 (T = 31 us) and ``PRESCALE`` 0, 1
+or 2, and resets the cores of both SoCs with the APB side kept, so that
+the reload starts the time base with the written values. At each value
+a local record of master 7 that the partner never confirms and a
+partner record of master 7 that this SoC never captures must each
+freeze the block with the timeout cause and ``FAULT_INFO`` valid with
+master 7 and tag 0. On the idle block ``s_axi_awready`` falls only at
+the freeze, so its first low sample marks the stop of capture, which
+must lie between t + T us and t + (T + 1) us plus
+``TIMEOUT_STOP_CYCLES`` (22) cycles. A local record is captured between
+the handshake of its beat and its flit, so the window opens T us after
+the handshake and closes after the flit. A partner record is received
+with its flit B.
+
+On the RTL of commit d6529b8 both cases failed, in the sign-off's bench
+at eight and six banks and in the project's simulator::
+
+    BENCH FAIL at 9702.500 ns: partner record master 6 tag 0 with bit 255
+        inverted froze the block: FAULT 0x10 FAULT_INFO 0x80000006, expected no fault
+    BENCH FAIL at 52214.575 ns: PRESCALE 0, local record of master 7: capture
+        still running 98 cycles after the beat, timeout 31 us
+    BENCH FAIL at 53143.370 ns: PRESCALE 0, partner record of master 7: capture
+        still running 93 cycles after its arrival, timeout 31 us
+
+and likewise at ``PRESCALE`` 1 and 2. On the RTL of main the stop of
+capture came as listed in the table below, in CLK_CORE cycles after the
+end of the window, at eight banks in the project's simulator.
+
+==========  =======  ===========  ===========
+PRESCALE    Record   0.833 ns     0.938 ns
+==========  =======  ===========  ===========
+0           local    3            9
+0           partner  11           8
+1           local    7            5
+1           partner  15           12
+2           local    2            9
+2           partner  11           7
+==========  =======  ===========  ===========
+
+Each case was seen to fail with a bad input: with
+``TIMEOUT_STOP_CYCLES`` at 0 the timeout run failed in four of the six
+cases, and with the model's earlier SEC-DED rule the faults run failed
+in the parity case. The model was checked on four random records with
+every single and double error: all 1,024 single errors were corrected
+and all 130,560 double errors caught. The two cases added about 4 s to
+the twelve runs of the sign-off's Verilator build (19.1 s in all, on a
+shared machine).
+
 4 Limits of the bench
 =====================
 
@@ -958,6 +1027,10 @@ The bench does not cover the following.
   are accepted beside the expected cause.
 * The internal freeze time. Detection latency is not specified, so fault
   windows other than the timeout are bounded loosely (400 ns to 1.5 us).
+* A timeout read that waits behind releases and bank conflicts. The
+  cases of section 3.11 run on an idle block, so the release port's
+  turn and the cycles that bank conflicts add to the bound of 22 cycles
+  are not driven by a test.
 * The depth of the receive FIFO, which the ports do not show. The drift in
   the workload run is stated against the 4 pairs of the implementation
   plan.
@@ -971,8 +1044,6 @@ The bench does not cover the following.
 * A confirmation is accepted once the beat of its record has been taken,
   not only after the record's flit has gone out, since the specification
   orders capture and compare but not the flit.
-* A flip of only the overall parity bit is taken as uncorrectable, as
-  section 3.1 defines it.
 * ``awsize`` above 4 and ``awburst`` 3, whose result is undefined.
 * ``apb_pready`` on the third PCLK edge after the APB reset rises, for a
   transfer set up on the first or second edge. The bench takes it as the
