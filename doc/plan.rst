@@ -1266,9 +1266,11 @@ release 3.0's, and the six-bank derivative below. The SoC's cost-down derivative
 ports, clocks, modes, port budgets, the local gates of release 3.0 and
 both grades (1,200 and 1,066 MHz on one database) carry over. The RTL is
 that of release 3.0. The top's parameter takes the define ``LOG_BANKS``,
-which each configuration's design description sets, and the eight-bank
-RTL stays equivalent to release 3.0's (``make equivalence-rtl``). The
-eight-bank block stays the main product. Its flow at this release
+which each configuration's design description sets. At release 4.0
+the eight-bank RTL was equivalent to release 3.0's (``make
+equivalence-rtl`` at commit d6529b8); the repairs of sections 3.3 and
+5.3 have changed the RTL of both designs since. The eight-bank block
+stays the main product. Its flow at this release
 rebuilds release 3.0's final DEF, whose checksum the release run checks.
 
 15.1 Outline
