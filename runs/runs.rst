@@ -150,12 +150,18 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 43   Final, flow       +40.6    0      +7.5    0         0    7,143   49,594
 44   Record sign-off   +9.5     0      +9.3    0         0    7,441   54,004
 44   Record sign-off   +42.6    0      +6.6    0         0    7,168   49,592
+45   Route, flow       --       --     --      --        --   --      --
+45   Record sign-off   +11.3    0      +8.4    0         0    7,572   55,269
+45   Record sign-off   +31.0    0      +9.4    0         0    7,140   49,312
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Run 44's slacks are the sign-off's at 1,200 MHz. Its four record
 sign-offs failed only release 5.0's own goals, and the eight-bank
 routing check at 1,200 MHz, which ended for memory and passed when run
-again alone.
+again alone. Run 45 built both designs from the RTL with the three
+function repairs in release 5.0's method; its first eight-bank build
+stopped at the route stage at -58.6 ps on global routes, and the second
+is the recorded one. Its slacks are the sign-off's at 1,200 MHz.
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
@@ -245,6 +251,8 @@ The runs that decided something are recorded as follows:
   of the area recovery.
 - ``44_record_5_0.rst``: the layouts of release 5.0, their area by
   stage and class and their record sign-offs.
+- ``45_repairs.rst``: the layouts of the repaired RTL, their area by
+  stage and class and their sign-offs.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
