@@ -3,9 +3,9 @@
 .. Layouts of the repaired RTL and their sign-offs
 .. ==============================================================
 
-=====================================================
-Run 45: layouts of the repaired RTL and their sign-off
-=====================================================
+=======================================================
+Run 45: layouts of the repaired RTL and their sign-offs
+=======================================================
 
 1 Layouts
 =========
