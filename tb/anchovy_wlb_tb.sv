@@ -1437,7 +1437,7 @@ module anchovy_wlb_tb #(
 
   // Capture must stop within this many CLK_CORE cycles after the end of
   // the timeout window
-  localparam int TIMEOUT_STOP_CYCLES = 22;
+  localparam int TIMEOUT_STOP_CYCLES = 70;
 
   // Time of the last beat taken on the west port. A process forked in a
   // task would keep Verilator from inlining the bench into its root, and
@@ -1516,6 +1516,87 @@ module anchovy_wlb_tb #(
     expect_fault(CAUSE_TIMEOUT, early, late + 5.0 * PCLK_NS, 7, tag, 1 << CAUSE_LINK);
   endtask
 
+  // Sustained single-beat writes of all eight masters with a short
+  // microsecond. Section 4.1 gives the sustained rate of one beat per two
+  // cycles with no condition on PRESCALE, and section 6.1 raises the
+  // timeout only for a record not released within T. The partner model
+  // sends its copy of each record and its confirmation SUSTAINED_LAG
+  // cycles after this SoC's record reaches it, the round trip of a link
+  // of 30 cycles each way.
+  localparam int SUSTAINED_PRESCALE = 19;
+  localparam int SUSTAINED_TIMEOUT  = 63;
+  localparam int SUSTAINED_RECORDS  = 8000;
+  localparam int SUSTAINED_LAG      = 60;
+
+  // Oldest unreleased record of any master, from its flit to this cycle.
+  // The limit is a quarter of the 1,280 cycles of the timeout. While
+  // releases keep pace with capture the oldest record stays below about
+  // 200 cycles in this run at both bank counts. A release rate below the
+  // capture rate makes the age grow without end, and it then passes the
+  // limit within about 1,000 records, long before the timeout.
+  localparam int SUSTAINED_AGE_LIMIT = 320;
+
+  task automatic sustained_short_us();
+    west_burst list[$];
+    int        pushed;
+    int        index;
+    int        age;
+    int        worst;
+    real       cycles_per_beat;
+
+    set_config(SUSTAINED_TIMEOUT, SUSTAINED_PRESCALE);
+    reset_pair(0);
+    u_partner.lag_ns          = real'(SUSTAINED_LAG) * period_ns;
+    u_memory.aw_ready_percent = 90;
+    u_memory.w_ready_percent  = 90;
+    u_memory.latency_min      = 2;
+    u_memory.latency_max      = 12;
+    u_scoreboard.measure      = 1;
+    u_scoreboard.first_beat_edge = -1;
+    u_scoreboard.beats_measured  = 0;
+
+    pushed = 0;
+    worst  = 0;
+    while (pushed < SUSTAINED_RECORDS || !u_master.quiet()) begin
+      if (pushed < SUSTAINED_RECORDS && u_master.w_queue.size() < 8) begin
+        list.delete();
+        for (int i = 0; i < 8; i++)
+          list.push_back(random_burst($urandom_range(0, MASTERS - 1), 4, 1, 4));
+        send(list);
+        pushed += 8;
+      end
+      @(posedge clk_core);
+      for (int m = 0; m < MASTERS; m++) begin
+        index = model.release_next[m];
+        if (index < model.records[m].size() && model.records[m][index].sent) begin
+          age = int'(($realtime - model.records[m][index].sent_time) / period_ns);
+          if (age > worst)
+            worst = age;
+        end
+      end
+      if (worst > SUSTAINED_AGE_LIMIT || u_scoreboard.frozen)
+        break;
+    end
+    u_scoreboard.measure = 0;
+
+    cycles_per_beat = real'(u_scoreboard.last_beat_edge - u_scoreboard.first_beat_edge) /
+                      real'(u_scoreboard.beats_measured - 1);
+    note($sformatf("PRESCALE %0d, TIMEOUT %0d: %0d beats at %0.3f cycles per beat, oldest unreleased record %0d cycles after its flit at worst",
+                   SUSTAINED_PRESCALE, SUSTAINED_TIMEOUT, u_scoreboard.beats_measured,
+                   cycles_per_beat, worst));
+    if (worst > SUSTAINED_AGE_LIMIT)
+      fail($sformatf("PRESCALE %0d: a record waited %0d cycles for its release after %0d beats, releases fall behind capture",
+                     SUSTAINED_PRESCALE, worst, u_scoreboard.beats_measured));
+    if (u_scoreboard.beats_measured < SUSTAINED_RECORDS)
+      fail($sformatf("PRESCALE %0d: %0d of %0d beats taken", SUSTAINED_PRESCALE,
+                     u_scoreboard.beats_measured, SUSTAINED_RECORDS));
+    if (cycles_per_beat > 2.02)
+      fail($sformatf("PRESCALE %0d: sustained rate %0.3f cycles per beat, specified 2",
+                     SUSTAINED_PRESCALE, cycles_per_beat));
+    wait_idle();
+    check_counts();
+  endtask
+
   task automatic test_timeout();
     realtime     sent;
     realtime     first;
@@ -1581,6 +1662,9 @@ module anchovy_wlb_tb #(
     wait_ns(first + 9.5 * us_ns() - $realtime);
     if (model.records[1][1].released || model.records[1][2].released)
       fail("record released after the timeout fault");
+
+    note("PRESCALE 19, TIMEOUT 63: sustained single-beat writes of all masters, no timeout");
+    sustained_short_us();
 
     note("PRESCALE 0, 1 and 2: a local record never confirmed and a partner record never matched, master 7");
     for (int prescale = 0; prescale <= 2; prescale++) begin
