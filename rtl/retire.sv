@@ -96,6 +96,7 @@ module retire (
     // so the read bus register is always free for a timeout read.
     localparam logic [2:0] IN_FLIGHT_MAX = 3'd4;
     localparam logic [6:0] TABLE_SIZE    = 7'd32;
+    localparam logic [2:0] RELEASES_PER_SCAN = 3'd7;
 
     function automatic logic [2:0] first_set(input logic [7:0] bits);
         first_set = 3'd0;
@@ -145,12 +146,15 @@ module retire (
     logic scan_go;
     logic scan_wait;
     logic scan_turn_q;
+    logic [2:0] scan_passed_q;
     logic readout_go;
     logic accept;
 
-    // Issue choice. A timeout read that waited behind a release goes
-    // next, so that a run of releases never holds a scan back. The turn
-    // is a register of its own to keep the scan pick off the release path.
+    // Issue choice. A timeout read that has waited behind seven releases
+    // goes next, so that a run of releases never holds a scan back, while
+    // releases keep seven of every eight slots of the port, well above
+    // the capture rate of one record every two cycles. The turn is a
+    // register of its own to keep the scan pick off the release path.
     assign scan_wait  = ~frozen & (|scan_request) & scan_read;
     assign readout_go = frozen & readout_pending & slot;
     assign release_go = ~frozen & any_wanted & slot & table_room & ~scan_turn_q;
@@ -172,13 +176,21 @@ module retire (
                               (scan_read ? (accept & scan_go) : 1'b1);
     assign scan_take_master = scan_pick;
 
+    // scan_passed_q counts the releases issued while the timeout read
+    // waited; the release that completes the count gives the read its turn.
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            scan_turn_q <= 1'b0;
-        else if (scan_turn_q)
-            scan_turn_q <= scan_wait & ~accept;
-        else
-            scan_turn_q <= accept & release_go & scan_wait;
+        if (!rst_n) begin
+            scan_turn_q   <= 1'b0;
+            scan_passed_q <= '0;
+        end else if (scan_turn_q) begin
+            scan_turn_q   <= scan_wait & ~accept;
+            scan_passed_q <= '0;
+        end else if (accept & release_go & scan_wait) begin
+            scan_turn_q   <= scan_passed_q == RELEASES_PER_SCAN - 3'd1;
+            scan_passed_q <= scan_passed_q == RELEASES_PER_SCAN - 3'd1 ? 3'd0 : scan_passed_q + 3'd1;
+        end else if (~scan_wait | accept) begin
+            scan_passed_q <= '0;
+        end
     end
 
     always_ff @(posedge clk) begin
