@@ -465,12 +465,17 @@ fires at 0.89 of its time (section 7.2). After a core reset alone the
 core takes the value again by itself (section 7.4).
 The timeout applies to the oldest unreleased local record of each master
 and to the oldest partner record of each master in the hold buffer. A
-record captured or received at time t raises the fault between t + T
-and t + T + 1 microseconds, and capture stops at most 22 ``clk_core``
-cycles later, unless it has been released (local) or matched (partner)
-by then. For a local record, each cycle in which a read of the release
-port loses its bank (section 5.2) while a timeout read waits adds one
-cycle to that bound. The bound holds at every ``PRESCALE``.
+record captured or received at time t becomes late at a microsecond
+tick between t + T and t + T + 1 microseconds. The fault is raised and
+capture stops no earlier than t + T and no later than 70 ``clk_core``
+cycles after t + T + 1 microseconds, unless the record has been
+released (local) or matched (partner) by then. For a local record, each
+cycle in which a read of the release port loses its bank (section 5.2)
+while a timeout read waits adds one cycle to that bound. The bound
+holds at every ``PRESCALE``, also while releases take the port. The
+timeout reads of local records take at most one slot in eight of the
+release port while releases wait, so releases keep the sustained rate
+of section 4.1 at every ``PRESCALE``.
 
 6.2 Partner link up lost
 ------------------------

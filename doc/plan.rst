@@ -135,21 +135,35 @@ own local arrival epoch, because the epoch in a partner record comes
 from the partner's time base. A tick that comes while a scan runs
 starts the next scan once the running one has reached all eight
 masters, so that a short microsecond (small ``PRESCALE``) never leaves
-the higher masters unread. A timeout read that has waited behind a
-release is issued before the next release, so that a run of releases
-cannot hold a scan back.
+the higher masters unread. A timeout read that has waited behind seven
+releases is issued before the next release, so that a run of releases
+cannot hold a scan back, and releases keep at least seven of every
+eight slots of the port while they wait.
 
-The freeze follows the tick that makes a record late within the 22
+The share of the releases matters when a microsecond is shorter than a
+scan. Scans then run back to back and a timeout read nearly always
+waits, and the releases must stay above the capture rate of one record
+every two cycles with the cycles that they lose to bank conflicts
+(section 3.2) and to the limit of four releases in flight on top. A
+turn after every release leaves the releases every other slot, which is
+the capture rate and no more, so the backlog grows until a false
+timeout. In trials of the bench's sustained run at ``PRESCALE`` 3 to
+52, the six-bank block's releases still fell behind with the turn after
+every second or third release, and kept pace after every fourth or
+later. The turn after every seventh keeps the time from flit to release
+near that of an issue choice with no turn (run 46's record, section 1).
+
+The freeze follows the tick that makes a record late within the 70
 cycles that the interface specification gives in section 6.1. The worst
 case is a local record of master 7 when that tick starts a scan: the
 retire region wakes one cycle later, each of the eight masters can take
-two cycles (a release, then its timeout read), and a read reaches
+eight cycles (seven releases, then its timeout read), and a read reaches
 ``frozen`` six cycles after it is issued (request, bank, OR-bus
-register, result, cause). A scan that is already running reaches every
-master no later, because a tick that comes during it starts the next scan
-right after it. The hold-buffer scan needs at most nine cycles. Bank
-conflicts are not in the 22 cycles, since each lost bank cycle delays
-the read by one.
+register, result, cause), so 8 x 8 + 6 = 70 cycles. A scan that is
+already running reaches every master no later, because a tick that
+comes during it starts the next scan right after it. The hold-buffer
+scan needs at most nine cycles. Bank conflicts are not in the 70
+cycles, since each lost bank cycle delays the read by one.
 
 4 Ordering, credits and release
 ===============================

@@ -242,7 +242,10 @@ Run                            Checks
                                records captured together and released at 3, 6 and 9 us with a
                                4 us timeout, which must fault between 4 and 5 us. A local and
                                a partner record of master 7 at PRESCALE 0, 1 and 2 with a
-                               31 us timeout, each after a core reset (section 3.11).
+                               31 us timeout, each after a core reset (section 3.11). 8,000
+                               single-beat records of all masters at PRESCALE 19 with a
+                               64 us timeout, which must leave at one every two cycles with
+                               no fault (section 3.12).
 ``+test=apb``                  Reset value of every register, read-write fields, reserved bits,
                                ignored address bits, unlisted addresses, writes to read-only
                                registers, counts of every master, log readout while frozen,
@@ -958,9 +961,10 @@ one-bit upset of that bit in the hold buffer leaves. Every record must
 be matched, confirmed and released with no fault, and ``FAULT`` must
 then read 0.
 
-A record captured or received at time t times out between t + T and
-t + T + 1 microseconds, and capture stops at most 22 CLK_CORE cycles
-later (interface specification, section 6.1), at every ``PRESCALE``.
+A record captured or received at time t becomes late between t + T and
+t + T + 1 microseconds, and the fault and the stop of capture come no
+later than 70 CLK_CORE cycles after t + T + 1 microseconds (interface
+specification, section 6.1), at every ``PRESCALE``.
 The timeout run writes ``TIMEOUT`` 30 (T = 31 us) and ``PRESCALE`` 0, 1
 or 2, and resets the cores of both SoCs with the APB side kept, so that
 the reload starts the time base with the written values. At each value
@@ -970,7 +974,7 @@ freeze the block with the timeout cause and ``FAULT_INFO`` valid with
 master 7 and tag 0. On the idle block ``s_axi_awready`` falls only at
 the freeze, so its first low sample marks the stop of capture, which
 must lie between t + T us and t + (T + 1) us plus
-``TIMEOUT_STOP_CYCLES`` (22) cycles. A local record is captured between
+``TIMEOUT_STOP_CYCLES`` (70) cycles. A local record is captured between
 the handshake of its beat and its flit, so the window opens T us after
 the handshake and closes after the flit. A partner record is received
 with its flit B.
@@ -985,18 +989,19 @@ at eight and six banks and in the project's simulator::
     BENCH FAIL at 53143.370 ns: PRESCALE 0, partner record of master 7: capture
         still running 93 cycles after its arrival, timeout 31 us
 
-and likewise at ``PRESCALE`` 1 and 2. On the RTL of main the stop of
-capture came as listed in the table below, in CLK_CORE cycles after the
-end of the window, at eight banks in the project's simulator.
+and likewise at ``PRESCALE`` 1 and 2. On the RTL of commit 75b220c
+the stop of capture came as listed in the table below, in CLK_CORE
+cycles after the end of the window, at eight banks in the project's
+simulator (seed 6).
 
 ==========  =======  ===========  ===========
 PRESCALE    Record   0.833 ns     0.938 ns
 ==========  =======  ===========  ===========
-0           local    3            9
-0           partner  11           8
-1           local    7            5
-1           partner  15           12
-2           local    2            9
+0           local    3            10
+0           partner  12           9
+1           local    7            4
+1           partner  16           13
+2           local    2            8
 2           partner  11           7
 ==========  =======  ===========  ===========
 
@@ -1021,6 +1026,39 @@ with an error shows it, and that needs a bit flip inside a log SRAM,
 which no port of the design can cause. All three are listed in
 ``tb/pending``.
 
+3.12 Sustained traffic at a short microsecond
+---------------------------------------------
+
+Records leave at one every two cycles at every ``PRESCALE`` (interface
+specification, section 4.1), and the timeout is raised only for a record
+not released within T (section 6.1). The timeout run writes ``TIMEOUT``
+63 (T = 64 us) and ``PRESCALE`` 19 (a microsecond of 20 cycles, 1,280
+cycles in all), resets the cores of both SoCs with the APB side kept,
+and after the link is up writes 8,000 single-beat records (``AWLEN`` 0,
+``AWSIZE`` 4, INCR) of masters drawn at random, as fast as the block
+takes them, with AW and W together and ``s_axi_bready`` high. The
+partner sends its copy of each record and its confirmation 60 cycles
+after this SoC's record reaches it, the round trip of a link of 30
+cycles each way, and memory raises its ready signals in 90% of cycles
+and answers 2 to 12 cycles after each write. Each cycle the bench takes
+the age of the oldest unreleased record of every master from its flit.
+The case fails when an age passes 320 cycles (a quarter of the window),
+when any fault is raised, or when the block takes the beats at more than
+2.02 cycles each; the block must then go idle with ``FAULT`` 0 and the
+counts of every master equal.
+
+On the RTL of commit 78a6b86 the case failed in all sixteen runs of
+seeds 1 to 8 at eight and six banks, after 445 to 864 records, since
+releases fell behind capture::
+
+    BENCH FAIL at 58828.077 ns: PRESCALE 19: a record waited 321 cycles for
+        its release after 779 beats, releases fall behind capture
+
+(eight banks, seed 6). On the RTL of
+commit 75b220c all sixteen passed at 2.000 cycles per beat; the oldest
+record waited 102 to 123 cycles at most at eight banks and 133 to 191
+at six. The case adds about 1 s to the timeout run.
+
 4 Limits of the bench
 =====================
 
@@ -1041,8 +1079,9 @@ The bench does not cover the following.
   windows other than the timeout are bounded loosely (400 ns to 1.5 us).
 * A timeout read that waits behind releases and bank conflicts. The
   cases of section 3.11 run on an idle block, so the release port's
-  turn and the cycles that bank conflicts add to the bound of 22 cycles
-  are not driven by a test.
+  turn and the cycles that bank conflicts add to the bound of 70 cycles
+  are not driven by a timeout test. The sustained run of section 3.12
+  drives the turn but raises no timeout.
 * The depth of the receive FIFO, which the ports do not show. The drift in
   the workload run is stated against the 4 pairs of the implementation
   plan.
