@@ -163,7 +163,10 @@ again on each configuration with the checks that give their figures
 (``design``, ``bench``, ``size``, ``placement``, ``parasitics``,
 ``slack``, ``power`` and ``goals``), each with its own output folder::
 
-@GOALS@
+    SIGNOFF PARTIAL anchovy_wlb_1200 (not signed off): 7 passed; open: goals; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL anchovy_wlb (not signed off): 7 passed; open: goals; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL anchovy_wlb_log6_1200 (not signed off): 7 passed; open: goals; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL anchovy_wlb_log6 (not signed off): 7 passed; open: goals; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
 
 The function checks passed in each configuration: the bench's 12 runs
 (18 items), coverage (98.6% to 98.8% of lines and 98.7% to 98.9% of

@@ -153,6 +153,8 @@ Run  Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Cells
 45   Route, flow       --       --     --      --        --   --      --
 45   Record sign-off   +11.3    0      +8.4    0         0    7,572   55,269
 45   Record sign-off   +31.0    0      +9.4    0         0    7,140   49,312
+46   Record sign-off   +9.7     0      +9.9    0         0    7,459   54,264
+46   Record sign-off   +24.4    0      +10.3   0         0    7,111   49,334
 ===  ================  =======  =====  ======  ========  ===  ======  ======
 
 Run 44's slacks are the sign-off's at 1,200 MHz. Its four record
@@ -162,6 +164,10 @@ again alone. Run 45 built both designs from the RTL with the three
 function repairs in release 5.0's method; its first eight-bank build
 stopped at the route stage at -58.6 ps on global routes, and the second
 is the recorded one. Its slacks are the sign-off's at 1,200 MHz.
+Run 46 built both designs from the RTL whose timeout reads give the
+release port seven of every eight slots; its slacks are the sign-off's
+at 1,200 MHz, and the eight-bank block missed release 5.0's setup goal
+of +10 ps by 0.35 ps.
 
 Run 20 ran the sign-off's timing, electrical, clock, power and IR
 checks only, run 22 stopped after timing and electrical, and runs 21
@@ -253,6 +259,9 @@ The runs that decided something are recorded as follows:
   stage and class and their record sign-offs.
 - ``45_repairs.rst``: the layouts of the repaired RTL, their area by
   stage and class and their sign-offs.
+- ``46_release_share.rst``: the release port's share at a short
+  microsecond, the trials behind it, the layouts of both designs, their
+  area by stage and class and their sign-offs.
 
 The routed layout of runs 15 and 16 (M2 to M7) is shown below.
 
