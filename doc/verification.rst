@@ -1014,10 +1014,10 @@ and all 130,560 double errors caught. The two cases added about 4 s to
 the twelve runs of the sign-off's Verilator build (19.1 s in all, on a
 shared machine).
 
-The sign-offs of run 45 passed the mutants check at both bank counts,
-with 90% of each draw caught by the design's own bench. Three mutants
-survive. Mutant 18 is that of section 3.10, and mutant 107 is the
-former 106 (``u_link_rx.fresh_q`` stuck at 0) under a new number.
+The sign-offs of run 46 passed the mutants check at both bank counts,
+with 93.3% of the draw and 95% of the control draw caught by the
+design's own bench (90% of each in run 45). Three mutants survive.
+Mutant 18 is that of section 3.10, and mutant 107 is the former 106 (``u_link_rx.fresh_q`` stuck at 0) under a new number.
 Mutant 17 is new: it inverts ``parity_odd`` of the compare's local
 syndrome (``rtl/secded_syndrome.sv``, line 31). Under the repaired rule a
 clean local record then reads as a single error in bit 255, which is
