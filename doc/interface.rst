@@ -332,7 +332,7 @@ entry is freed, and a confirmation of that master and tag is sent to
 the partner in a later pair header. Unequal records are a mismatch
 (section 6). A received record is placed and checked by its master and
 tag as received, before correction, so a single error in those fields
-is a link fault or a mismatch.
+is a link fault, a mismatch or a timeout.
 
 4.5 Release
 -----------
